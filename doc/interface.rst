@@ -12,14 +12,14 @@ starts at edge n, so a signal presented in cycle n is sampled at edge n+1.
 Clocks and resets
 -----------------
 
-=============  =========  =================================================
-Port           Clock      Meaning
-=============  =========  =================================================
-``clk``        --         core clock, 1.25 ns
-``rst_n``      ``clk``    core reset, active low, synchronous, timed input
-``ring_clk``   --         ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n`` ring_clk   ring reset, active low, synchronous, timed input
-=============  =========  =================================================
+==============  ============  ==============================================
+Port            Clock         Meaning
+==============  ============  ==============================================
+``clk``         none          core clock, 1.25 ns
+``rst_n``       ``clk``       core reset, active low, synchronous, timed input
+``ring_clk``    none          ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``  ``ring_clk``  ring reset, active low, synchronous, timed input
+==============  ============  ==============================================
 
 The two domains can be reset separately. Each reset is registered twice
 inside the partition before it acts. The register file contents are not
@@ -65,8 +65,9 @@ Port                      Dir  Width  Use
 ``ring_out_valid``        out  1      a frame leaves (``ring_clk``)
 ``ring_out_frame``        out  48
 ``scan_en``               in   1      scan shift enable, low in functional mode
-``scan_in``, ``scan_out`` in,  9      eight ``clk`` chains and one ``ring_clk``
-                          out         chain
+``scan_in``               in   9      scan chain inputs, eight ``clk`` chains
+                                      and one ``ring_clk`` chain
+``scan_out``              out  9      scan chain outputs
 ========================  ===  =====  ==============================================
 
 Lane l of a half-warp (thread 16 x half + l) occupies bits 32l+31 to 32l of
@@ -176,8 +177,9 @@ Dispatch
 An instruction selected in cycle s and meeting no bank conflict and a free
 dispatch port leaves as half 0 in cycle s+5 and as half 1 in cycle s+6 on the
 port of its pipe. Select to the first half at a pipe takes at most six cycles
-whenever the instruction meets no bank conflict. Its collector is free for
-selection again from cycle s+6.
+whenever neither the instruction nor an older instruction of its port or of
+its warp meets a bank conflict, and ``lsu_disp_ready`` stays high. Its
+collector is free for selection again from cycle s+6.
 
 Rules at both dispatch ports:
 

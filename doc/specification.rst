@@ -1,0 +1,746 @@
+Specification of warp_issue
+===========================
+
+``warp_issue`` is the warp scheduler and operand-issue partition of a GPU
+shader core. It takes decoded instructions for 12 resident warps, tracks
+their register dependences in per-warp scoreboards, selects up to two
+instructions a cycle and reads their operands from a 64 KB register file of
+four single-port banks. Operands are dispatched half a warp at a time to a
+16-lane arithmetic pipe and to the load/store pipe. The partition is
+implemented flat on ASAP7 at 800 MHz as one hardened level of about 50,000
+placed cells and 16 SRAM macros. The shader core holds four identical
+instances and the chip 384, and the block has no configuration straps. A
+second revision of the same routed database is made by ECO, with the
+load-return bus moved to the west edge and tighter I/O budgets.
+
+What is seen at the ports and in the ring registers is specified in
+Interface of warp_issue. This document states how the partition is built.
+The RTL freeze is not yet declared.
+
+Names
+-----
+
+==========================  ===================================================
+Item                        Name
+==========================  ===================================================
+level and top module        ``warp_issue``
+ECO configuration           ``warp_issue_eco``
+core clock and reset        ``clk`` (1.25 ns), ``rst_n`` (active low,
+                            synchronous to ``clk``)
+ring clock and reset        ``ring_clk`` (10 ns, asynchronous to ``clk``),
+                            ``ring_rst_n`` (active low, synchronous to
+                            ``ring_clk``)
+modes                       ``func``, ``shift`` (both clocks at 10 ns,
+                            ``scan_en`` high)
+sizing parameter            ``NUM_COLLECTORS`` (C), 4
+register file macro         ``fakeram_256x128`` inside ``register_sram``
+==========================  ===================================================
+
+Both resets are synchronized by the shader core's reset controller and arrive
+as timed inputs. Each is registered twice inside the partition before it acts.
+Only control state is reset, and every reset is synchronous, because the ASAP7
+scan flops have no asynchronous reset.
+
+Units and hierarchy
+-------------------
+
+======================  ====================================================
+Module                  Content
+======================  ====================================================
+``instruction_buffer``  input register, 12 warps of two entries, predecode
+                        of the head's source and destination masks
+``scoreboard``          12 x 40 pending-write bits
+``warp_scheduler``      readiness of the 12 heads, pipe slots,
+                        greedy-then-oldest select with an age matrix,
+                        pairing check
+``operand_collector``   one instruction and three half-warp operand slots
+                        (1,536 bits)
+``bank_arbiter``        bank grants in priority order, starvation guard
+``register_bank``       four ``register_sram``, write data select, row
+                        address
+``writeback_input``     input registers of both writeback ports,
+                        load-return queue, scoreboard clears
+``alu_dispatch``        queue in select order, arithmetic output register
+``lsu_dispatch``        queue in select order, load/store output register
+                        and skid buffer for ``lsu_disp_ready``
+``ring_station``        frame handling, configuration registers, counter
+                        shadow, both crossings
+``event_counters``      eight 32-bit event counters
+``register_sram``,      wrappers around the macro, the kit's ICG and a
+``clock_gate``,         two-flop synchronizer
+``synchronizer``
+======================  ====================================================
+
+The instance tree is fixed, because the floorplan scripts find the macros by
+name::
+
+  warp_issue
+    warp_scheduler
+      instruction_buffer
+      scoreboard
+    ring_station
+    event_counters
+    operand_collector      (NUM_COLLECTORS instances)
+    bank_arbiter           (one per bank or one for all banks)
+    banks[b].bank          register_bank, b = 0..3
+      lanes[g].sram        register_sram, g = 0..3
+        memory             fakeram_256x128
+    writeback_input
+    alu_dispatch
+    lsu_dispatch
+
+Register r of warp w lives in bank (w + r) mod 4, in two adjacent rows for
+the two halves (Interface of warp_issue, section Register file). A bank row
+is 512 bits, and macro ``g`` of a bank holds lanes 4g to 4g+3. Every operand
+slot, writeback bus and dispatch bus therefore splits into four independent
+128-bit lane groups, and lane group ``g`` touches only the four macros with
+index ``g``. Only addresses, enables and selects cross lane groups. The
+floorplan is built on this split.
+
+The macro samples address, enable and write at the rising edge. Read data is
+valid from about 220 ps after that edge until the next access, and is
+undefined after a cycle without enable.
+
+Core reset
+~~~~~~~~~~
+
+The top registers ``rst_n`` twice. Every flop is on ``clk``, directly or
+through a ``clock_gate``, except the ring side of ``ring_station``, which is
+on ``ring_clk`` and registers ``ring_rst_n`` twice itself.
+
+=================  ======================================  ==============================
+Signal             Register                                Use
+=================  ======================================  ==============================
+``reset_early``    ``reset_stage[0] <= ~rst_n``            clears ``inst_ready`` and
+                                                           ``ld_ret_ready`` only
+``reset``          ``reset_stage[1] <= reset_stage[0]``    synchronous reset of all core
+                                                           control state
+=================  ======================================  ==============================
+
+The ready registers therefore drop one cycle before the logic behind them is
+in reset and rise no earlier than that logic is live again. Data registers
+are not reset.
+
+Unit boundary
+~~~~~~~~~~~~~
+
+The issue side (``warp_scheduler`` with ``instruction_buffer`` and
+``scoreboard``, ``ring_station``, ``event_counters``) and the operand side
+(collectors, arbiter, banks, writeback and dispatch) meet at the signals
+below. ``COLLECTOR_BITS`` is ``NUM_COLLECTORS > 1 ? $clog2(NUM_COLLECTORS) :
+1``, declared as a localparam in every module that needs it. The core-side
+instruction ports (``inst_valid``, ``inst_warp``, ``inst_word``,
+``inst_ready``) connect straight to ``warp_scheduler``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 22 46
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``reset_early``, ``reset``
+     - 1
+     - top, all core units
+     - the two reset stages above
+   * - ``scan_en``
+     - 1
+     - pin, every ``clock_gate`` and scan flop
+     - ``test_enable`` of every clock gate, and the scan enable
+   * - ``issue_valid``
+     - 2
+     - scheduler, collectors
+     - registered at the end of select cycle s, valid in s+1 only. Bit 0
+       sends the head to ``issue_collector_0``. Bit 1 sends the paired
+       second entry (same warp, other pipe, younger) to
+       ``issue_collector_1`` and is set only with bit 0.
+   * - ``issue_warp``
+     - 4
+     - scheduler, collectors
+     - warp of both instructions
+   * - ``issue_collector_0``, ``issue_collector_1``
+     - ``COLLECTOR_BITS``
+     - scheduler, collectors
+     - the lowest-numbered free collector, and the next one for a pair
+   * - ``issue_word_0``, ``issue_word_1``
+     - 64
+     - scheduler, collectors
+     - instruction words as taken
+   * - ``collector_free``
+     - C
+     - collectors, scheduler
+     - registered. Bit c is high when collector c holds no instruction. It
+       is low from s+2 until half 1 has moved into the dispatch output
+       register and rises in the next cycle (s+6 at best). The scheduler
+       masks in s+1 the collectors it chose in s.
+   * - ``clear_alu_valid``, ``clear_alu_warp``, ``clear_alu_reg``
+     - 1, 4, 6
+     - operand side, scheduler
+     - asserted in the cycle in which the half-1 write of (warp, reg) from
+       the arithmetic writeback is presented to its bank, only for warp < 12
+       and reg < 40. The scheduler bypasses it into readiness in that cycle.
+   * - ``clear_load_valid``, ``clear_load_warp``, ``clear_load_reg``
+     - 1, 4, 6
+     - operand side, scheduler
+     - the same for a load return. Both clears can be asserted in one cycle
+       (different banks).
+   * - ``hold_arith``
+     - 1
+     - ``bank_arbiter``, scheduler
+     - registered. Stops selection of arithmetic instructions.
+   * - ``hold_all``
+     - 1
+     - ``bank_arbiter``, scheduler
+     - registered. Stops all selection.
+   * - ``config_valid``
+     - 1
+     - ``ring_station``, scheduler
+     - core domain. Low from a core reset until the core has taken the
+       configuration once. While it is low nothing is selected and
+       ``inst_ready`` stays low.
+   * - ``config_oldest_first``, ``config_dual_issue``
+     - 1, 1
+     - ``ring_station``, scheduler
+     - core domain, 0 and 1 after a core reset
+   * - ``config_starve_limit``
+     - 8
+     - ``ring_station``, ``bank_arbiter``
+     - core domain, limit T, 16 after a core reset
+   * - ``counters``
+     - 256
+     - ``event_counters``, ``ring_station``
+     - live core-domain counts, counter k in bits 32k+31 to 32k
+   * - ``event_issued``, ``event_dual``, ``event_stall``, ``event_discard``
+     - 2, 1, 1, 1
+     - scheduler, ``event_counters``
+     - pulses or small counts in the cycle of the event. ``event_discard``
+       is connected to ``event_discard_inst``.
+   * - ``event_alu_done``, ``event_lsu_done``
+     - 1, 1
+     - dispatch units, ``event_counters``
+     - half 1 leaves (for the load/store port, in the cycle of the transfer)
+   * - ``event_bank_conflict``
+     - 1
+     - ``bank_arbiter``, ``event_counters``
+     - a collector read lost its bank
+   * - ``event_load_wait``, ``event_discard_alu``, ``event_discard_load``
+     - 1, 1, 1
+     - ``writeback_input``, ``event_counters``
+     - ``ld_ret_ready`` low while live, discarded writebacks
+
+``event_counters`` registers every event before counting it. The counter
+addresses are listed in Interface of warp_issue, section Ring registers.
+
+Pipeline
+--------
+
+An instruction selected in cycle s moves as follows when it meets no bank
+conflict and its dispatch port is free.
+
+=====  ==================================================  =====================================================
+Cycle  Issue side                                          Operand side
+=====  ==================================================  =====================================================
+s      select, pairing, scoreboard set (pending visible
+       from s+1), issue bus registered
+s+1    issue bus crosses the macro band, chosen            collector loads instruction, warp, and bank and row
+       collectors masked                                   of every source
+s+2    ``collector_free`` low                              half-0 bank arbitration, macro samples the address
+s+3                                                        read data crosses the lane-group crossbar into the
+                                                           operand slots, half-1 arbitration when every half-0
+                                                           read was granted in s+2
+s+4                                                        half 0 moves into the dispatch output register, half-1
+                                                           data lands in the slots at the same edge
+s+5                                                        half 0 at the pins, half 1 moves into the output
+                                                           register
+s+6    collector can be selected again                     half 1 at the pins, ``collector_free`` high
+=====  ==================================================  =====================================================
+
+The macro is the pipeline register between s+2 and s+3. Its read takes
+218 ps typical and 240 ps with the 10% derate of a typical-only view, which
+leaves about 0.95 ns of the cycle for the crossbar. Select to the first half
+at a pipe takes five cycles, one under the specification's six.
+
+An arithmetic writeback at the pins in cycle n is registered at the end of n
+and presented to its bank's four macros in n+1, where it always wins. A half 1
+asserts its scoreboard clear in n+1, and a dependent head can be selected in
+that cycle. A load return taken at the end of cycle a is presented in a+1 unless an
+arithmetic writeback claims that bank. It then waits in the load-return queue,
+in order, and ``ld_ret_ready`` goes low when the queue is full.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank serves one access a cycle, in this order:
+
+1. the arithmetic writeback,
+2. the oldest waiting load return,
+3. collector reads by collector age (select order, and within a pair the head
+   is older), the lower source slot first within a collector.
+
+A collector requests its half-1 reads from the cycle after all its half-0
+reads were granted. Because the slots hold one half at a time, half-1 data
+that lands while half 0 is still in the slots is discarded and the read is
+requested again. This happens only when half 0 cannot leave its slots, which
+needs port contention.
+
+Dispatch order
+~~~~~~~~~~~~~~
+
+Each dispatch port serves collectors in select order, through a queue per
+pipe. The head of the queue moves its half 0 into the output register when
+its data is complete and every older instruction of its warp, on either pipe,
+has read all its operands (both halves landed). Its half 1 follows, and no
+other instruction uses that port between the two halves. The in-order read
+rule closes the write-after-read hazard that a stalled load/store instruction
+would otherwise open.
+
+The arithmetic port never stalls. The load/store output register holds its
+half until ``lsu_disp_ready`` is high, and the skid buffer behind it keeps
+``lsu_disp_ready`` (500 ps into the cycle) on register enables only. The
+collector's free flag is registered for the same reason.
+
+Select to the first half takes at most six cycles when no bank conflict
+delays the instruction, an older instruction on its port or an older
+instruction of its warp, and the load/store port is not stalled by
+``lsu_disp_ready``.
+
+Out-of-range values
+~~~~~~~~~~~~~~~~~~~
+
+Warp tags of 12 to 15 and register numbers of 40 to 63 are handled as stated
+in Interface of warp_issue, sections Instruction word, Instruction transfer
+and Writebacks. A source or destination with such a number does not count.
+An instruction offer with such a tag is discarded and counted. A writeback
+with such a tag or register number is discarded and counted and raises no
+scoreboard clear, although a load return is still taken.
+
+Issue loop
+----------
+
+The loop from a scoreboard clear to the scoreboard set is one cycle. A
+dependent instruction therefore issues in the cycle in which its producer's
+half-1 write is presented to the bank. In that cycle the clears are bypassed
+into the pending bits, the readiness of all 12 heads is formed, one warp is
+selected, the pairing check runs and the chosen instructions set their pending
+bits. The head's source and destination masks are predecoded when an entry
+becomes the head, and readiness only ANDs 40-bit masks with the pending bits.
+
+A head is ready when its counted registers are not pending, its pipe was not
+selected in the previous cycle, a collector is free, the hold signals allow
+its pipe and ``config_valid`` is high. Each pipe takes one half-warp a cycle,
+so a warp instruction holds it for two cycles. Without the pipe slot rule a
+third back-to-back arithmetic instruction would reach the pipe seven cycles
+after its select.
+
+Greedy-then-oldest keeps the warp selected last while its head is ready and
+otherwise takes the oldest ready warp by the age matrix. Oldest-first always
+takes the oldest. Age and tie rules are given in Interface of warp_issue,
+section Issue.
+
+With dual issue enabled, the second entry of the selected warp issues in the
+same cycle when all of these hold:
+
+- it goes to the other pipe, whose slot is free,
+- it reads nothing the head writes, writes nothing the head reads, and the
+  two destinations differ,
+- its counted registers are not pending,
+- a second collector is free and the hold signals allow its pipe.
+
+Collector count and sustained rate
+----------------------------------
+
+The sustained rate must be one warp instruction per two cycles (0.5) on a
+two-source mix. The testbench measures it as
+``bench_warp_instructions_per_kilocycle``, which must be at least 500.
+
+A collector is held from select until its half 1 has moved into the output
+register. With the registered free flag it can be selected again six cycles
+after the last time. C collectors therefore give at most C/6 warp
+instructions a cycle. Three give exactly 0.5 with no bank conflict, which
+leaves no margin.
+
+An instruction of the two-source mix reads two sources and writes one
+destination, two halves each. At 0.5 warp instructions a cycle the banks
+therefore see two reads and one write a cycle, three accesses out of four bank
+slots. Writes win, and with random register numbers each bank sees a write in
+a quarter of the cycles. A read round over two banks then slips with
+probability 1 - (3/4)^2 = 0.44. With two rounds an instruction, this adds
+about 0.5 to 0.9 cycles. A quarter of instructions have both sources in one
+bank, whose reads then take two cycles a round, which adds about 0.5 cycles
+more. A collector is held about seven cycles.
+
+===============  ===============  ==============================
+Collectors       Hold, cycles     Warp instructions a cycle
+===============  ===============  ==============================
+3                6 (no conflict)  0.50
+3                about 7          3/7 = 0.43
+4                about 7          4/7 = 0.57
+===============  ===============  ==============================
+
+Three collectors miss the rate, so ``NUM_COLLECTORS`` is 4, within the
+accepted range of 2 to 4. The choice is recorded with the cell count of the
+first synthesis. If that count stays well above 50,000 cells with four
+collectors, the planned size is corrected in this specification rather than
+padded or cut.
+
+===================================  ===============  ===================================
+Figure                               Value            Source
+===================================  ===============  ===================================
+rate, 3 collectors, model            to be measured   reference model, two-source mix
+rate, 4 collectors, model            to be measured   reference model, two-source mix
+rate, 3 collectors, testbench        to be measured   ``+test=workload``, C = 3
+rate, 4 collectors, testbench        to be measured   ``+test=workload``, C = 4
+synthesized cells, 4 collectors      to be measured   run ``synth_1`` (first synthesis)
+===================================  ===============  ===================================
+
+Starvation guard
+----------------
+
+Arithmetic writebacks always win their bank. A stream of arithmetic results
+aimed at one bank can therefore starve both a load return and a collector read
+of that bank. The bank priority register holds the limit T
+(``config_starve_limit``, default 16). The guard in ``bank_arbiter`` keeps a
+wait counter for the load return at the head of the queue and for the reads of
+every bank, and registers its decision:
+
+- ``hold_arith`` is raised when a load return or a collector read has waited
+  more than T cycles, and stops selection of arithmetic instructions until it
+  is served.
+- ``hold_all`` is raised when a collector read has waited more than T cycles
+  while a load return was served ahead of it, and stops all selection until
+  the read is served.
+
+``hold_all`` is needed because load returns come before collector reads.
+With only arithmetic issue held, load/store instructions keep issuing, and
+their returns can keep a read waiting for ever. With all selection held, the
+returns stop once the loads already in flight have returned.
+
+Work already selected still drains after the hold. The bound therefore adds
+the arithmetic pipe's latency L (at most 16 cycles, from a half leaving
+``alu_disp`` to its writeback at the pins) and two halves for every
+collector. The guard's register stages are the wait counter and the hold
+register. The worst case for a load return, counted in cycles after the edge
+that took it, is:
+
+====================  ==========================================================
+Cycle                 Event
+====================  ==========================================================
+1 to T                the load return loses its bank in every cycle, and the
+                      wait counter counts
+T+1                   the counter has reached T, the return waits again, and the
+                      last arithmetic select can still happen
+T+2                   ``hold_arith`` is high
+T+2C+5                the last half of that instruction leaves ``alu_disp``,
+                      after four cycles of pipeline and two halves for each of
+                      the at most C instructions on the port, its own last
+T+L+2C+5              its writeback is at the pins
+T+L+2C+6              that writeback is presented to the bank
+T+L+2C+7              the load return is presented and written
+====================  ==========================================================
+
+A collector read that only arithmetic writebacks delay follows the same
+timeline. Interface of warp_issue, section Bank priority and starvation,
+states T + L + 2C + 8 cycles for both, which leaves one cycle for a further
+register stage in the guard should its timing need one. ``ld_ret_ready`` is
+registered and rises in the cycle after the head of the queue is written, so
+it stays within the stated T + L + 2C + 10 cycles. The bounds assume that load
+returns answer the partition's own loads. A read delayed by load returns
+depends on the load latency outside the partition, and no cycle bound is
+stated for it.
+
+Ring
+----
+
+``ring_station`` is one stop of a daisy chain of up to 511 stops. The frame
+format and the register map are given in Interface of warp_issue, sections
+Ring frames and Ring registers. A stop registers every frame once, and a frame
+leaves one ring cycle after it arrives with its hop count decremented. A stop
+answers only a frame that arrives with a count of zero. An answered frame
+therefore leaves with a count of all ones and is never taken again. The
+returned count tells the chain's master how many stops followed the one that
+answered.
+
+The configuration registers live in the ring domain and the counters in the
+core domain. Both cross through held-data handshakes qualified by a two-flop
+``synchronizer``.
+
+=================  ===============  =====================================================
+Crossing           Direction        Method
+=================  ===============  =====================================================
+configuration      ring_clk to clk  free-running toggle handshake. The ring side holds
+                                    the control and bank priority words and toggles a
+                                    flag. The core captures the words after each
+                                    synchronized toggle and raises ``config_valid``.
+counter snapshot   clk to ring_clk  the core copies the live counters into a held
+                                    snapshot, and the ring side copies the snapshot
+                                    into its shadow after a synchronized flag
+=================  ===============  =====================================================
+
+The toggle runs whether or not the ring writes. The core therefore takes
+the configuration again after a reset of either domain alone. A configuration
+write is in force in the core within 8 ring cycles, and a counter read
+returns a value at most 10 ring cycles old.
+
+A core reset returns the core's copy of the configuration to its defaults,
+holds ``config_valid`` low until the next capture and clears the counters. A
+ring reset drops frames presented during the reset without forwarding them,
+returns the configuration registers to their defaults and clears the shadow.
+The core keeps its last configuration until the defaults arrive. The cycle
+by cycle behaviour of both resets is given in Interface of warp_issue,
+sections Core reset and Ring reset.
+
+Size estimate
+-------------
+
+The figures below are estimates until the first synthesis.
+
+============================================  =====================  =====================
+Unit                                          Cells, 3 collectors    Cells, 4 collectors
+============================================  =====================  =====================
+instruction buffer, scoreboard, scheduler     7,000                  7,000
+collectors                                    14,100                 18,800
+bank arbiter, register banks, writeback       6,000                  6,000
+dispatch, select among collectors             6,700                  9,400
+ring, counters                                2,000                  2,000
+port buffers, SRAM input hold buffers         6,000                  6,000
+clock tree, scan, repair (about 25%)          10,500                 12,300
+total                                         52,300                 61,500
+============================================  =====================  =====================
+
+A collector costs about 4,700 cells of its own and widens the select at both
+dispatch ports by about 2,700 cells, about 9,000 cells with overhead. The
+specification's cell setting of 100,000 is a ceiling against a broken
+synthesis, not a size target. The size target is tracked against the measured
+count of every run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+=====================================  =========================================
+Quantity                               Value
+=====================================  =========================================
+macro area                             16 x 16.72 x 84 um = 22,472 um\ :sup:`2`
+standard cell area, 4 collectors       about 10,500 um\ :sup:`2` (estimate)
+starting utilization                   46%, cells and macros over the core
+core area                              32,972 / 0.46 = 71,700 um\ :sup:`2`
+aspect ratio                           1.4:1, long edges east and west
+core                                   about 226 um wide, 317 um tall
+die                                    core plus 1.08 um on every side
+=====================================  =========================================
+
+The height is the square root of 1.4 times the core area, rounded to the
+2.16 um row pair, and the width is rounded to the 0.432 um site grid. The
+floorplan step derives the outline in the same way from the synthesized cell
+area, and the figures above will move with synthesis. The outline joins the locked
+limits at RTL freeze.
+
+Macro band
+~~~~~~~~~~
+
+The macros are 16.72 by 84 um, with all signal pins on one long edge on M4,
+and obstruct M1 to M4 only. They form a band of two rows from y = 110 um to
+y = 278 um, starting at the west edge, below the keep-out. The band holds four
+lane-group strips, one per ``g``. Each strip has two macro columns facing one
+15 um pin channel, banks 0 and 1 in the lower row and banks 2 and 3 in the
+upper row. The west column is placed in MY and the east column in R0, and both
+turn their pins to the channel. Back-to-back macros of neighbouring strips
+abut with no rows between them. Four strips of 2 x 16.72 + 15 um take about
+194 um, which leaves 32 um east of the band. The band top at 278 um clears the
+keep-out, which starts at 287 um.
+
+Regions
+~~~~~~~
+
+=====================  ==============  ==============  ===========================================
+Region                 x (um)          y (um)          Content
+=====================  ==============  ==============  ===========================================
+north-west keep-out    0 to 30         287 to 317      nothing, M1 to M5 blocked, for the core's
+                                                       process monitor and thermal sensor
+north strip            30 to 226       278 to 317      instruction pins and input registers,
+                                                       instruction buffer, scoreboard, scheduler,
+                                                       ring station
+pin channels           in the band     110 to 278      write data select and row address of each
+                                                       macro
+east strip             194 to 226      110 to 278      arithmetic writeback pins and input
+                                                       registers
+south region           0 to 194        0 to 110        under each strip, that lane group's operand
+                                                       slots, crossbar and load/store dispatch
+                                                       registers, around the south-west corner
+south-east             194 to 226      0 to 110        arithmetic dispatch output registers
+south-west corner      0 to 40         0 to 40         load-return pins and input registers, for
+                                                       both revisions
+=====================  ==============  ==============  ===========================================
+
+Pins
+~~~~
+
+Pin counts follow from the port list in Interface of warp_issue, section
+Ports. The east and west edges take pins on M4 and the north and south edges
+on M5, both at a track pitch of 0.048 um. The keep-out blocks M5 on the
+western 30 um of the north edge. West pins go south of the band, because
+the macros block M4 on the west edge beside it. The pin order is kept in the
+repository and read by the pin placement step.
+
+============  ============================================  ======  ===========  ======  =====
+Edge          Content                                       Pins    Length (um)  Tracks  Use
+============  ============================================  ======  ===========  ======  =====
+north         instruction 81, ring 98, scan 19, clocks and  202     196          4,083   5%
+              resets 4
+east          arithmetic writeback 524, arithmetic          2,130   317          6,604   32%
+              dispatch 1,606
+south         load return 525, load/store dispatch 1,095    1,620   226          4,708   34%
+ECO west      load return 525                               525     110          2,291   23%
+ECO south     load/store dispatch 1,095                     1,095   226          4,708   23%
+============  ============================================  ======  ===========  ======  =====
+
+The partition has 3,952 signal pins. Every edge also fits with a pin on every
+second track. The load-return group takes about 25 um of edge at one pin per
+track. Its input registers in the south-west corner can therefore lie within
+40 um of both pin sites. The power grid leaves the M4 and M6 tracks of the
+west edge south of the band free for these pins.
+
+Clocks
+------
+
+``clk`` enters on the north edge near the centre. The macros' clock pins are
+sinks of the register tree, because the macro is a pipeline register, not a
+separately timed memory. The skew target is 40 ps at the slow corner. Clock
+gates (``clock_gate``, the kit's ICG with ``test_enable`` on ``scan_en``) gate
+the instruction-buffer entries, operand slots, dispatch registers and
+writeback registers.
+
+``ring_clk`` drives only the ring side of ``ring_station`` and its scan chain,
+and its tree is built apart from the ``clk`` tree. The two clocks have no
+phase relation, and every crossing goes through a ``synchronizer``.
+
+Power
+-----
+
+Cells use rails on M1 and M2. Thin straps on M5 and M6 connect the rails and
+the macros' M4 supply pins to straps on M7, and an M8 and M9 mesh carries
+power only. The block's supply pins are on M9. Signals stay on M1 to M7. The
+mesh is densest over the macro band, where the current density is highest.
+
+The static drop check adds the specification's 3 mW to each macro view's own
+power.
+
+======================================  ========================
+Quantity                                Value
+======================================  ========================
+macro view, clock running               about 2.3 mW
+added per macro                         3 mW
+per macro                               about 5.3 mW
+16 macros                               about 85 mW
+logic (estimate)                        about 50 mW
+current per rail at TT, 0.7 V           about 195 mA
+limit, 3% of 0.7 V                      21 mV
+allowed resistance, supply pin to cell  about 0.11 ohm
+======================================  ========================
+
+Each rail is fed at bumps on a 50 um pitch. Each bump is modelled as feed
+points along the M9 straps under its pad. A single feed point per bump would
+give about 3.6% over the block and 4.6% over the macro band.
+
+Drops at successive levels of a hierarchy add, and the chip's drop budget
+must be divided between the levels. This partition takes the full 3% (21 mV) from
+its M9 supply pins to the cell rails. The drop in the bumps, the package and
+any grid above the M9 pins is not part of it and must be budgeted at the
+shader core and the chip.
+
+Vt is LVT, with SLVT only where timing repair needs it, at most 28% of cells.
+
+Test
+----
+
+Scan is full. Eight chains cover the ``clk`` domain (``scan_in[7:0]``,
+``scan_out[7:0]``) and one the ``ring_clk`` domain (``scan_in[8]``,
+``scan_out[8]``). Chains are stitched in placement order. No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer, to avoid
+adding load to a flop that can go metastable. The ASAP7 scan flops have only
+an inverting output, and a chain's output is its input inverted once for
+every flop. ``DFFHQx4`` has no scan twin and is kept out of synthesis.
+
+Constraints
+-----------
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF, with 5% on-chip
+variation on cells and nets. The register file macro has a typical view only
+and takes a 10% derate. Setup uncertainty is 38 ps and hold uncertainty 8 ps
+in both modes. Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with
+10 fF.
+
+=============================================  =========  ================  ================
+Ports                                          Clock      ``func``          ``shift``
+=============================================  =========  ================  ================
+``inst_valid``, ``inst_warp``, ``inst_word``   clk        500 ps in         5 ns in
+``inst_ready``                                 clk        562 ps out        5 ns out
+``alu_wb_*``                                   clk        500 ps in         5 ns in
+``alu_disp_*``                                 clk        562 ps out        5 ns out
+``ld_ret_*`` inputs                            clk        500 ps in         5 ns in
+``ld_ret_ready``                               clk        562 ps out        5 ns out
+``lsu_disp_*`` outputs                         clk        562 ps out        5 ns out
+``lsu_disp_ready``                             clk        500 ps in         5 ns in
+``rst_n``, ``scan_en``, ``scan_in[7:0]``       clk        500 ps in         5 ns in
+``scan_out[7:0]``                              clk        562 ps out        5 ns out
+``scan_in[8]``, ``scan_out[8]``                ring_clk   500 ps in,        5 ns
+                                                          562 ps out
+``ring_rst_n``, ``ring_in_*``, ``ring_out_*``  ring_clk   5 ns              5 ns
+=============================================  =========  ================  ================
+
+In ``func`` the clocks are 1.25 ns and 10 ns. In ``shift`` both are 10 ns,
+``scan_en`` is held high and every port has half the period. Minimum delays
+are zero.
+
+The only exceptions are on the crossings between ``clk`` and ``ring_clk``.
+
+============================  ========================  ========================================
+Paths                         Exception                 Reason
+============================  ========================  ========================================
+clk to ring_clk               maximum delay 1.25 ns,    the counter snapshot and the handshake
+                              clock latency ignored     flag are held until a two-flop
+                                                        synchronizer has sampled the flag, so
+                                                        one core cycle bounds the path
+clk to ring_clk               no hold check             the held data settles long before the
+                                                        ring side samples it
+ring_clk to clk               maximum delay 1.25 ns,    the configuration words and the toggle
+                              clock latency ignored     are held until a two-flop synchronizer
+                                                        has sampled the toggle
+ring_clk to clk               no hold check             the held data settles long before the
+                                                        core samples it
+============================  ========================  ========================================
+
+The partition is one flat level, and its own timing is the flat timing. No
+budget inside it is split between levels. The shader core times it through
+its abstract and timing model against the budgets above.
+
+ECO revision
+------------
+
+The ECO revision is made on the routed base database and is delivered beside
+the base revision.
+
+=====================================  ===================  ===================================
+Item                                   Base                 ECO
+=====================================  ===================  ===================================
+load-return pins                       south edge           west edge, south of the band
+``ld_ret_*`` input delay               500 ps               625 ps
+``alu_disp_*`` output delay            562 ps               688 ps
+clock tree, flops, macros              built                as placed in the base
+instances added, resized or moved      reference            at most 5%, counted and recorded
+netlist                                frozen               proved equivalent to the frozen one
+sign-off configuration                 ``warp_issue``       ``warp_issue_eco``, with the base
+                                                            limits, a frozen table and its
+                                                            own budgets
+=====================================  ===================  ===================================
+
+The base design is built for the ECO. Arithmetic dispatch outputs keep at
+least 130 ps of slack at 562 ps, so that 688 ps can be met by buffering
+alone. The load-return input registers sit in the south-west corner within
+40 um of both pin sites, where moving the pins disturbs only wires and
+buffers. The frozen RTL and scripts stay as they are, and the base database
+can always be rebuilt. The ECO is a script on that database, and any RTL or test change is
+a patch applied to a copy.
