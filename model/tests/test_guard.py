@@ -1,0 +1,65 @@
+from model_harness import arithmetic, load, simulate, store
+
+ALU_LATENCY = 6
+COLLECTORS = 4
+GUARD_LIMIT = 16
+BOUND = GUARD_LIMIT + ALU_LATENCY + 2 * COLLECTORS + 8
+
+
+def bank_zero_stream(victim, rounds=9, at=3):
+    # every arithmetic result of warps 1 to 11 lands in bank 0
+    lines = []
+    for index in range(rounds):
+        for warp in range(1, 12):
+            lines.append(arithmetic(warp, (0 - warp) % 4 + 4 * index,
+                                    (1 - warp) % 4 + 4 * index, (2 - warp) % 4 + 4 * index))
+        if index == at:
+            lines.append(victim)
+    return lines, 11 * (at + 1)
+
+
+def longest_run(cycles):
+    longest = run = 0
+    previous = None
+    for cycle in cycles:
+        run = run + 1 if previous is not None and cycle == previous + 1 else 1
+        longest = max(longest, run)
+        previous = cycle
+    return longest
+
+
+def starved_read(limit):
+    lines, victim = bank_zero_stream(store(0, 0))
+    partition = simulate(lines, collectors=COLLECTORS, bank_priority=limit, alu_latency=ALU_LATENCY)
+    waits = [wait for _, tag, _, _, wait in partition.read_log if tag == victim]
+    return partition, waits
+
+
+def starved_load(limit):
+    lines, _ = bank_zero_stream(load(0, 4, 2))
+    return simulate(lines, collectors=COLLECTORS, bank_priority=limit, alu_latency=ALU_LATENCY)
+
+
+def test_guard_bounds_a_starved_read():
+    partition, waits = starved_read(GUARD_LIMIT)
+
+    assert partition.holds
+    assert GUARD_LIMIT < max(waits) <= BOUND
+
+
+def test_guard_bounds_a_starved_load_return():
+    partition = starved_load(GUARD_LIMIT)
+
+    assert partition.holds
+    assert GUARD_LIMIT < max(partition.load_waits) <= BOUND
+    assert longest_run(partition.ready_low) <= GUARD_LIMIT + ALU_LATENCY + 2 * COLLECTORS + 10
+
+
+def test_bounds_are_missed_when_the_limit_is_never_reached():
+    partition, waits = starved_read(255)
+    assert not partition.holds
+    assert max(waits) > BOUND
+
+    partition = starved_load(255)
+    assert not partition.holds
+    assert max(partition.load_waits) > BOUND

@@ -1,0 +1,121 @@
+import pytest
+
+from model_harness import arithmetic, by_line, load, simulate, store
+from partition import ModelError, Partition, result_token
+
+
+def test_unconflicted_instruction_leaves_at_s5_and_s6():
+    partition = simulate([arithmetic(0, 3, 1, 2)])
+    record = by_line(partition)[0]
+
+    assert record.select == 2
+    assert record.half_out == [7, 8]
+    assert partition.collectors[record.collector].free_from == 8
+
+
+def test_inst_ready_follows_held_count():
+    # warp 0 holds two after cycle 1, and its select in cycle 2 reopens it
+    lines = [arithmetic(0, 3, 1, 2), arithmetic(0, 4, 3, 5), arithmetic(0, 6, 7, 9)]
+    partition = simulate(lines)
+
+    assert partition.front_end.taken_at == [0, 1, 3]
+
+
+def test_dependent_issue_in_cycle_after_half1_writeback():
+    lines = [arithmetic(0, 1, 2, 3), arithmetic(0, 4, 1, 6)]
+    partition = simulate(lines, alu_latency=6)
+    producer, consumer = by_line(partition)[0], by_line(partition)[1]
+
+    # half 1 leaves in 8, so its writeback is at the pins in n = 14
+    assert producer.half_out == [7, 8]
+    assert consumer.select == 15
+    assert consumer.half_out[0] == 14 + 6
+    assert (15, 0, 1) in partition.clears
+
+
+def test_pipe_never_selected_in_consecutive_cycles():
+    lines = [arithmetic(0, 3, 1, 2), arithmetic(1, 3, 1, 2), arithmetic(2, 3, 1, 2)]
+    records = by_line(simulate(lines))
+
+    assert [records[line].select for line in range(3)] == [2, 4, 6]
+    assert all(records[line].half_out[0] == records[line].select + 5 for line in range(3))
+
+
+def test_other_pipe_fills_the_slot():
+    lines = [arithmetic(0, 3, 1, 2), store(1, 2, 3), arithmetic(2, 5, 3, 0)]
+    records = by_line(simulate(lines))
+
+    assert [records[line].select for line in range(3)] == [2, 3, 4]
+    assert [records[line].half_out[0] for line in range(3)] == [7, 8, 9]
+
+
+def test_collector_reused_from_s6():
+    lines = [arithmetic(0, 3, 1, 2), store(1, 2, 3), arithmetic(2, 5, 3, 0)]
+    records = by_line(simulate(lines, collectors=2))
+
+    assert records[0].select == 2
+    assert records[1].select == 3
+    assert records[2].select == 2 + 6
+    assert records[2].collector == records[0].collector
+
+
+def test_write_after_write_pair_issues_singly():
+    # LD r8,[r4] at the head and IADD r8,r5,r6 behind it
+    lines = [arithmetic(0, 4, 1, 2), load(0, 8, 4), arithmetic(0, 8, 5, 6), store(0, 8, 9)]
+    partition = simulate(lines, load_latency=20)
+    records = by_line(partition)
+
+    assert records[1].select == 15
+    assert not records[1].paired
+    assert partition.refusals[0] == (15, 0, 2, ("same destination",))
+
+    # the load's half 1 is back at the pins in 41 and written in 42
+    assert records[2].select == 42
+    assert records[3].select == records[2].select + 13
+
+    reader = [half for _, _, half in partition.departures if half.instruction.tag == 3]
+    assert [half.sources[0] for half in reader] == [result_token(2, 0), result_token(2, 1)]
+
+
+def test_independent_second_entry_pairs():
+    lines = [arithmetic(0, 4, 1, 2), load(0, 8, 4), arithmetic(0, 9, 5, 6)]
+    records = by_line(simulate(lines))
+
+    assert records[1].select == records[2].select == 15
+    assert records[1].paired and records[2].paired
+
+    # the second entry waits for the head's operands, and its first half-1
+    # reads land while its half 0 is still in the slots
+    assert records[1].half_out == [20, 21]
+    assert records[2].half_out == [21, 23]
+
+
+def test_greedy_keeps_the_last_warp_and_oldest_first_does_not():
+    def line(warp, index):
+        return arithmetic(warp, (3 - warp) % 4 + 4 * index, (0 - warp) % 4 + 4 * index,
+                          (1 - warp) % 4 + 4 * index)
+
+    lines = [line(0, 0), line(1, 0), line(2, 0), line(3, 0), line(1, 1), line(0, 1)]
+    greedy = simulate(lines, control=0x2).records
+    oldest = simulate(lines, control=0x3).records
+
+    assert [record.instruction.tag for record in greedy[:3]] == [0, 1, 4]
+    assert [record.instruction.tag for record in oldest[:3]] == [0, 1, 2]
+
+
+def test_in_order_read_rule_is_what_keeps_operands_right(monkeypatch):
+    # a stalled store on warp 1 blocks the load/store port, so the store of
+    # warp 0 keeps losing its half-1 reads while the younger arithmetic
+    # instruction of warp 0 would overwrite r1
+    lines = [store(1, 1, 2), store(0, 1, 2), arithmetic(0, 1, 3, 5)]
+
+    def ready(cycle):
+        return cycle >= 60
+
+    partition = simulate(lines, lsu_ready=ready)
+    records = by_line(partition)
+    assert records[2].half_out[0] > records[1].half_out[0]
+
+    monkeypatch.setattr(Partition, "_older_read", lambda self, collector, cycle: True)
+    with pytest.raises(ModelError):
+        simulate(lines, lsu_ready=ready)
