@@ -349,13 +349,27 @@ class Partition:
             self.counters["dual_issued"] += 1
         self.pipes_selected = selected_pipes
 
-    def _older_read(self, collector, cycle):
+    def _older_read(self, collector, cycle, base_moves=None):
         for other in self.in_flight[collector.instruction.warp]:
             if other.order >= collector.order:
                 break
             done = other.complete_from[1]
-            if done is None or done > cycle:
-                return False
+            if done is not None and done <= cycle:
+                continue
+            if (base_moves is not None and other.record.paired
+                    and other.record.select == collector.record.select
+                    and self._finishing(other, cycle, base_moves)):
+                continue
+            return False
+        return True
+
+    def _finishing(self, other, cycle, base_moves):
+        if other.moved[0] is None and other not in base_moves:
+            return False
+        for index in range(len(other.instruction.sources)):
+            if other.landed[1][index] or other.granted[1][index] == cycle - 1:
+                continue
+            return False
         return True
 
     def _move(self, collector, half, cycle):
@@ -379,6 +393,16 @@ class Partition:
             self._depart(self.lsu_out.pop(0), LSU, cycle)
 
         # next halves into the output registers
+        base_moves = set()
+        for pipe in (ALU, LSU):
+            queue = self.queues[pipe]
+            if not queue or (pipe == LSU and not lsu_room):
+                continue
+            collector = queue[0]
+            start = collector.complete_from[0]
+            if (collector.moved[0] is None and start is not None and start <= cycle
+                    and self._older_read(collector, cycle)):
+                base_moves.add(collector)
         next_alu = None
         for pipe in (ALU, LSU):
             queue = self.queues[pipe]
@@ -388,7 +412,7 @@ class Partition:
             moved = None
             if collector.moved[0] is None:
                 start = collector.complete_from[0]
-                if start is not None and start <= cycle and self._older_read(collector, cycle):
+                if start is not None and start <= cycle and self._older_read(collector, cycle, base_moves):
                     moved = self._move(collector, 0, cycle)
             else:
                 start = collector.complete_from[1]

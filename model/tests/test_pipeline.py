@@ -84,10 +84,10 @@ def test_independent_second_entry_pairs():
     assert records[1].select == records[2].select == 15
     assert records[1].paired and records[2].paired
 
-    # the second entry waits for the head's operands, and its first half-1
-    # reads land while its half 0 is still in the slots
+    # the second entry's half 0 leaves in the cycle after the head's last
+    # half-1 read lands, so a conflict-free pair leaves together
     assert records[1].half_out == [20, 21]
-    assert records[2].half_out == [21, 23]
+    assert records[2].half_out == [20, 21]
 
 
 def test_greedy_keeps_the_last_warp_and_oldest_first_does_not():
@@ -116,6 +116,6 @@ def test_in_order_read_rule_is_what_keeps_operands_right(monkeypatch):
     records = by_line(partition)
     assert records[2].half_out[0] > records[1].half_out[0]
 
-    monkeypatch.setattr(Partition, "_older_read", lambda self, collector, cycle: True)
+    monkeypatch.setattr(Partition, "_older_read", lambda self, collector, cycle, base_moves=None: True)
     with pytest.raises(ModelError):
         simulate(lines, lsu_ready=ready)

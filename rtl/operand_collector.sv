@@ -1,0 +1,189 @@
+module operand_collector #(
+  parameter int NUM_COLLECTORS = 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  input  logic load,
+  input  logic [63:0] load_word,
+  input  logic [3:0] load_warp,
+  input  logic [NUM_COLLECTORS-1:0] load_older,
+  input  logic [NUM_COLLECTORS-1:0] loading,
+
+  input  logic [NUM_COLLECTORS-1:0] collector_busy,
+  input  logic [4*NUM_COLLECTORS-1:0] collector_warp,
+  input  logic [NUM_COLLECTORS-1:0] collector_all_read,
+  input  logic [NUM_COLLECTORS-1:0] collector_reads_finishing,
+
+  output logic busy,
+  output logic [63:0] word,
+  output logic [3:0] warp,
+  output logic [NUM_COLLECTORS-1:0] older,
+  output logic all_read,
+  output logic reads_finishing,
+
+  output logic [2:0] read_request,
+  output logic [11:0] read_bank,
+  output logic [23:0] read_row,
+  input  logic [2:0] read_grant,
+  input  logic [2:0] read_landing,
+
+  input  logic [1535:0] slot_data_in,
+  output logic [1535:0] slot_data,
+
+  output logic move_ready,
+  output logic move_ready_base,
+  input  logic move_take,
+  input  logic move_take_base
+);
+
+  // source decode on the issue bus
+  logic [6:0] warp_base;
+  logic [2:0] load_need;
+  logic [11:0] load_bank;
+  logic [20:0] load_row;
+  logic [NUM_COLLECTORS-1:0] same_warp;
+
+  assign warp_base = {load_warp, 3'b000} + {2'b00, load_warp, 1'b0};
+
+  for (genvar k = 0; k < 3; k++) begin : decode
+    logic [5:0] number;
+    logic [1:0] bank;
+
+    assign number = load_word[6*k+6 +: 6];
+    assign bank = load_warp[1:0] + number[1:0];
+    assign load_bank[4*k +: 4] = 4'b0001 << bank;
+    assign load_row[7*k +: 7] = warp_base + {3'b000, number[5:2]};
+
+    // source 2 of a load/store instruction is never read
+    if (k == 2) begin : third
+      assign load_need[k] = load_word[25+k] & (number < 6'd40) & ~load_word[28];
+    end else begin : first
+      assign load_need[k] = load_word[25+k] & (number < 6'd40);
+    end
+  end
+
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : others
+    assign same_warp[c] = collector_warp[4*c +: 4] == load_warp;
+  end
+
+  // instruction register
+  logic instruction_clk;
+  logic [20:0] row;
+
+  clock_gate instruction_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (instruction_clk)
+  );
+
+  always_ff @(posedge instruction_clk) begin
+    word <= load_word;
+    warp <= load_warp;
+    read_bank <= load_bank;
+    row <= load_row;
+  end
+
+  // read and move state
+  logic moved;
+  logic read_half;
+  logic first_half_in;
+  logic second_half_in;
+  logic accept;
+  logic war_clear;
+  logic war_clear_base;
+  logic [2:0] need;
+  logic [2:0] second_half_done;
+  logic [2:0] second_half_landed;
+  logic [2:0] remaining;
+  logic [2:0] slot_load;
+  logic [NUM_COLLECTORS-1:0] blockers;
+  logic [NUM_COLLECTORS-1:0] partner;
+
+  // a read that lands while first_half_in is high is a half-1 read, because first_half_in trails read_half by a cycle
+  assign accept = moved | move_take;
+  assign second_half_landed = second_half_done | (read_landing & {3{first_half_in & accept}});
+  assign remaining = read_request & ~read_grant;
+  assign slot_load = read_landing & {3{~first_half_in | accept}};
+
+  assign second_half_in = &(second_half_done | ~need);
+  assign all_read = busy & read_half & second_half_in;
+  assign move_ready = busy & (moved ? second_half_in : first_half_in & war_clear);
+  assign move_ready_base = busy & (moved ? second_half_in : first_half_in & war_clear_base);
+
+  // word 0 of a pair also counts as read in the cycle its last operands land, which lets both words leave
+  // in s+5. its own move comes from the base decision, which sees registered state only and so keeps the
+  // collectors free of combinational loops
+  assign reads_finishing = busy & read_half & (&(second_half_done | (read_landing & {3{first_half_in & (moved | move_take_base)}}) | ~need));
+  assign war_clear_base = ~|(blockers & ~collector_all_read);
+  assign war_clear = ~|(blockers & ~collector_all_read & ~(partner & collector_reads_finishing));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      moved <= 1'b0;
+      read_half <= 1'b0;
+      first_half_in <= 1'b0;
+      need <= 3'b000;
+      read_request <= 3'b000;
+      second_half_done <= 3'b000;
+      older <= '0;
+      blockers <= '0;
+      partner <= '0;
+    end else if (load) begin
+      busy <= 1'b1;
+      moved <= 1'b0;
+      read_half <= 1'b0;
+      first_half_in <= 1'b0;
+      need <= load_need;
+      read_request <= load_need;
+      second_half_done <= 3'b000;
+      older <= load_older;
+      // word 0 of a pair loads in the same cycle, so it is the one older collector that is not yet busy
+      partner <= load_older & ~collector_busy;
+      blockers <= (collector_busy & same_warp & ~collector_all_read) | (load_older & ~collector_busy);
+    end else if (busy) begin
+      busy <= ~(move_take & moved);
+      moved <= accept;
+      first_half_in <= read_half;
+      second_half_done <= second_half_landed;
+      older <= older & ~loading;
+      blockers <= blockers & ~collector_all_read;
+      if (!read_half) begin
+        read_half <= ~|remaining;
+        read_request <= (remaining == 3'b000) ? need : remaining;
+      end else begin
+        // half-1 data that lands before half 0 has left is dropped and read again
+        read_request <= remaining | (read_landing & {3{first_half_in & ~accept}});
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : requests
+    assign read_row[8*k +: 8] = {row[7*k +: 7], read_half};
+  end
+
+  // operand slots
+  for (genvar g = 0; g < 4; g++) begin : lanes
+    for (genvar k = 0; k < 3; k++) begin : sources
+      logic gated_clk;
+      logic [127:0] data;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (slot_load[k]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        data <= slot_data_in[512*k + 128*g +: 128];
+      end
+
+      assign slot_data[512*k + 128*g +: 128] = data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,273 @@
+module warp_scheduler #(
+  parameter int NUM_COLLECTORS = 4,
+  localparam int COLLECTOR_BITS = NUM_COLLECTORS > 1 ? $clog2(NUM_COLLECTORS) : 1
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic reset_early,
+  input  logic scan_en,
+
+  input  logic inst_valid,
+  input  logic [3:0] inst_warp,
+  input  logic [63:0] inst_word,
+  output logic [11:0] inst_ready,
+
+  input  logic config_valid,
+  input  logic config_oldest_first,
+  input  logic config_dual_issue,
+
+  input  logic hold_arith,
+  input  logic hold_all,
+
+  input  logic clear_alu_valid,
+  input  logic [3:0] clear_alu_warp,
+  input  logic [5:0] clear_alu_reg,
+  input  logic clear_load_valid,
+  input  logic [3:0] clear_load_warp,
+  input  logic [5:0] clear_load_reg,
+
+  input  logic [NUM_COLLECTORS-1:0] collector_free,
+
+  output logic [1:0] issue_valid,
+  output logic [3:0] issue_warp,
+  output logic [COLLECTOR_BITS-1:0] issue_collector_0,
+  output logic [COLLECTOR_BITS-1:0] issue_collector_1,
+  output logic [63:0] issue_word_0,
+  output logic [63:0] issue_word_1,
+
+  output logic [1:0] event_issued,
+  output logic event_dual,
+  output logic event_stall,
+  output logic event_discard
+);
+
+  localparam int WARPS = 12;
+
+  logic [WARPS-1:0] head_valid;
+  logic [WARPS-1:0] head_loaded;
+  logic [WARPS-1:0][63:0] head_word;
+  logic [WARPS-1:0][39:0] head_operands;
+  logic [WARPS-1:0][39:0] head_destination;
+  logic [WARPS-1:0] second_valid;
+  logic [WARPS-1:0][63:0] second_word;
+  logic [WARPS-1:0][39:0] second_operands;
+  logic [WARPS-1:0][39:0] second_destination;
+  logic held;
+  logic [WARPS-1:0] select;
+  logic [WARPS-1:0] pair_select;
+  logic [WARPS-1:0][39:0] set_pending;
+  logic [WARPS-1:0][39:0] pending_after_clear;
+
+  instruction_buffer buffer (
+    .clk                (clk),
+    .reset              (reset),
+    .reset_early        (reset_early),
+    .scan_en            (scan_en),
+    .inst_valid         (inst_valid),
+    .inst_warp          (inst_warp),
+    .inst_word          (inst_word),
+    .inst_ready         (inst_ready),
+    .config_valid       (config_valid),
+    .issue_head         (select),
+    .issue_second       (pair_select),
+    .head_valid         (head_valid),
+    .head_loaded        (head_loaded),
+    .head_word          (head_word),
+    .head_operands      (head_operands),
+    .head_destination   (head_destination),
+    .second_valid       (second_valid),
+    .second_word        (second_word),
+    .second_operands    (second_operands),
+    .second_destination (second_destination),
+    .held               (held),
+    .discard            (event_discard)
+  );
+
+  scoreboard board (
+    .clk                 (clk),
+    .reset               (reset),
+    .clear_alu_valid     (clear_alu_valid),
+    .clear_alu_warp      (clear_alu_warp),
+    .clear_alu_reg       (clear_alu_reg),
+    .clear_load_valid    (clear_load_valid),
+    .clear_load_warp     (clear_load_warp),
+    .clear_load_reg      (clear_load_reg),
+    .set_pending         (set_pending),
+    .pending_after_clear (pending_after_clear)
+  );
+
+  // collectors
+  logic [NUM_COLLECTORS-1:0] allocated;
+  logic [NUM_COLLECTORS-1:0] available;
+  logic [NUM_COLLECTORS-1:0] first_free;
+  logic [NUM_COLLECTORS-1:0] second_free;
+  logic [COLLECTOR_BITS-1:0] first_index;
+  logic [COLLECTOR_BITS-1:0] second_index;
+  logic one_available;
+  logic two_available;
+
+  assign available = collector_free & ~allocated;
+
+  always_comb begin
+    first_free = '0;
+    second_free = '0;
+    for (int c = NUM_COLLECTORS - 1; c >= 0; c--) begin
+      if (available[c]) begin
+        second_free = first_free;
+        first_free = '0;
+        first_free[c] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    first_index = '0;
+    second_index = '0;
+    for (int c = 0; c < NUM_COLLECTORS; c++) begin
+      if (first_free[c]) begin
+        first_index = first_index | COLLECTOR_BITS'(c);
+      end
+      if (second_free[c]) begin
+        second_index = second_index | COLLECTOR_BITS'(c);
+      end
+    end
+  end
+
+  assign one_available = |first_free;
+  assign two_available = |second_free;
+
+  // pipe slots and holds
+  logic [1:0] pipe_busy;
+  logic [1:0] pipe_open;
+
+  assign pipe_open[0] = !pipe_busy[0] && !hold_arith && !hold_all;
+  assign pipe_open[1] = !pipe_busy[1] && !hold_all;
+
+  // readiness and select
+  logic [WARPS-1:0] head_ready;
+  logic [WARPS-1:0] pair_ready;
+  logic [WARPS-1:0] head_pipe;
+  logic [WARPS-1:0] last_selected;
+  logic [WARPS-1:0] greedy;
+  logic [WARPS-1:0][WARPS-1:0] outranked;
+  logic selected_any;
+  logic pair_any;
+
+  // the last selected warp ranks above every other warp under greedy-then-oldest
+  assign greedy = last_selected & {WARPS{!config_oldest_first}};
+
+  for (genvar w = 0; w < WARPS; w++) begin : warps
+    logic second_pipe;
+    logic head_allowed;
+    logic head_blocked;
+    logic pair_allowed;
+    logic pair_pipe_open;
+    logic pair_blocked;
+    logic pair_overlap;
+
+    assign head_pipe[w] = head_word[w][28];
+    assign second_pipe = second_word[w][28];
+
+    assign head_allowed = config_valid && one_available && head_valid[w] && pipe_open[head_pipe[w]];
+    assign head_blocked = |(head_operands[w] & pending_after_clear[w]);
+    assign head_ready[w] = head_allowed && !head_blocked;
+
+    assign pair_allowed = config_dual_issue && two_available && second_valid[w];
+    assign pair_pipe_open = second_pipe != head_pipe[w] && pipe_open[second_pipe];
+    assign pair_overlap = |(second_operands[w] & head_destination[w] | second_destination[w] & head_operands[w]);
+    assign pair_blocked = |(second_operands[w] & pending_after_clear[w]);
+    assign pair_ready[w] = pair_allowed && pair_pipe_open && !pair_overlap && !pair_blocked;
+
+    assign select[w] = head_ready[w] && !(|(head_ready & outranked[w]));
+    assign pair_select[w] = select[w] && pair_ready[w];
+
+    assign set_pending[w] = head_destination[w] & {40{select[w]}} | second_destination[w] & {40{pair_select[w]}};
+  end
+
+  assign selected_any = |head_ready;
+  assign pair_any = |pair_select;
+
+  // age order
+  // a new head is younger than every present head, and of two new heads the lower warp is older
+  for (genvar v = 0; v < WARPS; v++) begin : ranks
+    for (genvar w = v + 1; w < WARPS; w++) begin : pairs
+      logic older;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          older <= 1'b0;
+        end else if (head_loaded[w]) begin
+          older <= 1'b1;
+        end else if (head_loaded[v]) begin
+          older <= 1'b0;
+        end
+      end
+
+      assign outranked[w][v] = greedy[v] || older && !greedy[w];
+      assign outranked[v][w] = greedy[w] || !older && !greedy[v];
+    end
+
+    assign outranked[v][v] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_selected <= '0;
+      pipe_busy <= '0;
+      allocated <= '0;
+    end else begin
+      if (selected_any) begin
+        last_selected <= select;
+      end
+      pipe_busy[0] <= |(select & ~head_pipe) || pair_any;
+      pipe_busy[1] <= |(select & head_pipe) || pair_any;
+      allocated <= first_free & {NUM_COLLECTORS{selected_any}} | second_free & {NUM_COLLECTORS{pair_any}};
+    end
+  end
+
+  // issue bus
+  logic [3:0] selected_warp;
+  logic [63:0] selected_head_word;
+  logic [63:0] selected_second_word;
+  logic issue_clock;
+
+  always_comb begin
+    selected_warp = '0;
+    selected_head_word = '0;
+    selected_second_word = '0;
+    for (int w = 0; w < WARPS; w++) begin
+      selected_warp = selected_warp | (select[w] ? 4'(w) : 4'd0);
+      selected_head_word = selected_head_word | head_word[w] & {64{select[w]}};
+      selected_second_word = selected_second_word | second_word[w] & {64{select[w]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid <= {pair_any, selected_any};
+    end
+  end
+
+  clock_gate issue_gate (
+    .clk         (clk),
+    .enable      (selected_any),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_warp <= selected_warp;
+    issue_collector_0 <= first_index;
+    issue_collector_1 <= second_index;
+    issue_word_0 <= selected_head_word;
+    issue_word_1 <= selected_second_word;
+  end
+
+  // events
+  assign event_issued = {pair_any, selected_any && !pair_any};
+  assign event_dual = pair_any;
+  assign event_stall = held && !selected_any;
+
+endmodule
