@@ -142,5 +142,10 @@ channels and over the macros, the macro read and bank arbitration within a
 cycle, and the 130 ps reserve for the ECO's 688 ps.
 
 The table covers the plan as reviewed. The rules added to the specification
-since then (dispatch in select order, the half-1 read rule and ``hold_all``)
-are not covered by it.
+since then are not covered by it and have had no independent review yet:
+dispatch in select order, the half-1 read rule, ``hold_all``, the collector
+counting free in the cycle its half 1 moves out, and the write-after-read wait
+narrowed to older readers of the destination. The last one replaces the
+in-order read rule that the review found sound, so that finding no longer
+applies until the new rule is reviewed. The testbench's program-order operand
+check covers it in every run.

@@ -179,15 +179,18 @@ dispatch port leaves as half 0 in cycle s+5 and as half 1 in cycle s+6 on the
 port of its pipe. Select to the first half at a pipe takes at most six cycles
 whenever neither the instruction nor an older instruction of its port or of
 its warp meets a bank conflict, and ``lsu_disp_ready`` stays high. Its
-collector is free for selection again from cycle s+6.
+collector is free for selection again from cycle s+5, the cycle in which its
+half 1 moves into the dispatch output register.
 
 Rules at both dispatch ports:
 
 - Half 0 of an instruction leaves before its half 1, on its pipe's port, and
   no half of another instruction leaves on that port between them.
 - Instructions leave each port in the order in which they were selected.
-- The first half of an instruction never leaves before every older
-  instruction of its warp, on either pipe, has read all its operands.
+- The first half of an instruction that writes a register never leaves
+  before every older instruction of its warp, on either pipe, that reads that
+  register has read all its operands. Older instructions that do not read it
+  do not hold it back.
 - Each counted source carries the value of that register and half in program
   order: the data of the last writeback of the register by an older
   instruction of the same warp or, if there is none since the environment last

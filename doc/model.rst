@@ -25,7 +25,9 @@ Each call of ``Partition.step`` is one core cycle. The model contains:
 - the discard and retry of a half-1 read that lands while half 0 is still in
   the slots,
 - the dispatch queues of both ports, including the rule that no first half
-  leaves before every older instruction of its warp has read its operands,
+  of a writer leaves before every older instruction of its warp that reads
+  its destination has read its operands, and the collector counting free in
+  the cycle its half 1 moves,
 - the load-return queue, ``ld_ret_ready`` and the starvation guard,
 - the event counters, and the frame handling of one ring station
   (``model/ring.py``).
@@ -93,19 +95,19 @@ Collectors  Instructions    Conflict cycles  Lost reads  Discarded   Select to f
             cycles          cycles                       reads per
                                                          instr.
 ==========  ==============  ===============  ==========  ==========  ==============
-2           274             290              1.25        0.14        7.29
-3           349             584              2.39        0.54        8.58
-4           382             834              4.09        1.19        10.47
+2           308             379              1.52        0.12        7.49
+3           381             697              2.86        0.43        8.85
+4           424             895              4.39        0.84        10.40
 ==========  ==============  ===============  ==========  ==========  ==============
 
-Every collector is busy in more than 99.5% of the window for all three
-counts, so the rate is the collector count divided by the time from select to
-free. Seeds 2 and 3 move the rates by less than 5. No count reaches the
+Every collector is busy in at least 98% of the window for all three counts,
+so the rate is the collector count divided by the time from select to free.
+Seeds 2 and 3 give 416 and 425 with four collectors. No count reaches the
 required one warp instruction per two cycles (500).
 
 The specification estimates about 430 to 470 for three collectors and about
 570 for four, from a hold of about seven cycles. The model holds a collector
-for 8.6 and 10.5 cycles, and the hold grows with the collector count because
+for 8.9 and 10.4 cycles, and the hold grows with the collector count because
 more collectors share the same four banks. Three effects that the estimate
 leaves out account for the difference:
 
@@ -113,26 +115,21 @@ leaves out account for the difference:
   of a result write one bank in consecutive cycles, so conflicts come in
   pairs.
 - Reads of older collectors win by age, so a young collector loses to reads
-  as well as to writes (2.4 and 4.1 lost requests per instruction, of
+  as well as to writes (2.9 and 4.4 lost requests per instruction, of
   either kind).
 - A half-1 read that lands while half 0 waits for its port or for an older
   instruction of its warp is discarded and read again, which takes a further
-  bank cycle (0.5 and 1.2 per instruction).
+  bank cycle (0.4 and 0.8 per instruction).
 
-Pairs are rare in this mix (about one per 1,000 cycles) because a pair needs
+Pairs are rare in this mix (about six per 1,000 cycles) because a pair needs
 two free collectors.
 
 Dispatch timing
 ---------------
 
-Two timings follow from the pipeline that the dispatch section of the
-Interface of warp_issue does not state. Both are checked by the tests.
+One timing follows from the pipeline that the dispatch section of the
+Interface of warp_issue does not state, and the tests check it.
 
-- The second entry of a pair selected in s leaves its port at s+6 and s+8 at
-  the earliest, even without a bank conflict. Its half 0 waits until the head
-  has read all its operands, and its first half-1 reads land while its half 0
-  is still in the slots, so they are discarded and read again. Its collector
-  is free from s+8.
 - An instruction that loses no bank request of its own can still reach its
   pipe later than six cycles after its select, because it leaves behind older
   instructions on the same port. On an all-arithmetic stream with random
@@ -152,10 +149,10 @@ The files ``tests/cases/select_order.*`` and
    python3 model/warp_issue_model.py case
 
 and ``case --check`` compares them with the model without writing. Both
-cases share one stimulus of 66 instructions over all 12 warps and use L = 6,
+cases share one stimulus of 63 instructions over all 12 warps and use L = 6,
 a load latency of 80 and ``NUM_COLLECTORS`` = 4. The first runs with control
 0x2 (greedy-then-oldest) and the second with 0x3 (oldest-first). The two
-expected orders differ in 30 of 66 places. The operation field of each word
+expected orders differ in 30 of 63 places. The operation field of each word
 holds its line number, so that every dispatched word names its line.
 ``python3 model/warp_issue_model.py trace select_order`` prints the select
 and dispatch cycles of every line.
@@ -181,7 +178,7 @@ no collector                warp 6, while a pair and a single issue of warps
                             5 and 8 hold three collectors
 ==========================  ==================================================
 
-Three pairs issue, with arithmetic and load/store heads. Thirteen selects
+Three pairs issue, with arithmetic and load/store heads. Twelve selects
 use a register whose half-1 clear arrives in the same cycle, through load
 returns and arithmetic writebacks. The two policies order the arithmetic
 spacers on warps 0 and 1, the closing arithmetic stream on warps 0, 1 and 3,
@@ -205,7 +202,9 @@ seconds:
 
 They cover the hand-worked timings of the Interface of warp_issue (half 0 in
 s+5, dependent issue in n+1 after a half-1 writeback in n, the pipe slot,
-collector reuse in s+6, the write-after-write pair, both select policies),
+collector reuse in s+5, the write-after-write pair, the conflict-free pair
+leaving in s+5, the write-after-read wait on older readers of the destination
+only, both select policies),
 the starvation bounds with the guard and without it, the answered ring frame,
-the program-order check with the in-order read rule removed, and the
+the program-order check with the read-before-write rule removed, and the
 committed case files against the model.

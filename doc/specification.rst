@@ -170,10 +170,11 @@ instruction ports (``inst_valid``, ``inst_warp``, ``inst_word``,
    * - ``collector_free``
      - C
      - collectors, scheduler
-     - registered. Bit c is high when collector c holds no instruction. It
-       is low from s+2 until half 1 has moved into the dispatch output
-       register and rises in the next cycle (s+6 at best). The scheduler
-       masks in s+1 the collectors it chose in s.
+     - decoded from registers only. Bit c is high when collector c holds no
+       instruction or moves its half 1 into the dispatch output register in
+       this cycle. It is low from s+2 and rises in the cycle of that move
+       (s+5 at best). The scheduler masks in s+1 the collectors it chose in
+       s.
    * - ``clear_alu_valid``, ``clear_alu_warp``, ``clear_alu_reg``
      - 1, 4, 6
      - operand side, scheduler
@@ -251,9 +252,9 @@ s+3                                                        read data crosses the
                                                            read was granted in s+2
 s+4                                                        half 0 moves into the dispatch output register, half-1
                                                            data lands in the slots at the same edge
-s+5                                                        half 0 at the pins, half 1 moves into the output
+s+5    collector can be selected again                     half 0 at the pins, half 1 moves into the output
                                                            register
-s+6    collector can be selected again                     half 1 at the pins, ``collector_free`` high
+s+6                                                        half 1 at the pins
 =====  ==================================================  =====================================================
 
 The macro is the pipeline register between s+2 and s+3. Its read takes
@@ -290,15 +291,22 @@ Dispatch order
 Each dispatch port serves collectors in select order, through a queue per
 pipe. The head of the queue moves its half 0 into the output register when
 its data is complete and every older instruction of its warp, on either pipe,
-has read all its operands (both halves landed). Its half 1 follows, and no
-other instruction uses that port between the two halves. The in-order read
-rule closes the write-after-read hazard that a stalled load/store instruction
-would otherwise open.
+that reads its destination has read all its operands (both halves landed).
+Its half 1 follows, and no other instruction uses that port between the two
+halves. The read-before-write rule closes the write-after-read hazard that a
+stalled load/store instruction would otherwise open. Each collector compares
+the destination of the instruction it loads in s+1 with the counted sources
+of the busy collectors of the same warp and keeps only those as blockers.
+The second entry of a pair is never blocked by its head, because the pairing
+check already refuses a second entry that writes a register the head reads,
+so a conflict-free pair leaves both ports in s+5 and s+6.
 
 The arithmetic port never stalls. The load/store output register holds its
 half until ``lsu_disp_ready`` is high, and the skid buffer behind it keeps
 ``lsu_disp_ready`` (500 ps into the cycle) on register enables only. The
-collector's free flag is registered for the same reason.
+collector's free flag is decoded from registers only for the same reason. A
+collector whose half 1 moves in cycle t counts free for the select in t,
+because the issue bus loads it at the end of t+1, after the move.
 
 Select to the first half takes at most six cycles when no bank conflict
 delays the instruction, an older instruction on its port or an older
@@ -355,10 +363,9 @@ two-source mix. The testbench measures it as
 ``bench_warp_instructions_per_kilocycle``, which must be at least 500.
 
 A collector is held from select until its half 1 has moved into the output
-register. With the registered free flag it can be selected again six cycles
-after the last time. C collectors therefore give at most C/6 warp
-instructions a cycle. Three give exactly 0.5 with no bank conflict, which
-leaves no margin.
+register, and it counts free in the cycle of that move. It can therefore be
+selected again five cycles after the last time, and C collectors give at most
+C/5 warp instructions a cycle. Three give 0.6 with no bank conflict.
 
 An instruction of the two-source mix reads two sources and writes one
 destination, two halves each. At 0.5 warp instructions a cycle the banks
@@ -368,14 +375,14 @@ a quarter of the cycles. A read round over two banks then slips with
 probability 1 - (3/4)^2 = 0.44. With two rounds an instruction, this adds
 about 0.5 to 0.9 cycles. A quarter of instructions have both sources in one
 bank, whose reads then take two cycles a round, which adds about 0.5 cycles
-more. A collector is held about seven cycles.
+more. A collector is held about six cycles.
 
 ===============  ===============  ==============================
 Collectors       Hold, cycles     Warp instructions a cycle
 ===============  ===============  ==============================
-3                6 (no conflict)  0.50
-3                about 7          3/7 = 0.43
-4                about 7          4/7 = 0.57
+3                5 (no conflict)  0.60
+3                about 6          3/6 = 0.50
+4                about 6          4/6 = 0.67
 ===============  ===============  ==============================
 
 Three collectors miss the rate, so ``NUM_COLLECTORS`` is 4, within the
@@ -387,10 +394,10 @@ padded or cut.
 ===================================  ===============  ===================================
 Figure                               Value            Source
 ===================================  ===============  ===================================
-rate, 3 collectors, model            to be measured   reference model, two-source mix
-rate, 4 collectors, model            to be measured   reference model, two-source mix
-rate, 3 collectors, testbench        to be measured   ``+test=workload``, C = 3
-rate, 4 collectors, testbench        to be measured   ``+test=workload``, C = 4
+rate, 3 collectors, model            381              reference model, two-source mix
+rate, 4 collectors, model            424              reference model, two-source mix
+rate, 3 collectors, testbench        not measured     ``+test=workload``, C = 3
+rate, 4 collectors, testbench        419              ``+test=workload``, C = 4
 synthesized cells, 4 collectors      to be measured   run ``synth_1`` (first synthesis)
 ===================================  ===============  ===================================
 

@@ -219,8 +219,9 @@ class Partition:
                 self.load_queue.popleft()
 
         self._arbitrate_reads(cycle, claimed)
-        self._select(cycle)
+
         self._dispatch(cycle, inputs.lsu_disp_ready)
+        self._select(cycle)
         self._land_half1_reads(cycle)
         self._take_instruction(cycle, inputs.inst)
         self._take_writebacks(cycle, inputs)
@@ -349,27 +350,16 @@ class Partition:
             self.counters["dual_issued"] += 1
         self.pipes_selected = selected_pipes
 
-    def _older_read(self, collector, cycle, base_moves=None):
+    def _older_read(self, collector, cycle):
+        # only older instructions of the warp that read this destination must have read all operands
         for other in self.in_flight[collector.instruction.warp]:
             if other.order >= collector.order:
                 break
+            if not other.instruction.source_mask & collector.instruction.dest_mask:
+                continue
             done = other.complete_from[1]
-            if done is not None and done <= cycle:
-                continue
-            if (base_moves is not None and other.record.paired
-                    and other.record.select == collector.record.select
-                    and self._finishing(other, cycle, base_moves)):
-                continue
-            return False
-        return True
-
-    def _finishing(self, other, cycle, base_moves):
-        if other.moved[0] is None and other not in base_moves:
-            return False
-        for index in range(len(other.instruction.sources)):
-            if other.landed[1][index] or other.granted[1][index] == cycle - 1:
-                continue
-            return False
+            if done is None or done > cycle:
+                return False
         return True
 
     def _move(self, collector, half, cycle):
@@ -393,16 +383,6 @@ class Partition:
             self._depart(self.lsu_out.pop(0), LSU, cycle)
 
         # next halves into the output registers
-        base_moves = set()
-        for pipe in (ALU, LSU):
-            queue = self.queues[pipe]
-            if not queue or (pipe == LSU and not lsu_room):
-                continue
-            collector = queue[0]
-            start = collector.complete_from[0]
-            if (collector.moved[0] is None and start is not None and start <= cycle
-                    and self._older_read(collector, cycle)):
-                base_moves.add(collector)
         next_alu = None
         for pipe in (ALU, LSU):
             queue = self.queues[pipe]
@@ -412,13 +392,14 @@ class Partition:
             moved = None
             if collector.moved[0] is None:
                 start = collector.complete_from[0]
-                if start is not None and start <= cycle and self._older_read(collector, cycle, base_moves):
+                if start is not None and start <= cycle and self._older_read(collector, cycle):
                     moved = self._move(collector, 0, cycle)
             else:
                 start = collector.complete_from[1]
                 if start is not None and start <= cycle:
+                    # the collector counts free for a select in this same cycle
                     moved = self._move(collector, 1, cycle)
-                    collector.free_from = cycle + 1
+                    collector.free_from = cycle
                     queue.popleft()
                     self.in_flight[collector.instruction.warp].remove(collector)
             if moved is None:

@@ -10,10 +10,10 @@ module alu_dispatch #(
   input  logic [COLLECTOR_BITS-1:0] push_collector,
 
   input  logic [NUM_COLLECTORS-1:0] move_ready,
-  input  logic [NUM_COLLECTORS-1:0] move_ready_base,
+  input  logic [NUM_COLLECTORS-1:0] half1_ready,
   output logic [NUM_COLLECTORS-1:0] head,
   output logic [NUM_COLLECTORS-1:0] take,
-  output logic [NUM_COLLECTORS-1:0] take_base,
+  output logic [NUM_COLLECTORS-1:0] release_collector,
 
   input  logic [63:0] head_word,
   input  logic [3:0] head_warp,
@@ -49,9 +49,11 @@ module alu_dispatch #(
 
   assign move = |(head & move_ready);
   assign take = head & {NUM_COLLECTORS{move}};
-  assign take_base = head & {NUM_COLLECTORS{|(head & move_ready_base)}};
   assign pop = move & second_half;
   assign remaining = count - COUNT_BITS'(pop);
+
+  // registers only, so the release reaches the scheduler without the write-after-read check
+  assign release_collector = head & {NUM_COLLECTORS{second_half & (|(head & half1_ready))}};
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < NUM_COLLECTORS; entry++) begin

@@ -13,15 +13,16 @@ module operand_collector #(
 
   input  logic [NUM_COLLECTORS-1:0] collector_busy,
   input  logic [4*NUM_COLLECTORS-1:0] collector_warp,
+  input  logic [64*NUM_COLLECTORS-1:0] collector_word,
+  input  logic [3*NUM_COLLECTORS-1:0] collector_need,
   input  logic [NUM_COLLECTORS-1:0] collector_all_read,
-  input  logic [NUM_COLLECTORS-1:0] collector_reads_finishing,
 
   output logic busy,
   output logic [63:0] word,
   output logic [3:0] warp,
+  output logic [2:0] need,
   output logic [NUM_COLLECTORS-1:0] older,
   output logic all_read,
-  output logic reads_finishing,
 
   output logic [2:0] read_request,
   output logic [11:0] read_bank,
@@ -33,9 +34,8 @@ module operand_collector #(
   output logic [1535:0] slot_data,
 
   output logic move_ready,
-  output logic move_ready_base,
-  input  logic move_take,
-  input  logic move_take_base
+  output logic half1_ready,
+  input  logic move_take
 );
 
   // source decode on the issue bus
@@ -44,6 +44,8 @@ module operand_collector #(
   logic [11:0] load_bank;
   logic [20:0] load_row;
   logic [NUM_COLLECTORS-1:0] same_warp;
+  logic [NUM_COLLECTORS-1:0] reads_destination;
+  logic load_writes;
 
   assign warp_base = {load_warp, 3'b000} + {2'b00, load_warp, 1'b0};
 
@@ -64,8 +66,18 @@ module operand_collector #(
     end
   end
 
+  assign load_writes = load_word[24] & (load_word[5:0] < 6'd40);
+
+  // older instructions that read this destination
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : others
+    logic [2:0] match;
+
+    for (genvar k = 0; k < 3; k++) begin : sources
+      assign match[k] = collector_need[3*c + k] & (collector_word[64*c + 6*k + 6 +: 6] == load_word[5:0]);
+    end
+
     assign same_warp[c] = collector_warp[4*c +: 4] == load_warp;
+    assign reads_destination[c] = load_writes & (|match);
   end
 
   // instruction register
@@ -93,14 +105,11 @@ module operand_collector #(
   logic second_half_in;
   logic accept;
   logic war_clear;
-  logic war_clear_base;
-  logic [2:0] need;
   logic [2:0] second_half_done;
   logic [2:0] second_half_landed;
   logic [2:0] remaining;
   logic [2:0] slot_load;
   logic [NUM_COLLECTORS-1:0] blockers;
-  logic [NUM_COLLECTORS-1:0] partner;
 
   // a read that lands while first_half_in is high is a half-1 read, because first_half_in trails read_half by a cycle
   assign accept = moved | move_take;
@@ -111,14 +120,8 @@ module operand_collector #(
   assign second_half_in = &(second_half_done | ~need);
   assign all_read = busy & read_half & second_half_in;
   assign move_ready = busy & (moved ? second_half_in : first_half_in & war_clear);
-  assign move_ready_base = busy & (moved ? second_half_in : first_half_in & war_clear_base);
-
-  // word 0 of a pair also counts as read in the cycle its last operands land, which lets both words leave
-  // in s+5. its own move comes from the base decision, which sees registered state only and so keeps the
-  // collectors free of combinational loops
-  assign reads_finishing = busy & read_half & (&(second_half_done | (read_landing & {3{first_half_in & (moved | move_take_base)}}) | ~need));
-  assign war_clear_base = ~|(blockers & ~collector_all_read);
-  assign war_clear = ~|(blockers & ~collector_all_read & ~(partner & collector_reads_finishing));
+  assign half1_ready = busy & moved & second_half_in;
+  assign war_clear = ~|(blockers & ~collector_all_read);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,7 +134,6 @@ module operand_collector #(
       second_half_done <= 3'b000;
       older <= '0;
       blockers <= '0;
-      partner <= '0;
     end else if (load) begin
       busy <= 1'b1;
       moved <= 1'b0;
@@ -141,9 +143,8 @@ module operand_collector #(
       read_request <= load_need;
       second_half_done <= 3'b000;
       older <= load_older;
-      // word 0 of a pair loads in the same cycle, so it is the one older collector that is not yet busy
-      partner <= load_older & ~collector_busy;
-      blockers <= (collector_busy & same_warp & ~collector_all_read) | (load_older & ~collector_busy);
+      // word 0 of a pair never reads the destination of word 1, so only busy collectors can block
+      blockers <= collector_busy & same_warp & ~collector_all_read & reads_destination;
     end else if (busy) begin
       busy <= ~(move_take & moved);
       moved <= accept;

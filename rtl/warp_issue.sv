@@ -284,12 +284,12 @@ module warp_issue #(
   logic [NUM_COLLECTORS-1:0] collector_load;
   logic [NUM_COLLECTORS-1:0] collector_busy;
   logic [NUM_COLLECTORS-1:0] collector_all_read;
-  logic [NUM_COLLECTORS-1:0] collector_reads_finishing;
   logic [NUM_COLLECTORS-1:0] collector_move_ready;
-  logic [NUM_COLLECTORS-1:0] collector_move_ready_base;
+  logic [NUM_COLLECTORS-1:0] collector_half1_ready;
   logic [NUM_COLLECTORS-1:0] collector_take;
-  logic [NUM_COLLECTORS-1:0] collector_take_base;
+  logic [NUM_COLLECTORS-1:0] collector_release;
   logic [4*NUM_COLLECTORS-1:0] collector_warp;
+  logic [3*NUM_COLLECTORS-1:0] collector_need;
   logic [64*NUM_COLLECTORS-1:0] collector_word;
   logic [1536*NUM_COLLECTORS-1:0] slot_data_in;
   logic [1536*NUM_COLLECTORS-1:0] slot_data;
@@ -297,8 +297,8 @@ module warp_issue #(
   logic [NUM_COLLECTORS-1:0] lsu_head;
   logic [NUM_COLLECTORS-1:0] alu_take;
   logic [NUM_COLLECTORS-1:0] lsu_take;
-  logic [NUM_COLLECTORS-1:0] alu_take_base;
-  logic [NUM_COLLECTORS-1:0] lsu_take_base;
+  logic [NUM_COLLECTORS-1:0] alu_release;
+  logic [NUM_COLLECTORS-1:0] lsu_release;
 
   always_comb begin
     for (int c = 0; c < NUM_COLLECTORS; c++) begin
@@ -308,7 +308,9 @@ module warp_issue #(
   end
 
   assign collector_load = first_load | second_load;
-  assign collector_free = ~collector_busy;
+  // a collector whose half 1 moves to its port in this cycle can be selected again now, because
+  // the issue bus loads it a cycle later
+  assign collector_free = ~collector_busy | collector_release;
 
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : collectors
     logic [63:0] load_word;
@@ -331,14 +333,15 @@ module warp_issue #(
       .loading                   (collector_load),
       .collector_busy            (collector_busy),
       .collector_warp            (collector_warp),
+      .collector_word            (collector_word),
+      .collector_need            (collector_need),
       .collector_all_read        (collector_all_read),
-      .collector_reads_finishing (collector_reads_finishing),
       .busy                      (collector_busy[c]),
       .word                      (collector_word[64*c +: 64]),
       .warp                      (collector_warp[4*c +: 4]),
+      .need                      (collector_need[3*c +: 3]),
       .older                     (collector_older[NUM_COLLECTORS*c +: NUM_COLLECTORS]),
       .all_read                  (collector_all_read[c]),
-      .reads_finishing           (collector_reads_finishing[c]),
       .read_request              (read_request[3*c +: 3]),
       .read_bank                 (read_bank[12*c +: 12]),
       .read_row                  (read_row[24*c +: 24]),
@@ -347,9 +350,8 @@ module warp_issue #(
       .slot_data_in              (slot_data_in[1536*c +: 1536]),
       .slot_data                 (slot_data[1536*c +: 1536]),
       .move_ready                (collector_move_ready[c]),
-      .move_ready_base           (collector_move_ready_base[c]),
-      .move_take                 (collector_take[c]),
-      .move_take_base            (collector_take_base[c])
+      .half1_ready               (collector_half1_ready[c]),
+      .move_take                 (collector_take[c])
     );
   end
 
@@ -435,7 +437,7 @@ module warp_issue #(
   end
 
   assign collector_take = alu_take | lsu_take;
-  assign collector_take_base = alu_take_base | lsu_take_base;
+  assign collector_release = alu_release | lsu_release;
 
   alu_dispatch #(
     .NUM_COLLECTORS (NUM_COLLECTORS)
@@ -445,11 +447,11 @@ module warp_issue #(
     .scan_en         (scan_en),
     .push            (alu_push),
     .push_collector  (alu_push_collector),
-    .move_ready      (collector_move_ready),
-    .move_ready_base (collector_move_ready_base),
-    .head            (alu_head),
-    .take            (alu_take),
-    .take_base       (alu_take_base),
+    .move_ready        (collector_move_ready),
+    .half1_ready       (collector_half1_ready),
+    .head              (alu_head),
+    .take              (alu_take),
+    .release_collector (alu_release),
     .head_word       (alu_word),
     .head_warp       (alu_warp),
     .head_operands   (alu_operands),
@@ -471,11 +473,11 @@ module warp_issue #(
     .scan_en         (scan_en),
     .push            (lsu_push),
     .push_collector  (lsu_push_collector),
-    .move_ready      (collector_move_ready),
-    .move_ready_base (collector_move_ready_base),
-    .head            (lsu_head),
-    .take            (lsu_take),
-    .take_base       (lsu_take_base),
+    .move_ready        (collector_move_ready),
+    .half1_ready       (collector_half1_ready),
+    .head              (lsu_head),
+    .take              (lsu_take),
+    .release_collector (lsu_release),
     .head_word       (lsu_word),
     .head_warp       (lsu_warp),
     .head_operands   (lsu_operands),

@@ -10,7 +10,9 @@ def test_unconflicted_instruction_leaves_at_s5_and_s6():
 
     assert record.select == 2
     assert record.half_out == [7, 8]
-    assert partition.collectors[record.collector].free_from == 8
+
+    # free for a select in the cycle its half 1 moves to the output register
+    assert partition.collectors[record.collector].free_from == 7
 
 
 def test_inst_ready_follows_held_count():
@@ -49,14 +51,15 @@ def test_other_pipe_fills_the_slot():
     assert [records[line].half_out[0] for line in range(3)] == [7, 8, 9]
 
 
-def test_collector_reused_from_s6():
+def test_collector_reused_from_s5():
     lines = [arithmetic(0, 3, 1, 2), store(1, 2, 3), arithmetic(2, 5, 3, 0)]
     records = by_line(simulate(lines, collectors=2))
 
     assert records[0].select == 2
     assert records[1].select == 3
-    assert records[2].select == 2 + 6
+    assert records[2].select == 2 + 5
     assert records[2].collector == records[0].collector
+    assert records[2].half_out == [12, 13]
 
 
 def test_write_after_write_pair_issues_singly():
@@ -84,8 +87,8 @@ def test_independent_second_entry_pairs():
     assert records[1].select == records[2].select == 15
     assert records[1].paired and records[2].paired
 
-    # the second entry's half 0 leaves in the cycle after the head's last
-    # half-1 read lands, so a conflict-free pair leaves together
+    # the second entry never writes what the head reads, so it waits for no
+    # read of the head and a conflict-free pair leaves together
     assert records[1].half_out == [20, 21]
     assert records[2].half_out == [20, 21]
 
@@ -116,6 +119,23 @@ def test_in_order_read_rule_is_what_keeps_operands_right(monkeypatch):
     records = by_line(partition)
     assert records[2].half_out[0] > records[1].half_out[0]
 
-    monkeypatch.setattr(Partition, "_older_read", lambda self, collector, cycle, base_moves=None: True)
+    monkeypatch.setattr(Partition, "_older_read", lambda self, collector, cycle: True)
     with pytest.raises(ModelError):
         simulate(lines, lsu_ready=ready)
+
+
+def test_younger_writer_waits_only_for_older_readers_of_its_destination():
+    # the store of warp 0 is stalled at the port, so its reads of r1 and r2
+    # cannot finish before cycle 60
+    stalled = [store(1, 1, 2), store(0, 1, 2)]
+
+    def ready(cycle):
+        return cycle >= 60
+
+    # r9 is read by no older instruction, so the writer leaves long before the store
+    free = by_line(simulate(stalled + [arithmetic(0, 9, 3, 5)], lsu_ready=ready))
+    assert free[2].half_out[1] < 20 < free[1].half_out[0]
+
+    # r2 is read by the stalled store, so the writer waits for its half-1 reads
+    blocked = by_line(simulate(stalled + [arithmetic(0, 2, 3, 5)], lsu_ready=ready))
+    assert blocked[2].half_out[0] > blocked[1].half_out[0]
