@@ -109,3 +109,15 @@ in the cycle after it was taken, and the testbench's pairing runs expect that
 timing. Bank-aware select adds gate levels to the one-cycle issue loop, and
 the parked read adds a 512-bit select at both dispatch ports (about 3,700
 cells). The shortfall stays listed in signoff/pending.
+
+A second ranking, on the same kind of scratch model, tried to reach 500 while
+keeping the load-return rules of the interface. Bank-aware select and the
+parked read together gave 465, and adding the certain-to-leave half-1 rule,
+the arithmetic early free and one read for a repeated source gave 490. Reads
+that pass a load return only after it has lost a cycle gave 499 (seeds 499,
+494 and 504). Every set above 500 needs reads ahead of load returns, which
+keeps ``ld_ret_ready`` low in 54 to 65% of cycles. Because the testbench runs
+about 1% below the model, the 499 and 501 sets would likely still measure
+under 500. Reaching the goal therefore needs an interface change for load
+returns, then bank-aware select (about four gate levels in the issue loop,
+estimated by hand) and the parked read. That work is not started.
