@@ -14,10 +14,14 @@ first mismatch.
 
 ``clk`` runs at the period given by ``+period_ns``. ``ring_clk`` runs at
 10 ns and starts 3.37 ns after time zero, so its edges never meet those of
-``clk``. Both resets are held low at the start, the core reset for 80 core
-cycles so that it ends after the ring reset. Inputs are driven at the falling
-edge of their clock, and the partition is sampled just before each rising
-edge.
+``clk``. In the ring run it runs at 10.05 ns instead. The phase between the
+two clocks then moves by 0.05 ns every ring cycle and passes through a whole
+core period every 25 ring cycles, so the counter and configuration crossings
+meet every phase. The edges still never meet, because every ring edge then
+falls 20 ps past a multiple of 25 ps. Both resets are held low at the start,
+the core reset for 80 core cycles so that it ends after the ring reset.
+Inputs are driven at the falling edge of their clock, and the partition is
+sampled just before each rising edge.
 
 The testbench models the environment of the partition.
 
@@ -32,8 +36,9 @@ arithmetic pipe               takes every half and returns it as an arithmetic
                               writeback exactly L = 6 cycles later, for
                               instructions with a counted destination (in the
                               random run also for destinations 40 to 63).
-load/store pipe               drives ``lsu_disp_ready`` high, at random, or in
-                              low stretches of 150 to 500 cycles. Each half of
+load/store pipe               drives ``lsu_disp_ready`` high, at random, in
+                              low stretches of 150 to 500 cycles, or low
+                              throughout a hold case. Each half of
                               a load returns 20 cycles after it left
                               (5 to 34 in the random run), half 0 first,
                               honouring ``ld_ret_ready``. Stores return
@@ -42,6 +47,8 @@ ring master                   one stop on the chain, which sends one frame
                               and checks it in the next ring cycle.
 initialisation writes         arithmetic writebacks to every register the
                               runs read, at the start and after a core reset.
+                              The starve run also writes registers of warp 8
+                              that no instruction reads, to keep one bank busy.
 ============================  =================================================
 
 A register value is a 64-bit seed spread over the 16 lanes. Results are
@@ -90,8 +97,8 @@ initialisation write. The following are checked in every cycle.
 - A frame sent with ``hops`` zero returns with ``hops`` all ones and, for a
   write, unchanged data. Any other frame returns with ``hops`` one lower and
   nothing else changed.
-- A run fails when it makes no progress for 3,000 cycles, or when it passes
-  60,000 cycles.
+- A run fails when it makes no progress for 3,000 cycles while work is
+  outstanding, or when it passes 60,000 cycles.
 
 Runs
 ----
@@ -111,7 +118,13 @@ Run                           Finding      Checks
                                            leave as half 0 in cycle n+6 exactly, through
                                            each source slot, from arithmetic to arithmetic,
                                            load to arithmetic, arithmetic to load and load
-                                           to store.
+                                           to store. Then, for each of the 40 registers,
+                                           all 12 warps hold a load pending on it with a
+                                           store reading it behind. The returns are
+                                           released one warp at a time, starting at a
+                                           different warp for each register. Each must
+                                           release its own store in n+6, and no store may
+                                           leave before its own load has returned.
 ``+test=dual``                R2           A held load keeps the head waiting until both
                                            entries are in the buffer. Three pairs must
                                            leave together in n+6. The R2 pair ``LD r8,[r4]``
@@ -119,7 +132,11 @@ Run                           Finding      Checks
                                            reads the head's destination, writes its source,
                                            same pipe, pending source, dual issue off, pipe
                                            selected in the previous cycle) must issue
-                                           singly. ``dual issued`` is read after each case.
+                                           singly. Then one pair in each of the 12 warps
+                                           (arithmetic with load, store with arithmetic,
+                                           load with arithmetic, in turn) must leave
+                                           together in n+6. ``dual issued`` is read after
+                                           each case.
 ``+test=conflicts``                        Sources confined to two banks, mostly one, with
                                            random ``lsu_disp_ready``. An arithmetic
                                            writeback and a load return to the same register
@@ -142,7 +159,19 @@ Run                           Finding      Checks
                                            stores reading bank 0, with the select inferred
                                            as above, at T = 16 and T = 4. Half 0 must leave
                                            within s + 5 + (T + L + 2C + 8), half 1 within
-                                           s + 6 + 2 (T + L + 2C + 8).
+                                           s + 6 + 2 (T + L + 2C + 8). Then hold cases: a
+                                           read of bank 0 by warp 3 starves while bank 0
+                                           is written in every cycle for 72 cycles, and
+                                           stores stalled at the load/store port keep 0, 1
+                                           or 2 collectors busy, so the read sits in each
+                                           source slot of the first three collectors in
+                                           turn. When a load return took the bank in the
+                                           one free cycle ahead of the read, a full warp
+                                           with a store at its head must not be selected
+                                           (``inst_ready`` stays low) until the cycle after
+                                           the last write. Without the load return, only
+                                           arithmetic is held, and the store must be
+                                           selected before the writes end.
 ``+test=core_reset``          R7, R9       Non-default settings (oldest-first, dual issue
                                            off, T = 12), then the core alone is reset in
                                            traffic while offers and writebacks continue. A
@@ -157,7 +186,10 @@ Run                           Finding      Checks
                                            in traffic lie between the counts of 12 ring
                                            cycles earlier and now. With dual issue off
                                            ``dual issued`` stays still, and with it on it
-                                           rises.
+                                           rises. Once quiet, ``issued``, ``arithmetic
+                                           out``, ``load/store out``, ``load waits`` and
+                                           ``discarded`` are each read 36 times back to
+                                           back and must be exact every time.
 ``+test=ring_reset``          R8           The ring alone is reset in traffic with a frame
                                            in every ring cycle around it. Frames presented
                                            in A+1 to B are neither answered nor forwarded,
@@ -181,35 +213,67 @@ Run                           Finding      Checks
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.
 
-The twelve runs take about 2.5 s together on this machine, and the testbench
-builds in about 50 s.
+The twelve runs take about 1.3 s together on this machine, and the testbench
+builds in about 45 s.
 
 Results
 -------
 
 On the RTL as last run (``signoff run signoff/warp_issue.toml --only
-design,bench``), ten runs pass and two fail.
+bench,mutants``), all twelve runs pass.
 
 =============================  =========  ==========================================
 Run                            Result     Note
 =============================  =========  ==========================================
-``+test=workload``             pass       388 warp instructions a kilocycle,
+``+test=workload``             pass       381 warp instructions a kilocycle,
                                           against the specification's 500
-``+test=latency``              fail       half 1 leaves in s+7 behind a back-to-back
-                                          arithmetic instruction, then R3 fails
-``+test=select_order``         fail       the same late half 1 (line 1, case cycle
-                                          11 instead of 10), and dispatch 8 is then
-                                          line 16 instead of line 14
+``+test=latency``              pass       1,543 selects inferred, longest select to
+                                          half 0 5 cycles
+``+test=starve``               pass       ``ld_ret_ready`` low for at most 31 cycles
+                                          (bound 40), select to half 0 of a bank 0
+                                          reader at most 34 cycles (bound 43)
 every other run                pass
 =============================  =========  ==========================================
 
 The workload figure agrees with the reference model, which gives 382 for four
-collectors on the same mix. Both failing runs are listed in ``tb/pending``.
-In the starve run the longest stretch of ``ld_ret_ready`` low was 4 cycles
-and the longest select to half 0 of a bank 0 reader 9 cycles, against bounds
-of 40 and 43 (31 at T = 4), so the guard was hardly needed at the write rate
-the RTL now reaches. The mutant check was started once and stopped at its
-first step, because it needs every run to pass without a mutant.
+collectors on the same mix.
+
+The mutant check catches 28 of the 30 drawn mutants (26 are required) and 20
+of the 20 control mutants. Six drawn mutants survived the previous testbench.
+Four are now caught, and two change nothing that can be seen at the ports.
+
+======  ==============================================  ============================
+Mutant  Change                                          Outcome
+======  ==============================================  ============================
+5       lost-to-load flag of collector 2, source 1,     caught by the starve run,
+        inverted in the starvation guard                hold case with two
+                                                        collectors occupied
+26      load-return clear of register 18 of warp 11     caught by the dependent run,
+        taken from other warps instead of its own       shared-register loads
+28      bit 5 of the counter snapshot inverted          caught by the ring run, on
+        (``issued``)                                    the drifting ring clock
+29      pairing of warp 5 always blocked                caught by the dual run,
+                                                        pair in every warp
+8       entry 1 of the arithmetic port queue loaded     not observable
+        without a push
+24      head of warp 10 allowed before the              not observable
+        configuration is taken
+======  ==============================================  ============================
+
+Mutant 28 toggles the snapshot bit in every core cycle that it holds, so the
+value read depends only on how many core cycles pass before the ring side
+captures it. With ``ring_clk`` at exactly 8 core periods that count never
+changes, which is why the ring run uses a drifting ring clock.
+
+Mutant 8 writes entry 1 of the queue whenever exactly one instruction stays
+queued. Entry 1 is read only while two or more instructions are queued, and
+the queue can grow to two only through a push that writes entry 1 again, so
+the stale value never reaches the port. Mutant 24 lets warp 10's head be
+selected without the configuration. A head exists only after an instruction
+has been taken, ``inst_ready`` rises only a cycle after the configuration is
+in force, and the configuration is dropped only by a core reset, which clears
+the heads in the same cycle. No head is therefore ever present without the
+configuration.
 
 Not checked
 -----------
@@ -225,4 +289,7 @@ Not checked
   ports. Only the stretch of ``ld_ret_ready`` low is checked.
 - Writebacks presented in a core reset, whose effect the interface leaves
   open.
+- Counter bits 12 to 31, because no run counts beyond 3,822.
+- The hold-all rule with the starved read in collector 3, because the store
+  that must wait needs a free collector of its own.
 - Scan ports, which stay at zero.

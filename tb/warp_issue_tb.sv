@@ -285,6 +285,11 @@ module warp_issue_tb;
   bit infer_warp [WARPS];
   int cycle_limit = 60000;
   bit trace = 0;
+  int hold_watch_warp = -1;
+  bit hold_watch_all = 0;
+  int hold_watch_rise = -1;
+  int bank_writes_pending = 0;
+  int bank_write_last = -1;
 
   // configuration as programmed through the ring
   logic [1:0] control_value = 2'b10;
@@ -1028,6 +1033,14 @@ module warp_issue_tb;
       load_low_run = 0;
     end
 
+    // a full warp shows its select on inst_ready
+    if (live && hold_watch_warp >= 0 && seen_inst_ready[hold_watch_warp]) begin
+      if (hold_watch_rise < 0) hold_watch_rise = at;
+      if (hold_watch_all && at <= bank_write_last + 1)
+        fail($sformatf("hold all: warp %0d selected in cycle %0d while a read starved behind a load return waited for bank 0",
+                       hold_watch_warp, at - 1));
+    end
+
     if (live && expect_all_ready && seen_inst_ready != 12'hfff)
       fail($sformatf("inst_ready %h changed while only out-of-range tags were offered",
                      seen_inst_ready));
@@ -1050,7 +1063,9 @@ module warp_issue_tb;
         fail($sformatf("warp %0d has %0d instructions taken and not dispatched", warp,
                        warp_history[4'(warp)].size() - warp_h0[warp]));
 
-    if (!quiet() && at - last_progress > 3000)
+    if (quiet())
+      last_progress = at;
+    else if (at - last_progress > 3000)
       fail("no progress for 3000 cycles");
     if (at > cycle_limit)
       fail("run exceeded its cycle limit");
@@ -1180,6 +1195,10 @@ module warp_issue_tb;
       alu_wb_data = lanes_of(next_random());
     end else if (live && initial_writes.size() > 0) begin
       initial_write_t write = initial_writes.pop_front();
+      if (bank_writes_pending > 0) begin
+        bank_writes_pending--;
+        bank_write_last = at;
+      end
       alu_wb_valid = 1;
       alu_wb_warp = write.warp;
       alu_wb_reg = write.register;
@@ -1195,6 +1214,7 @@ module warp_issue_tb;
     case (lsu_ready_mode)
       0: lsu_disp_ready = 1;
       1: lsu_disp_ready = chance(lsu_ready_percent);
+      3: lsu_disp_ready = 0;
       default: begin
         if (lsu_stretch <= 0) begin
           lsu_stretch_high = !lsu_stretch_high;
@@ -1669,6 +1689,26 @@ module warp_issue_tb;
       warp_program[4'(other)].push_back(store1(5));
       wait_quiet();
     end
+
+    // every warp has a load pending on the same register, and each return must release the
+    // reader of its own warp alone. The first warp released moves round with the register.
+    /* verilator unroll_disable */ for (int number = 0; number < REGISTERS; number++) begin
+      logic [63:0] gates [WARPS];
+      logic [63:0] readers [WARPS];
+      for (int other = 0; other < WARPS; other++) begin
+        gates[other] = load1(number, (number + 1) % REGISTERS);
+        readers[other] = store1(number);
+        hold_by_serial[serial_of(gates[other])] = 1;
+        warp_program[4'(other)].push_back(gates[other]);
+        warp_program[4'(other)].push_back(readers[other]);
+      end
+      for (int other = 0; other < WARPS; other++) wait_left(gates[other]);
+      for (int step = 0; step < WARPS; step++) begin
+        int other = (number + step) % WARPS;
+        release_load(gates[other], -1);
+        wait_left(readers[other]);
+      end
+    end
     exact_dependent = 0;
 
     final_dual = -1;
@@ -1798,6 +1838,31 @@ module warp_issue_tb;
     read_dual(released);
     if (released != dual_count + 1) fail("back-to-back pair not counted as dual issue");
     dual_count = released;
+    wait_quiet();
+
+    // a pair in every warp, three kinds in turn
+    /* verilator unroll_disable */ for (int other = 0; other < WARPS; other++) begin
+      int source = bank_register(other, 0, 0);
+      int read1 = bank_register(other, 1, 1);
+      int read2 = bank_register(other, 2, 2);
+      int read3 = bank_register(other, 3, 2);
+      logic [63:0] pair_gate = load1(source, bank_register(other, 1, 9));
+      case (other % 3)
+        0: begin
+          head = arithmetic(bank_register(other, 2, 5), source, read1);
+          second = load(bank_register(other, 3, 6), read2, read3);
+        end
+        1: begin
+          head = store(source, read1);
+          second = arithmetic(bank_register(other, 3, 7), read2, read3);
+        end
+        default: begin
+          head = load(bank_register(other, 2, 7), source, read1);
+          second = arithmetic(bank_register(other, 3, 8), read2, read3);
+        end
+      endcase
+      pair_case($sformatf("warp %0d", other), other, pair_gate, head, second, 1, dual_count);
+    end
 
     final_dual = dual_count;
     final_conflicts = -1;
@@ -1921,6 +1986,91 @@ module warp_issue_tb;
     wait_left(blocker);
   endtask
 
+  // writebacks of warp 8 to bank 0 in every cycle, except one to bank 1 at position gap
+  task automatic occupy_bank(input int length, input int gap);
+    int warp = 8;
+    if (initial_writes.size() > 0) fail("bench error: initialisation writes still queued");
+    /* verilator unroll_disable */ for (int index = 0; index < length; index++) begin
+      initial_write_t write;
+      write.warp = 4'(warp);
+      write.register = 6'(bank_register(warp, index == gap ? 1 : 0, index % 10));
+      write.half = 1'(index % 2);
+      write.seed = next_random();
+      initial_writes.push_back(write);
+    end
+    bank_writes_pending = length;
+  endtask
+
+  // warp 3 reads one source from bank 0 while the bank is written in every cycle. With
+  // load_ahead a load return takes the bank in its one free cycle, and then nothing may be
+  // selected until the read is served, so the load/store head of warp 4 waits. Without it
+  // only arithmetic is held and warp 4 goes ahead.
+  task automatic hold_round(input int occupied, input int starved, input bit load_ahead);
+    int length = 72;
+    int gap = 30;
+    int reader_warp = 3;
+    int probe_warp = 4;
+    int stores;
+    int sources [3];
+    logic [63:0] reader;
+    logic [63:0] probe;
+    logic [63:0] follower;
+    wait_quiet();
+
+    // stores that the load/store pipe refuses keep collectors busy. The first one moves into
+    // the port and frees its collector, so the others are offered after it has gone.
+    lsu_ready_mode = 3;
+    stores = occupied > 0 ? occupied + 1 : 0;
+    /* verilator unroll_disable */ for (int index = 0; index < stores; index++) begin
+      logic [63:0] word = store(bank_register(index, 2, 3), bank_register(index, 3, 3));
+      warp_program[4'(index)].push_back(word);
+      wait_taken(word);
+      if (index == 0) wait_cycles(12);
+    end
+    wait_cycles(10);
+
+    occupy_bank(length, load_ahead ? gap : -1);
+    for (int index = 0; index < 3; index++)
+      sources[index] = bank_register(reader_warp, index == starved ? 0 : index + 1, 4);
+    reader = arithmetic3(bank_register(reader_warp, 3, 6), sources[0], sources[1], sources[2]);
+    warp_program[4'(reader_warp)].push_back(reader);
+
+    // the load return waits a few cycles for the free one. It aims at a register that the
+    // arithmetic writebacks leave alone, so the order of the writes does not matter.
+    while (bank_writes_pending > length - gap + 8) @(posedge clk);
+    if (load_ahead) begin
+      load_return_t entry;
+      entry.tag = load_tag++;
+      entry.id = -1;
+      entry.due = 0;
+      entry.held = 0;
+      entry.collide = 0;
+      entry.warp = 4'd9;
+      entry.register = 6'(bank_register(9, 0, 0));
+      entry.half = 0;
+      entry.seed = next_random();
+      load_returns.push_back(entry);
+    end
+
+    while (bank_writes_pending > length - gap - 4) @(posedge clk);
+    probe = store(bank_register(probe_warp, 1, 3), bank_register(probe_warp, 2, 3));
+    follower = store1(bank_register(probe_warp, 3, 3));
+    warp_program[4'(probe_warp)].push_back(probe);
+    warp_program[4'(probe_warp)].push_back(follower);
+    wait_taken(follower);
+    hold_watch_rise = -1;
+    hold_watch_all = load_ahead;
+    hold_watch_warp = probe_warp;
+    while (bank_writes_pending > 0) @(posedge clk);
+    wait_cycles(4);
+    hold_watch_warp = -1;
+    hold_watch_all = 0;
+    if (!load_ahead && (hold_watch_rise < 0 || hold_watch_rise > bank_write_last))
+      fail("hold: a load/store head waited while only arithmetic issue should be held");
+    lsu_ready_mode = 0;
+    wait_quiet();
+  endtask
+
   task automatic test_starve();
     int warp = WARPS - 1;
 
@@ -1949,6 +2099,13 @@ module warp_issue_tb;
     stream_kind[warp] = STREAM_STARVE_MIXED;
     wait_cycles(1500);
     stop_streams();
+
+    // hold rules, with the starved read in each source slot of the first three collectors
+    hold_round(0, 1, 0);
+    /* verilator unroll_disable */ for (int occupied = 0; occupied < 3; occupied++)
+      for (int starved = 0; starved < 3; starved++)
+        hold_round(occupied, starved, 1);
+    $display("starvation: hold rounds passed");
     final_dual = -1;
     final_conflicts = 1;
   endtask
@@ -2077,6 +2234,27 @@ module warp_issue_tb;
     check_counter_in_traffic(ISSUED);
     stop_streams();
     lsu_ready_mode = 0;
+
+    // each exact count read back to back over about three sweeps of the clock phase, because
+    // a fault in the counter crossing can show at a narrow band of phases only
+    wait_quiet();
+    wait_ring_cycles(12);
+    /* verilator unroll_disable */ for (int index = 0; index < 5; index++) begin
+      logic [5:0] address;
+      int expected;
+      case (index)
+        0: begin address = ISSUED; expected = count_issued; end
+        1: begin address = ARITHMETIC_OUT; expected = count_alu_out; end
+        2: begin address = LOAD_STORE_OUT; expected = count_lsu_out; end
+        3: begin address = LOAD_WAITS; expected = count_load_waits; end
+        default: begin address = DISCARDED; expected = count_discarded; end
+      endcase
+      for (int repeat_count = 0; repeat_count < 36; repeat_count++) begin
+        ring_read(address, data);
+        if (data != 32'(expected))
+          fail($sformatf("counter %h reads %0d when quiet, expected %0d", address, data, expected));
+      end
+    end
     final_dual = -1;
     final_conflicts = -1;
   endtask
@@ -2360,6 +2538,11 @@ module warp_issue_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+
+    // the ring run stretches ring_clk by 0.5%, so the phase between the clocks drifts through
+    // a whole core period every 25 ring cycles and the crossings meet every phase. 5.025 ns
+    // half periods keep the ring edges off the core edges at 1.25 ns.
+    if (test_name == "ring") ring_period_ns = 10.05;
     trace = $test$plusargs("trace");
     random_state = mix(64'(seed) ^ 64'h5851f42d4c957f2d);
 
