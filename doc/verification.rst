@@ -36,13 +36,14 @@ arithmetic pipe               takes every half and returns it as an arithmetic
                               writeback exactly L = 6 cycles later, for
                               instructions with a counted destination (in the
                               random run also for destinations 40 to 63).
-load/store pipe               drives ``lsu_disp_ready`` high, at random, in
-                              low stretches of 150 to 500 cycles, or low
-                              throughout a hold case. Each half of
-                              a load returns 20 cycles after it left
-                              (5 to 34 in the random run), half 0 first,
-                              honouring ``ld_ret_ready``. Stores return
-                              nothing.
+load/store pipe               drives ``lsu_disp_ready`` high, at random, in low
+                              stretches of 150 to 500 cycles, or low throughout
+                              a hold case. In a write-after-read case it is
+                              low, except for one burst that ends when a chosen
+                              half 0 reaches the output register. Each half of
+                              a load returns 20 cycles after it left (5 to 34
+                              in the random run), half 0 first, honouring
+                              ``ld_ret_ready``. Stores return nothing.
 ring master                   one stop on the chain, which sends one frame
                               and checks it in the next ring cycle.
 initialisation writes         arithmetic writebacks to every register the
@@ -154,6 +155,15 @@ Run                           Finding      Checks
 ``+test=backpressure``                     The mix with long low stretches of
                                            ``lsu_disp_ready``, and stores followed by an
                                            arithmetic write of the register they read.
+                                           Then 12 write-after-read cases, one for each
+                                           ordered pair of collectors. A load or store
+                                           reads r and is refused at the port before its
+                                           half-1 reads land, and a younger arithmetic
+                                           instruction of its warp writes r. Stores of
+                                           other warps that read nothing place the two in
+                                           the chosen collectors. A writer that left
+                                           early would give the reader's half 1 the new
+                                           value of r.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
                                            stores reading bank 0, with the select inferred
@@ -213,54 +223,63 @@ Run                           Finding      Checks
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.
 
-The twelve runs take about 1.3 s together on this machine, and the testbench
-builds in about 45 s.
-
 Results
 -------
 
-On the RTL as last run (``signoff run signoff/warp_issue.toml --only
-bench,mutants``), all twelve runs pass.
+The figures below come from one run on the present RTL:
+
+.. code-block:: text
+
+   signoff run signoff/warp_issue.toml --only lock,design,bench,mutants -j 4
+
+All twelve runs pass. They took 1.6 s of simulation together, and the bench
+check took 44 s including the build of the testbench.
 
 =============================  =========  ==========================================
 Run                            Result     Note
 =============================  =========  ==========================================
-``+test=workload``             pass       381 warp instructions a kilocycle,
+``+test=workload``             pass       419 warp instructions a kilocycle,
                                           against the specification's 500
 ``+test=latency``              pass       1,543 selects inferred, longest select to
                                           half 0 5 cycles
 ``+test=starve``               pass       ``ld_ret_ready`` low for at most 31 cycles
                                           (bound 40), select to half 0 of a bank 0
-                                          reader at most 34 cycles (bound 43)
+                                          reader at most 16 cycles (bound 43)
+``+test=backpressure``         pass       12 write-after-read cases, one for each
+                                          ordered pair of collectors
 every other run                pass
 =============================  =========  ==========================================
 
-The workload figure agrees with the reference model, which gives 382 for four
-collectors on the same mix.
+The reference model gives 424 for four collectors on the same mix
+(``python3 model/warp_issue_model.py rate``, seed 1), so the testbench runs
+about 1% below it.
 
-The mutant check catches 28 of the 30 drawn mutants (26 are required) and 20
-of the 20 control mutants. Six drawn mutants survived the previous testbench.
-Four are now caught, and two change nothing that can be seen at the ports.
+The mutant check took 335 s. It catches 28 of the 30 drawn mutants (26 are
+required) and 20 of the 20 control mutants. One more drawn mutant was proved
+equivalent and replaced. Mutant 24 survived the previous testbench and is now
+caught by the backpressure run. The two survivors change nothing that can be
+seen at the ports.
 
 ======  ==============================================  ============================
 Mutant  Change                                          Outcome
 ======  ==============================================  ============================
-5       lost-to-load flag of collector 2, source 1,     caught by the starve run,
-        inverted in the starvation guard                hold case with two
-                                                        collectors occupied
-26      load-return clear of register 18 of warp 11     caught by the dependent run,
-        taken from other warps instead of its own       shared-register loads
-28      bit 5 of the counter snapshot inverted          caught by the ring run, on
+24      collector 1 never records collector 0 as an     caught by the backpressure
+        older reader of its destination                 run, reader in collector 0
+                                                        and writer in collector 1
+27      bit 5 of the counter snapshot inverted          caught by the ring run, on
         (``issued``)                                    the drifting ring clock
-29      pairing of warp 5 always blocked                caught by the dual run,
-                                                        pair in every warp
 8       entry 1 of the arithmetic port queue loaded     not observable
         without a push
-24      head of warp 10 allowed before the              not observable
+23      head of warp 10 allowed before the              not observable
         configuration is taken
 ======  ==============================================  ============================
 
-Mutant 28 toggles the snapshot bit in every core cycle that it holds, so the
+Under mutant 24 the arithmetic writer leaves while the store ahead of it in
+collector 0 is still held at the port. Its writeback of r20 reaches the
+register file before the store reads half 1, so the store's half 1 carries
+the new value and the run fails in cycle 6,259.
+
+Mutant 27 toggles the snapshot bit in every core cycle that it holds, so the
 value read depends only on how many core cycles pass before the ring side
 captures it. With ``ring_clk`` at exactly 8 core periods that count never
 changes, which is why the ring run uses a drifting ring clock.
@@ -268,7 +287,7 @@ changes, which is why the ring run uses a drifting ring clock.
 Mutant 8 writes entry 1 of the queue whenever exactly one instruction stays
 queued. Entry 1 is read only while two or more instructions are queued, and
 the queue can grow to two only through a push that writes entry 1 again, so
-the stale value never reaches the port. Mutant 24 lets warp 10's head be
+the stale value never reaches the port. Mutant 23 lets warp 10's head be
 selected without the configuration. A head exists only after an instruction
 has been taken, ``inst_ready`` rises only a cycle after the configuration is
 in force, and the configuration is dropped only by a core reset, which clears
@@ -283,6 +302,11 @@ Not checked
 - The select cycle of an instruction, except where ``inst_ready`` shows it.
   The rule that half 0 waits until every older instruction of its warp has
   read its operands is checked only through the operand values.
+- That each write-after-read case of the backpressure run reaches its pair
+  of collectors, because collectors are not seen at the ports. The cases
+  rely on the lowest-numbered free collector being taken. Each case was seen
+  to fail once on a copy of the RTL in which only that pair's blocker bit was
+  cleared.
 - ``issue stalls`` beyond the number of live cycles, and ``dual issued``
   outside the dual and core reset runs.
 - The bound on a load return's wait for its bank, which does not show at the

@@ -274,6 +274,7 @@ module warp_issue_tb;
   int lsu_ready_percent = 100;
   int lsu_stretch = 0;
   bit lsu_stretch_high = 1;
+  logic [63:0] lsu_stop_word = 0;
   int bad_tag_percent = 0;
   int unready_offer_percent = 0;
   int out_of_range_percent = 0;
@@ -1215,6 +1216,11 @@ module warp_issue_tb;
       0: lsu_disp_ready = 1;
       1: lsu_disp_ready = chance(lsu_ready_percent);
       3: lsu_disp_ready = 0;
+      4: begin
+        // high until half 0 of the stop word sits in the output register
+        if (lsu_disp_valid && !lsu_disp_half && lsu_disp_inst == lsu_stop_word) lsu_ready_mode = 3;
+        lsu_disp_ready = lsu_ready_mode == 4;
+      end
       default: begin
         if (lsu_stretch <= 0) begin
           lsu_stretch_high = !lsu_stretch_high;
@@ -1962,13 +1968,102 @@ module warp_issue_tb;
   endtask
 
   task automatic test_backpressure();
+    int round = 0;
     lsu_ready_mode = 2;
     start_streams(STREAM_WAR);
     wait_cycles(5000);
     stop_streams();
     lsu_ready_mode = 0;
+
+    // write-after-read with the reader and the writer in every ordered pair of collectors
+    /* verilator unroll_disable */ for (int older = 0; older < COLLECTORS; older++)
+      for (int younger = 0; younger < COLLECTORS; younger++)
+        if (older != younger) begin
+          war_round(older, younger, round);
+          round++;
+        end
+    $display("write-after-read: %0d collector pairs passed", round);
     final_dual = -1;
     final_conflicts = -1;
+  endtask
+
+  // a store of another warp with no counted source, offered alone, takes the lowest free collector
+  task automatic place_store(input int warp, output logic [63:0] word);
+    word = encode(LSU, 3'b000, 0, spare_number(), spare_number(), spare_number(), spare_number());
+    warp_program[4'(warp)].push_back(word);
+    wait_taken(word);
+    wait_cycles(6);
+  endtask
+
+  // An older load or store of the warp reads r from collector older and is refused at the port
+  // before its half-1 reads land. A younger arithmetic instruction in collector younger writes
+  // r, and if it left early its writeback would reach r before the reader's half 1 is read.
+  // The steering stores read nothing and the pair reads four different banks, because a
+  // refused instruction keeps reading half 1 again, and a read that keeps losing its bank to
+  // an older collector holds arithmetic issue.
+  task automatic war_round(input int older, input int younger, input int round);
+    int warp = round % WARPS;
+    int number = 20 + round;
+    int reader_bank = (warp + number) % 4;
+    int other = bank_register(warp, (reader_bank + 3) % 4, 2);
+    int filler = 1;
+    int start;
+    logic [63:0] occupant [COLLECTORS];
+    logic [63:0] reader;
+    logic [63:0] writer;
+    logic [63:0] unused;
+    wait_quiet();
+    lsu_ready_mode = 3;
+
+    // the first store fills the output and skid registers and frees its collector
+    place_store((warp + filler) % WARPS, unused);
+    filler++;
+    wait_cycles(8);
+
+    // stores of other warps below the reader
+    /* verilator unroll_disable */ for (int index = 0; index < older; index++) begin
+      place_store((warp + filler) % WARPS, occupant[index]);
+      filler++;
+    end
+    // loads and stores in turn, r in either source slot
+    if (round % 2 == 0)
+      reader = (round / 2) % 2 == 0 ? store(number, other) : store(other, number);
+    else
+      reader = (round / 2) % 2 == 0 ? load(13, number, other) : load(13, other, number);
+    warp_program[4'(warp)].push_back(reader);
+    wait_taken(reader);
+    wait_cycles(6);
+
+    // the writer needs collector younger to be the lowest free one
+    if (younger > older) begin
+      /* verilator unroll_disable */ for (int index = older + 1; index < younger; index++) begin
+        place_store((warp + filler) % WARPS, unused);
+        filler++;
+      end
+    end else begin
+      // the port takes every store up to the one in collector younger, then the
+      // collectors below it are filled again
+      start = cycle;
+      lsu_stop_word = occupant[younger];
+      lsu_ready_mode = 4;
+      while (lsu_ready_mode != 3) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail("write-after-read: the port did not reach the stop word");
+      end
+      wait_cycles(12);
+      /* verilator unroll_disable */ for (int index = 0; index < younger; index++) begin
+        place_store((warp + filler) % WARPS, unused);
+        filler++;
+      end
+    end
+
+    writer = arithmetic(number, bank_register(warp, (reader_bank + 1) % 4, 1),
+                        bank_register(warp, (reader_bank + 2) % 4, 1));
+    warp_program[4'(warp)].push_back(writer);
+    wait_taken(writer);
+    wait_cycles(40);
+    lsu_ready_mode = 0;
+    wait_quiet();
   endtask
 
   task automatic starvation_round(input int warp);
