@@ -1,0 +1,133 @@
+PROJECT_DIR := $(CURDIR)
+PYTHON ?= python3
+THREADS ?= 8
+
+# physical flow settings
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SCRIPTS := flow/scripts
+FLOW_SETTINGS := flow/settings.tcl flow/scripts/setup.tcl
+RESULTS := $(FLOW_BUILD)/results/asap7/warp_issue/base
+STAGE := $(PYTHON) flow/stage.py --dir $(FLOW_BUILD) --setting FLOW_TRIAL
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+export FLOW_BUILD
+export FLOW_RESULTS := $(RESULTS)
+
+# the platform file overwrites DONT_USE_CELLS, so it goes on the command line
+# DFFHQx4 has no scan twin, and SLVT is kept for timing repair
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_SL
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+	WORK_HOME=$(PROJECT_DIR)/$(FLOW_BUILD) NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+.PHONY: synth floorplan macros pins pdn scan place repair detail flow
+
+# synthesis
+synth:
+	$(if $(strip $(RTL_FILES)),,$(error design.json lists no RTL files))
+	$(STAGE) 1_synth --inputs $(RTL_FILES) flow/config.mk \
+		--outputs $(RESULTS)/1_2_yosys.v -- \
+		bash -c '$(ORFS) clean_synth && $(ORFS) $(PROJECT_DIR)/$(RESULTS)/1_2_yosys.v'
+
+# floorplan, power grid and scan
+floorplan: synth
+	$(STAGE) 2_1_floorplan --inputs $(RESULTS)/1_2_yosys.v $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/floorplan.tcl \
+		--outputs $(RESULTS)/2_1_floorplan.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl
+
+macros: floorplan
+	$(STAGE) 2_2_macros --inputs $(RESULTS)/2_1_floorplan.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/macros.tcl \
+		--outputs $(RESULTS)/2_2_macros.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/macros.tcl
+
+pins: macros
+	$(STAGE) 2_3_pins --inputs $(RESULTS)/2_2_macros.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/pins.tcl flow/pin_order.txt \
+		--outputs $(RESULTS)/2_3_pins.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/pins.tcl
+
+pdn: pins
+	$(STAGE) 2_4_pdn --inputs $(RESULTS)/2_3_pins.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/pdn.tcl \
+		--outputs $(RESULTS)/2_4_pdn.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/pdn.tcl
+
+scan: pdn
+	$(STAGE) 2_5_scan --inputs $(RESULTS)/2_4_pdn.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/scan.tcl \
+		--outputs $(RESULTS)/2_5_scan.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/scan.tcl
+
+# placement
+place: scan
+	$(STAGE) 3_1_place --inputs $(RESULTS)/2_5_scan.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/place.tcl flow/constraints/func.sdc \
+		--outputs $(RESULTS)/3_1_place.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/place.tcl
+
+repair: place
+	$(STAGE) 3_2_repair --inputs $(RESULTS)/3_1_place.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/repair.tcl flow/constraints/func.sdc \
+		--outputs $(RESULTS)/3_2_repair.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/repair.tcl
+
+detail: repair
+	$(STAGE) 3_3_detail --inputs $(RESULTS)/3_2_repair.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/detail.tcl flow/constraints/func.sdc \
+		--outputs $(RESULTS)/3_3_detail.odb -- \
+		$(OPENROAD) $(FLOW_SCRIPTS)/detail.tcl
+
+flow: detail
+
+# checks
+PLACED ?= $(RESULTS)/3_1_place.odb
+CHECK_ENV := CHECK_START=$(RESULTS)/2_1_floorplan.odb
+
+.PHONY: check-flow check-floorplan check-floorplan-bad signoff-early flow-ci place-report
+
+check-flow: place
+	CHECK_DATABASE=$(PLACED) $(OPENROAD) $(FLOW_SCRIPTS)/ci_checks.tcl > $(FLOW_BUILD)/logs/check_flow.log 2>&1 \
+		|| { grep -v '^  ' $(FLOW_BUILD)/logs/check_flow.log | tail -20; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/check_flow.log
+
+check-floorplan: place
+	$(CHECK_ENV) CHECK_PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the bad case must fail on every fault that it plants
+check-floorplan-bad: place
+	mkdir -p $(FLOW_BUILD)/floorplan_bad
+	CHECK_PLACED=$(PLACED) CHECK_BAD=$(FLOW_BUILD)/floorplan_bad/placed.odb $(OPENROAD) tests/cases/floorplan_bad.tcl \
+		> $(FLOW_BUILD)/floorplan_bad/plant.log 2>&1
+	! $(CHECK_ENV) CHECK_PLACED=$(FLOW_BUILD)/floorplan_bad/placed.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(FLOW_BUILD)/floorplan_bad/check.log 2>&1
+	for fault in 'in the keep-out' 'off their planned side' 'not R0 or MY' 'flops without scan' 'beyond M7'; do \
+		grep -q "^FAIL.*$$fault" $(FLOW_BUILD)/floorplan_bad/check.log || { echo "bad case not caught: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan fails on the bad case as it should"
+
+signoff-early: place
+	signoff run signoff/warp_issue.toml --early $(PLACED) --out $(FLOW_BUILD)/signoff-early
+
+flow-ci: check-flow check-floorplan check-floorplan-bad signoff-early
+
+# placement reports: worst paths, vt mix, congestion and a picture
+place-report: detail
+	$(OPENROAD) $(FLOW_SCRIPTS)/report_place.tcl > $(FLOW_BUILD)/logs/report_place.log 2>&1
+	$(OPENROAD) $(FLOW_SCRIPTS)/congestion.tcl > $(FLOW_BUILD)/logs/congestion.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+	grep -E '^(worst|tns|cells|Design)' $(FLOW_BUILD)/logs/report_place.log
+	grep -A12 'Final congestion report' $(FLOW_BUILD)/logs/congestion.log
+
+# function checks and the model
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: bench mutants model-check ci
+
+bench:
+	signoff run signoff/warp_issue.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS)
+
+mutants:
+	signoff run signoff/warp_issue.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+
+model-check:
+	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) model/warp_issue_model.py case --check
+
+# the README's test command
+ci: mutants model-check flow-ci

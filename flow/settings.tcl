@@ -1,0 +1,38 @@
+# floorplan
+set utilization 0.46
+set aspect_ratio 1.4
+set core_margin 1.08
+set keepout_size 30.0
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# site, row and track grid of the outline
+set grid_x 0.432
+set grid_y 2.16
+
+# macro band
+set band_bottom 110.0
+set pin_channel 15.12
+set macro_halo 2.0
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_pitch 0.54
+
+# scan enable tree
+set scan_group_size 48
+set scan_tile 12.0
+set scan_leaf_size 32
+set scan_region_tiles 4
+
+# placement
+set place_density 0.55
+set place_pad 1
+set place_timing 0
+set place_routability 0
+
+# timing repair
+set setup_margin 0
+set hold_margin 10
+set max_slvt_fraction 0.28

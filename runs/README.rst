@@ -1,0 +1,31 @@
+Runs
+====
+
+Timing is at the slow corner for setup and the fast corner for hold, with ideal clocks, scan
+flops, clock gates, 5% derates (10% on the macro) and 38 ps of setup uncertainty, on parasitics
+estimated from placement. Hold before the clock tree is indicative only. No run has been routed,
+so there is no DRC count yet. Overflow is from a global route of the placed design. Area is cells
+and macros, with utilization over the core.
+
+=====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
+Run                    Cells        Stage reached    WNS (ps)  TNS (ns)    Hold     Overflow  DRC    Area (um2)        Record
+=====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
+first synthesis        77,699       synthesis        n/a       n/a         n/a      n/a       n/a    33,330            this table
+scan enable net        77,699       placement        n/a       n/a         n/a      n/a       n/a    n/a               `scan_enable_fanout`_
+timing-driven          77,699       detail           +2.1      0           +9.2     0         n/a    35,937 (49%)      `placement_mode`_
+wirelength             77,699       detail           -80.8     -205.1      +9.9     n/a       n/a    36,503 (50%)      `placement_mode`_
+enable by placement    77,699       repair           -7.2      -0.039      +10.0    n/a       n/a    n/a               `placement_mode`_
+queue fenced           75,580       repair           -170.7    -506.8      +10.0    n/a       n/a    n/a               `load_return_fence`_
+lanes fenced           75,580       repair           -63.4     -43.7       +10.0    n/a       n/a    n/a               `load_return_fence`_
+flow                   75,580       detail           -3.1      -0.039      +9.6     0         n/a    36,089 (50%)      `first_flow`_
+=====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
+
+Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
+flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
+macros. The RTL changed between that synthesis and the last row, which has 17,301 flops and 123
+clock gates.
+
+.. _scan_enable_fanout: scan_enable_fanout.rst
+.. _placement_mode: placement_mode.rst
+.. _first_flow: first_flow.rst
+.. _load_return_fence: load_return_fence.rst

@@ -1,0 +1,34 @@
+include = "signoff/warp_issue.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/warp_issue/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/warp_issue/base/final.odb"
+gds = "build/flow/results/asap7/warp_issue/base/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "plain flops are replaced by scan flops after synthesis, and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.config_request", "ring.config_acknowledge", "ring.count_request", "ring.count_acknowledge"]
+reason = "toggle handshake flags between clk and ring_clk, each sampled by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.config_snapshot", "ring.count_snapshot"]
+reason = "snapshots held from the request toggle until the acknowledge returns, captured on the synchronized request"
