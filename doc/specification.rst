@@ -398,7 +398,7 @@ rate, 3 collectors, model            381              reference model, two-sourc
 rate, 4 collectors, model            424              reference model, two-source mix
 rate, 3 collectors, testbench        not measured     ``+test=workload``, C = 3
 rate, 4 collectors, testbench        419              ``+test=workload``, C = 4
-synthesized cells, 4 collectors      to be measured   run ``synth_1`` (first synthesis)
+synthesized cells, 4 collectors      77,699           first synthesis (runs table)
 ===================================  ===============  ===================================
 
 Starvation guard
@@ -520,6 +520,17 @@ dispatch ports by about 2,700 cells, about 9,000 cells with overhead. The
 specification's cell setting of 100,000 is a ceiling against a broken
 synthesis, not a size target. The size target is tracked against the measured
 count of every run.
+
+Measured, with four collectors, the size is corrected as follows. The first
+synthesis gave 77,699 cells (17,729 flops, 128 clock gates, 9,912 buffers)
+and the flow's synthesis of the present RTL 75,580 cells (17,301 flops).
+Detailed placement holds 83,532 cells, taps and macros aside (run
+``first_flow``). The planned size is therefore about 85,000 placed cells, not
+50,000. The estimate above missed mainly on the flops: the operand slots,
+dispatch output registers, load-return entries and instruction buffers hold
+about 17,300 bits, and every bit is a cell before any logic. A quick synthesis
+of each side put the issue side at about 19,800 cells and the operand side at
+about 41,500, and one more collector at about 5,650.
 
 Floorplan
 ---------
