@@ -51,8 +51,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The sustained rate is 419 warp instructions per 1,000 cycles against 500.
   `runs/rate_study.rst` shows that the goal needs reads that pass waiting load
   returns (an interface change), bank-aware select and a parked half-1 read.
-- The cell count is about 1.5 times the planned 50,000. The plan's size table
-  is an estimate and has not been corrected in the specification yet.
+- The cell count is about 1.7 times the planned 50,000 after placement. The
+  specification now plans about 85,000 placed cells from the measured counts.
 - Setup misses by 3.1 ps after detailed placement, in the one-cycle issue
   loop from the load-return scoreboard clear (`runs/first_flow.rst`).
 - The load-return input registers are not fenced into the south-west corner,
