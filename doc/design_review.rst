@@ -8,8 +8,10 @@ finding below was shown with a failing case and checked before it was
 accepted, and the plan was then corrected. The corrected plan is the
 Specification of warp_issue.
 
-Tests are testbench runs selected with ``+test=NAME``. None of the tests and
-runs below has been run yet.
+Tests are testbench runs selected with ``+test=NAME``. Every testbench run
+named below passes on the present RTL (bench check at commit 38951ba, see
+Verification of warp_issue). The runs marked "not yet run" have not been
+made.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +123,9 @@ runs below has been run yet.
      - medium
      - The size table is given for three and four collectors, and the
        outline is derived once the count is set.
-     - The first synthesis, with its collector count and cell count. To be
-       measured.
+     - The first synthesis: four collectors, 77,699 cells. Three collectors
+       were measured only in the reference model (381 against 424 per 1,000
+       cycles), because the testbench may not override the parameter.
    * - R12
      - The size check passes up to 1.5 times the cell setting of 100,000,
        so a 150,000-cell netlist would pass against a planned 50,000.
