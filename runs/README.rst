@@ -18,12 +18,13 @@ enable by placement    77,699       repair           -7.2      -0.039      +10.0
 queue fenced           75,580       repair           -170.7    -506.8      +10.0    n/a       n/a    n/a               `load_return_fence`_
 lanes fenced           75,580       repair           -63.4     -43.7       +10.0    n/a       n/a    n/a               `load_return_fence`_
 flow                   75,580       detail           -3.1      -0.039      +9.6     0         n/a    36,089 (50%)      `first_flow`_
+flow, later RTL        75,867       detail           -34.2     -8.08       +9.8     0         n/a    36,159 (50%)      `first_flow`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
-macros. The RTL changed between that synthesis and the last row, which has 17,301 flops and 123
-clock gates.
+macros. The RTL changed after that synthesis. The flow rows have 17,301 and 17,287 flops and
+123 clock gates.
 
 .. _scan_enable_fanout: scan_enable_fanout.rst
 .. _placement_mode: placement_mode.rst

@@ -66,13 +66,13 @@ set_output_delay {*}$ring_arrival -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_valid ring_out_frame*}]
 
 # clk to ring_clk
-# counter snapshots and handshake flags are held until a two-flop synchronizer has sampled them, so one core cycle bounds the path
+# counter snapshots and handshake flags are held until a two-flop synchronizer has sampled them. One core cycle bounds the path.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# held data settles long before the ring samples it, so there is no hold check
+# held data settles long before the ring samples it, and hold does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ring_clk to clk
-# configuration words and the toggle are held until a two-flop synchronizer has sampled them, so one core cycle bounds the path
+# configuration words and the toggle are held until a two-flop synchronizer has sampled them. One core cycle bounds the path.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# held data settles long before the core samples it, so there is no hold check
+# held data settles long before the core samples it, and hold does not apply
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -13,7 +13,7 @@ not signed off.
 
 ![placed layout](doc/images/placed.png)
 
-The picture is the detailed placement of run `first_flow`: the register-file
+The picture is the detailed placement of the first run of `first_flow`: the register-file
 band of lane-group strips across the west and centre, the north-west keep-out,
 instruction and ring pins on the north edge, arithmetic buses on the east edge,
 load/store buses on the south edge.
@@ -22,16 +22,16 @@ load/store buses on the south edge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 38 ps | 1.25 ns, WNS >= 0 at sign-off (-62 ps allowed at placement) | WNS -3.1 ps, TNS -0.039 ns after detailed placement, ideal clocks | `first_flow` |
-| hold at FF with 8 ps | >= 0 | +9.6 ps, ideal clocks (indicative only before the clock tree) | `first_flow` |
+| core clock, setup at SS with 5% OCV and 38 ps | 1.25 ns, WNS >= 0 at sign-off (-62 ps allowed at placement) | WNS -34.2 ps, TNS -8.08 ns after detailed placement, ideal clocks | `first_flow`, later RTL |
+| hold at FF with 8 ps | >= 0 | +9.8 ps, ideal clocks (indicative only before the clock tree) | `first_flow`, later RTL |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run, commit 38951ba |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
-| cells | about 50,000 placed (limit: 150,000 synthesized) | 75,580 synthesized, 83,532 placed | `first_flow` |
+| cells | about 50,000 placed (limit: 150,000 synthesized) | 75,867 synthesized, 83,971 placed | `first_flow`, later RTL |
 | collectors | 2 to 4 | 4 | `rate_study` |
 | starting utilization | 46% | 46.0% at the floorplan | `first_flow` |
-| outline | about 1.4:1, long edges east and west | 227.664 x 319.680 um core | `first_flow` |
-| SLVT share | <= 28% of cells | 0.8% | `first_flow` |
-| global-route overflow | none | none, M3 fullest at 41% | `first_flow` |
+| outline | about 1.4:1, long edges east and west | 228.096 x 319.680 um core | `first_flow`, later RTL |
+| SLVT share | <= 28% of cells | 1.1% | `first_flow`, later RTL |
+| global-route overflow | none | none, M3 fullest at 40.8% | `first_flow`, later RTL |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | mutant check at commit 38951ba, see doc/verification.rst |
 | static IR drop | <= 3% per rail | not run | none |
 | routing, DRC, LVS, antennas | clean | not reached | none |
@@ -53,8 +53,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   returns (an interface change), bank-aware select and a parked half-1 read.
 - The cell count is about 1.7 times the planned 50,000 after placement. The
   specification now plans about 85,000 placed cells from the measured counts.
-- Setup misses by 3.1 ps after detailed placement, in the one-cycle issue
-  loop from the load-return scoreboard clear (`runs/first_flow.rst`).
+- Setup misses by 34.2 ps after detailed placement on the present RTL (3.1 ps
+  on the RTL of an hour earlier), in the one-cycle issue loop from the
+  load-return scoreboard clear to the instruction-buffer heads
+  (`runs/first_flow.rst`, which names two RTL changes that remove most of it).
 - The load-return input registers are not fenced into the south-west corner,
   because a fence broke the issue loop's timing (`runs/load_return_fence.rst`).
   The ECO's west-edge paths will need buffering.
