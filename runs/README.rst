@@ -19,6 +19,7 @@ queue fenced           75,580       repair           -170.7    -506.8      +10.0
 lanes fenced           75,580       repair           -63.4     -43.7       +10.0    n/a       n/a    n/a               `load_return_fence`_
 flow                   75,580       detail           -3.1      -0.039      +9.6     0         n/a    36,089 (50%)      `first_flow`_
 flow, later RTL        75,867       detail           -34.2     -8.08       +9.8     0         n/a    36,159 (50%)      `first_flow`_
+timing-driven, later   75,867       detail           +5.2      0           +9.6     n/a       n/a    35,724 (49%)      `placement_mode`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729

@@ -40,3 +40,30 @@ every CI run. ``place_timing`` in ``flow/settings.tcl`` turns timing-driven plac
 
 Global routing of the timing-driven placement found no overflow on any layer (20% of the
 resources used, M3 the fullest at 40%).
+
+Later RTL
+---------
+
+On the RTL of the second flow run (75,867 cells) the gap is wider. Both placements start from the
+same scan database and end after detailed placement.
+
+==============================  ==================  ==================
+After detailed placement        timing-driven       wirelength-driven,
+                                                    enable by placement
+==============================  ==================  ==================
+global placement                37.4 min            3.1 min
+repair                          3.8 min             25.4 min
+detailed placement              6.1 min             5.5 min
+WNS                             +5.2 ps             -34.2 ps
+TNS                             0                   -8.08 ns
+hold (fast, ideal clocks)       +9.6 ps             +9.8 ps
+placed cells                    79,695              83,971
+SLVT cells                      22                  958
+area with macros                35,724 um2 (49%)    36,159 um2 (50%)
+==============================  ==================  ==================
+
+Timing-driven placement meets the clock at placement and saves 4,300 cells, for 13 more minutes
+of the whole flow. The flow keeps wirelength-driven placement because CI runs it through global
+placement, where it costs 3 minutes against 37, and -34 ps is within the target of -62 ps. The
+choice should be made again when the clock tree and routing are added, which will take margin
+from both.
