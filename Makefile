@@ -1,6 +1,8 @@
 PROJECT_DIR := $(CURDIR)
 PYTHON ?= python3
 THREADS ?= 8
+# the detailed router scales with threads and its result depends on their count, so it is pinned apart
+DROUTE_THREADS ?= 12
 
 # physical flow settings
 FLOW_BUILD ?= build/flow
@@ -104,7 +106,7 @@ groute: leaves
 droute: groute
 	$(STAGE) 5_2_droute --inputs $(RESULTS)/5_1_groute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/droute.tcl \
 		--outputs $(RESULTS)/5_2_droute.odb -- \
-		$(OPENROAD) $(FLOW_SCRIPTS)/droute.tcl
+		openroad -exit -no_init -threads $(DROUTE_THREADS) $(FLOW_SCRIPTS)/droute.tcl
 
 fill: droute
 	$(STAGE) 5_3_fill --inputs $(RESULTS)/5_2_droute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/fill.tcl flow/constraints/func.sdc \

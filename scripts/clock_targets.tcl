@@ -19,7 +19,14 @@ apply_settings
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# a routed database is extracted, and an earlier one estimated from placement
+if {[design_is_routed]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, with the platform's clock wire values"
+}
 
 # buffers of each tree up to its clock gates
 set block [ord::get_db_block]
@@ -96,6 +103,7 @@ proc spread {values} {
 }
 
 set target_skew 40
+result "clock parasitics" "extracted where the database is routed" $parasitics report
 foreach clock {clk ring_clk} {
   if {!$tree_buffers($clock) || ![info exists register_latency($clock)]} {
     result "$clock tree" "built" "no buffer between the port and its registers" FAIL

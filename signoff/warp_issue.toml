@@ -1,5 +1,7 @@
 include = ["signoff/warp_issue.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# about 95,000 placed cells and 1.1 million fillers: every tool's time-out is tripled
+patience = 3
 
 # results of the flow; a trial in another build folder takes -D flow=build/NAME
 [vars]
