@@ -76,11 +76,24 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
 global_route -end_incremental -congestion_report_file $reports/6_1_eco.congestion.rpt
+# the router's passes are capped: on a database that the main route left with violations, an
+# uncapped ECO route would repeat the main route's search for up to 64 passes
+set eco_route_passes 5
 detailed_route \
-  -output_drc $reports/6_1_eco.drc.rpt -verbose 1
+  -output_drc $reports/6_1_eco.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
 if {![design_is_routed]} {
   error "the eco left nets unrouted"
 }
+
+set markers 0
+set drc [open $reports/6_1_eco.drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr markers
+  }
+}
+close $drc
+puts "eco route: $markers violations"
 
 filler_placement $fill_cells
 check_placement -verbose
