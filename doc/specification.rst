@@ -636,14 +636,18 @@ Macro band
 
 The macros are 16.72 by 84 um, with all signal pins on one long edge on M4,
 and obstruct M1 to M4 only. They form a band of two rows from y = 110 um to
-y = 278 um, starting at the west edge, below the keep-out. The band holds four
+y = 280.6 um, starting at the west edge, below the keep-out. The upper row
+starts 2.4 um above the lower one (at least 2 um, on the 2.16 um grid): with
+the rows abutting, the lowest pin of each upper macro stood 48 nm from the
+obstruction of the macro below, and the router left a metal spacing marker on
+M4 at each of the eight. The band holds four
 lane-group strips, one per ``g``. Each strip has two macro columns facing one
 15 um pin channel, banks 0 and 1 in the lower row and banks 2 and 3 in the
 upper row. The west column is placed in MY and the east column in R0, and both
 turn their pins to the channel. Back-to-back macros of neighbouring strips
 abut with no rows between them. Four strips of 2 x 16.72 + 15 um take about
-194 um, which leaves 32 um east of the band. The band top at 278 um clears the
-keep-out, which starts at 287 um.
+194 um, which leaves 32 um east of the band. The band top at 280.6 um clears
+the keep-out, which starts at 287 um.
 
 Regions
 ~~~~~~~

@@ -13,6 +13,9 @@ set grid_y 2.16
 set band_bottom 110.0
 set pin_channel 15.12
 set macro_halo 2.0
+# gap between the band's two rows: with the rows abutting, the router left eight M4 spacing markers
+# between the lowest pin of each upper macro and the macro below it
+set band_row_gap 2.0
 
 # taps
 set tap_distance 25

@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
     set x [expr {$strip_left + $width + $pin_channel}]
     set orientation R0
   }
-  set y [expr {$grid_y * ceil($band_bottom / $grid_y) + ($bank / 2) * $height}]
+  # the upper row starts on the grid at least band_row_gap above the lower one
+  set y [expr {$grid_y * ceil($band_bottom / $grid_y)}]
+  if {$bank / 2} {
+    set y [expr {$grid_y * ceil(($y + $height + $band_row_gap) / $grid_y)}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   incr placed
