@@ -657,12 +657,12 @@ Region                 x (um)          y (um)          Content
 =====================  ==============  ==============  ===========================================
 north-west keep-out    0 to 30         287 to 317      nothing, M1 to M5 blocked, for the core's
                                                        process monitor and thermal sensor
-north strip            30 to 226       278 to 317      instruction pins and input registers,
+north strip            30 to 226       281 to 317      instruction pins and input registers,
                                                        instruction buffer, scoreboard, scheduler,
                                                        ring station
-pin channels           in the band     110 to 278      write data select and row address of each
+pin channels           in the band     110 to 281      write data select and row address of each
                                                        macro
-east strip             194 to 226      110 to 278      arithmetic writeback pins and input
+east strip             194 to 226      110 to 281      arithmetic writeback pins and input
                                                        registers
 south region           0 to 194        0 to 110        under each strip, that lane group's operand
                                                        slots, crossbar and load/store dispatch

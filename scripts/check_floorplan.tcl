@@ -20,7 +20,7 @@ foreach name {CHECK_START CHECK_PLACED} {
 set target_utilization 0.46
 set target_aspect 1.4
 set keepout_size 30.0
-set band {110.0 278.0}
+set band {110.0 280.6}
 set band_tolerance 3.0
 set plan_edges {
   north {clk rst_n ring_clk ring_rst_n inst_* ring_* scan_*}
