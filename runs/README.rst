@@ -4,8 +4,9 @@ Runs
 Timing is at the slow corner for setup and the fast corner for hold, with scan flops, clock
 gates, 5% derates (10% on the macro) and 38 ps of setup uncertainty, on parasitics estimated from
 placement or, at global route, from the global routes. Clocks are ideal up to detailed placement
-and propagated after the tree. Hold before the clock tree is indicative only. No run has been
-routed in detail, so there is no DRC count yet. Overflow is from a global route. Area is cells
+and propagated after the tree. Hold before the clock tree is indicative only. The ``fill`` row
+is on parasitics extracted from the routed database, and its DRC count is the router's markers
+at the end of detailed routing. Overflow is from a global route. Area is cells
 and macros, with utilization over the core.
 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
@@ -31,6 +32,7 @@ earlier tree, global   117,276      global route     +1.9      0           -29.8
 full pass              87,317       detail           +13.9     0           +9.7     n/a       n/a    36,590 (49%)      `full_pass`_
 full pass, tree        94,495       cts repair       +0.6      0           +4.6     n/a       n/a    37,740 (50%)      `full_pass`_
 full pass, global      94,753       global route     +1.6      0           -21.6    0         n/a    37,764 (50%)      `full_pass`_
+full pass, fill        94,753       fill             -31.6     -0.776      -19.7    0         8      37,764 (50%)      `full_pass`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729

@@ -176,3 +176,82 @@ Metal spacing on M2 and M3 fell from 20,459 to 2,709 and shorts on them from 10,
 End-of-line keep-outs on M2 (23,148) are now the bulk, which points at pin access on M2 rather
 than at the clock rule. The second pass had started when this record was written; the stage had
 not ended, and the fill, ECO and final stages have not run on any routed database.
+
+Detailed route at twelve threads
+--------------------------------
+
+The router was started again from the same global-route database with its thread count pinned at
+12 (``DROUTE_THREADS`` in the Makefile), since it scales with threads and the later stages do not
+need the cores while it runs. Its first pass gave the same 57,853 violations as at eight threads,
+in 45.8 minutes against 66.5. Passes, from the stage's log:
+
+===========  ===========  ================
+Pass         Minutes      Violations left
+===========  ===========  ================
+0            45.8         57,853
+1            76.6         12,809
+2            56.3         10,506
+3            28.8         577
+4            6.3          22
+5            2.4          8
+6 to 26      0.3 to 2.6   8
+===========  ===========  ================
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    (after pass 2)
+    CutSpcTbl            0      0      0      0    132      0    101      0     13      0      6      0
+    EOL                  0   1221      0    102      0     39      0      4      0      0      0      0
+    Metal Spacing      302    248      0    363      0    108      0     54      0      1      0      2
+    Recheck              5    288      0    224      0     30      0      0      0      0      0      0
+    Short                0    630      6    255      0     50      1      4      0      0      0      0
+    eolKeepOut           0   5742      0    379      0    172      0     21      0      0      0      0
+
+    Viol/Layer          M4
+    (after pass 5 and every later one)
+    Metal Spacing        8
+
+The end-of-line keep-outs on M2 that made up most of the first passes were all cleared by pass 4.
+The stage ran all 64 passes (4 hours 25 minutes) and ended with eight markers, each metal spacing
+on M4 at y = 194.16 to 194.208 um, between the wire on a macro's ``read_data[0]`` pin and the
+macro below it::
+
+    violation type: Metal Spacing
+        srcs: inst:banks\[1\].bank.lanes\[2\].sram.memory net:banks\[3\].bank.lanes\[2\].sram.read_data\[0\]
+        bbox = (130.0400, 194.1600) - (130.0640, 194.2080) on Layer M4
+
+The two rows of the register-file band abut: banks 0 and 1 stand from y = 110.16 to 194.16 um and
+banks 2 and 3 from 194.16 to 278.16 um, with no gap. The lowest pin of each upper macro is then
+48 nm from the obstruction of the macro below, and no pass of the router could reach it cleanly.
+The cause is in the macro placement, not in the route: the next pass of the flow needs a gap
+between the two rows of the band.
+
+Fill, extraction and the ECO stage
+----------------------------------
+
+The fill stage placed fillers of both threshold voltages and extracted the routed database with
+the platform's rules. Its report, slow corner for setup and fast for hold:
+
+===============================  ==============
+Extracted (fill stage)           Figure
+===============================  ==============
+worst setup slack                -31.6 ps
+setup TNS                        -0.776 ns
+worst hold slack                 -19.7 ps
+max slew violations              73
+cell area, utilization           37,764 um2, 50%
+===============================  ==============
+
+Most slew violations are scan inputs and outputs of flops on long scan hops (404 ps against
+320 ps at ``alu_port.lanes[2].sources[0].data[16]``'s scan input) and four clock gates' enables.
+The ECO stage found the database below its margins and repaired it on the extracted parasitics:
+29 buffers on 19 nets for slew, 7 cells resized for setup (58 endpoints), and 1,246 hold buffers
+for 701 endpoints; 2,219 nets changed and 1,275 cells were added. Its route, with the
+router's passes capped at five, reached 40% of its first pass in 27 minutes at eight threads, with
+1,957 violations open; it had not ended when this record was written.
+
+So that the whole sign-off could run in this session, the final stage was also run by hand on the
+fill stage's database, taken as the ECO stage's output, in the folder ``build/flow-pre``. That
+final database has the fill stage's timing above, and is the one that the sign-off run below
+reads.

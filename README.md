@@ -21,13 +21,15 @@ on the north edge, arithmetic buses on the east edge, load/store buses on the so
 
 Figures are from the runs named, on the RTL of commit 29ee076 (the RTL freeze) unless stated.
 Timing is at the slow corner (setup) and the fast corner (hold) with 5% derates and 38 ps of
-setup uncertainty, on parasitics estimated by the flow. No sign-off run has been made on a
-routed database yet, so none of these figures is a sign-off figure.
+setup uncertainty. Up to global route it is on parasitics estimated by the flow; from the fill
+stage on, on parasitics extracted from the routed database. The routed run `full_pass` used the
+band's earlier floorplan, whose two macro rows abutted; the committed floorplan leaves a gap
+between them and has not been routed yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | +13.9 ps after detailed placement (ideal clocks); +0.6 ps after the clock tree and its repair; +1.6 ps after repair at global route | `full_pass` |
-| hold at FF | >= 0 | +4.6 ps after the clock tree and its repair (3,836 hold buffers); -21.6 ps on global routes after hold repair on placement parasitics, at the load-return tail's data from its pins | `full_pass` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | +13.9 ps after detailed placement (ideal clocks); +0.6 ps after the clock tree and its repair; +1.6 ps after repair at global route; -31.6 ps (TNS -0.78 ns) extracted after detailed route and fill, before the ECO stage | `full_pass` |
+| hold at FF | >= 0 | +4.6 ps after the clock tree and its repair (3,836 hold buffers); -21.6 ps on global routes; -19.7 ps extracted after detailed route and fill, before the ECO stage | `full_pass` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized; 94,495 after the clock tree and its repair | `full_pass` |
@@ -37,8 +39,8 @@ routed database yet, so none of these figures is a sign-off figure.
 | SLVT share | <= 28% of cells | 0.3% (290 of 94,495) after the clock tree and its repair | `full_pass` |
 | clock skew | 40 ps at SS | 132.6 ps over the clock pins of `clk` (388.1 to 520.7 ps), its port registers -60.0 to +39.5 ps about the mean; `ring_clk` 21.2 ps, after the tree's repair on placement parasitics | `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it) | `full_pass` |
-| global-route overflow | none | none, 32.6% of resources used | `full_pass` |
-| routing, DRC | clean | not reached: after the router's first pass, 94,588 violations with double spacing on leaf clock nets, 57,853 without it (23,148 end-of-line keep-outs on M2); the route had not ended | `full_pass` |
+| global-route overflow | none | none, 31.6% of resources used | `full_pass` |
+| routing, DRC | clean | 8 metal spacing markers on M4 after the router's 64 passes (4 hours 25 minutes at 12 threads), one at the lowest pin of each upper macro of the band, where the two rows abutted; the committed floorplan puts a gap between the rows | `full_pass` |
 | static IR drop | <= 3% per rail | not run | none |
 | LVS, antennas | clean | not run | none |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on the stitched database of `full_pass` | `full_pass`, own scan check |
@@ -58,18 +60,19 @@ four-state reset simulation, measured targets), the hand-off view targets and
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- The full sign-off has not been run, because no run has finished detailed
-  routing. Run `full_pass` reached global route with no overflow and +1.6 ps
-  of setup. Its router took 161 minutes for the first pass and left 94,588
-  violations, most of them on M2 and M3, with the clock nets' double-spacing
-  rule on every leaf (`runs/full_pass.rst`). The leaves now keep the default
-  rule, which a trial showed to route faster with fewer violations, and the
-  route was started again; the fill, ECO and final stages, the GDS, the
-  hand-off views and the sign-off run have not been made on any routed
-  database.
-- Hold reads -21.6 ps on global routes at the load-return tail, whose data
-  comes from the `ld_ret_data` pins; the ECO stage is to repair it on
-  extracted parasitics.
+- Run `full_pass` was routed in detail, filled and streamed to GDS. The router
+  ended after its 64 passes with eight metal spacing markers on M4, at the
+  lowest pin of each upper macro of the band, where the band's two rows
+  abutted. The floorplan now leaves a gap of 2.4 um between the rows; that
+  floorplan has been run only from the floorplan to the power grid, not
+  placed or routed (`runs/full_pass.rst`).
+- The first whole sign-off run read the final database made from the fill
+  stage's output, before the ECO stage, because the ECO stage's route was
+  still running (`runs/full_pass.rst`). Its misses are in `signoff/pending`
+  with their figures. The ECO stage's repair (1,246 hold buffers, 29 slew
+  buffers) had not finished routing when this state was committed.
+- Extracted after fill, setup is -31.6 ps and hold -19.7 ps, with 73 slew
+  violations, most on scan hops.
 - Clock skew on `clk` is 132.6 ps in the flow's report after the tree's
   repair, against the specification's 40 ps (`targets_clk_skew` in
   `signoff/pending`). Four macro clock pins and one flop still see 70 to 85 ps
@@ -91,8 +94,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   an unknown condition, so it can miss an unknown. It failed to catch a
   missing reset of `alu_disp_valid` and is seen to fail on a missing reset of
   `second_valid`.
-- The targets check estimates clock latency from placement, with the
-  platform's clock wire values, even on a routed database.
+- The targets check now extracts parasitics on a routed database before it
+  measures clock latency; it has not yet been run on one.
 
 ## Layout of the repository
 
@@ -130,5 +133,6 @@ pytest. `build/` holds every result and is not committed.
 
 Each stage runs again only when the content of its inputs changes. A clean
 rebuild takes about 100 minutes to global route on eight threads (timing-driven
-placement 33 minutes, the tree's repair 33), and detailed routing over two
-hours more.
+placement 33 minutes, the tree's repair 33); detailed routing took 4 hours 25
+minutes more at 12 threads in run `full_pass`, and the fill and final stages
+about 10 minutes each.
