@@ -255,3 +255,51 @@ So that the whole sign-off could run in this session, the final stage was also r
 fill stage's database, taken as the ECO stage's output, in the folder ``build/flow-pre``. That
 final database has the fill stage's timing above, and is the one that the sign-off run below
 reads.
+
+Whole sign-off run on the database before the ECO stage
+-------------------------------------------------------
+
+``signoff run signoff/warp_issue.toml -D flow=build/flow-pre --out build/signoff/pre -j 6
+--record``, started at 01:15 on the final database of ``build/flow-pre``, with the ECO stage's
+route and, from 01:43, the next pass's flow running beside it. The checks that had ended by
+03:20, in the tool's own lines (times are from the run's start)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  size         2 of 2 items passed, 101 s
+    PASS  structure    6 of 6 items passed, 119 s
+    PASS  bench        16 of 16 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 314 s
+    PASS  rtl          6 of 6 items passed, 704 s
+    PASS  gatesim      24 of 24 items passed, 751 s
+    PASS  mutants      2 of 2 items passed, 916 s
+    PASS  placement    4 of 4 items passed, 1934 s
+    PASS  power        4 of 4 items passed, 3446 s
+    PASS  crossings    4 of 4 items passed, 3559 s
+    PASS  lvs          7 of 7 items passed, 3750 s
+    PASS  grid         7 of 7 items passed, 3972 s
+    PASS  parasitics   3 of 3 items passed, 4910 s
+    FAIL  electrical   11 of 13 items passed, 4910 s
+            fail slew/func/SS: 73 pins over; worst alu_port.lanes[2].sources[0].data[16]$_DFF_P_/SI 0.4041 ns (at most 0.32)
+            fail slew/shift/SS: 73 pins over; (the same pins)
+    FAIL  slack        29 of 36 items passed, 4915 s
+            fail setup/func/SS: -0.031605 ns (at least 0), writeback.count[0]$_SDFF_PP0_/QN to scheduler.buffer.warps[3].head_entry[129]$_DFFE_PP_/D; 58 of 38177 endpoints miss, by 0.7757 ns in all
+            fail hold/func/SS: -0.023254 ns (at least 0), ld_ret_data[255] to writeback.entries[1].lanes[1].data[127]$_DFF_P_/D; 73 of 38173 endpoints miss, by 0.6314 ns in all
+            fail hold/func/TT: -0.021326 ns (at least 0), ...; 79 of 38173 endpoints miss, by 0.6844 ns in all
+            fail hold/func/FF: -0.022886 ns (at least 0), ...; 175 of 38173 endpoints miss, by 1.251 ns in all
+            fail hold/shift/SS, TT, FF: the same figures as func
+    PASS  corners      11 of 11 items passed, 4915 s
+    PASS  macros       7 of 7 items passed, 4928 s
+    PASS  drc          3 of 3 items passed, 5730 s
+            note: the deck ran on 159 of the die's 792 windows; --seed draws others
+            note: 56763 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Mutants: 28 of 30 and 20 of 20 caught; the survivors are ``alu_port.push`` stuck at 1 in the
+queue's count and ``ring.config_valid`` stuck at 1 in a warp's head permission. Sign-off's slack
+agrees with the flow's extracted figures after fill (-31.6 ps setup, and hold within 4 ps of the
+flow's -19.7 ps). The slack and slew misses are listed in ``signoff/pending`` with these figures;
+they are the ones that the ECO stage repairs. At 03:20 the routing, clocks, sdc, constrained,
+exceptions, ir, goals and record checks had not reported, so the run has no verdict yet and
+``runs/signoff.csv`` was not written.
