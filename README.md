@@ -68,9 +68,13 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   placed or routed (`runs/full_pass.rst`).
 - The first whole sign-off run read the final database made from the fill
   stage's output, before the ECO stage, because the ECO stage's route was
-  still running (`runs/full_pass.rst`). Its misses are in `signoff/pending`
-  with their figures. The ECO stage's repair (1,246 hold buffers, 29 slew
-  buffers) had not finished routing when this state was committed.
+  still running (`runs/full_pass.rst`). The function, logic, placement,
+  power, grid, lvs, drc, parasitics, corners and macros checks passed; slack
+  (setup -31.6 ps, hold -23.3 ps) and electrical (73 slew pins) failed and are
+  in `signoff/pending` with their figures. The routing, clocks, sdc,
+  constrained, exceptions, ir, goals and record checks had not reported when
+  this state was committed, so the run has no verdict. The ECO stage's repair
+  (1,246 hold buffers, 29 slew buffers) had not finished routing.
 - Extracted after fill, setup is -31.6 ps and hold -19.7 ps, with 73 slew
   violations, most on scan hops.
 - Clock skew on `clk` is 132.6 ps in the flow's report after the tree's
