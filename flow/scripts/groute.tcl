@@ -70,6 +70,25 @@ repair_timing -hold -hold_margin $hold_margin
 # new and moved cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.repair.congestion.rpt
+
+# hold again, on global routes: after the repair on placement parasitics, the first pass on this
+# floorplan still missed hold by 14.8 ps on global routes (242 endpoints had failed on placement
+# parasitics, worst -6.0 ps), and the routed and filled database of the pass before it missed by
+# 19.7 ps, from the load-return inputs to the writeback entries, whose gated clocks arrive later on
+# routed wires than on estimated ones. The ECO stage then inserted 1,246 hold buffers, and its
+# route of the 2,219 changed nets took over 70 minutes a pass. The few endpoints left are repaired
+# here, where the router places their buffers from the start.
+# The same routed database had 73 slew violations at the slow corner, mostly scan inputs over
+# 0.32 ns by up to 26%, where global routes had shown two: the slew repair keeps a margin of 20%.
+estimate_parasitics -global_routing
+report_worst_slack -min
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_groute.hold.congestion.rpt
 check_placement -verbose
 global_connect
 
