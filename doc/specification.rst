@@ -721,6 +721,10 @@ Cells use rails on M1 and M2. Thin straps on M5 and M6 connect the rails and
 the macros' M4 supply pins to straps on M7, and an M8 and M9 mesh carries
 power only. The block's supply pins are on M9. Signals stay on M1 to M7. The
 mesh is densest over the macro band, where the current density is highest.
+The last M9 pair lies under the east column of ``VDD`` bumps (x = 225 um),
+and the last M8 pair crosses the north strip (y = 312 to 317 um). Without
+them the north-east corner was fed through M7 alone, and the first routed
+database dropped 3.26% on ``VDD`` and 3.38% on ``VSS`` there.
 
 The static drop check adds the specification's 3 mW to each macro view's own
 power.
@@ -746,9 +750,10 @@ For the static drop check the ``VDD`` bumps stand at x = 25 + 50i and
 y = 25 + 50j um, and the ``VSS`` bumps at x = 50 + 50i and y = 50 + 50j um, so
 that the two grids are offset by 25 um both ways. A bump pad is 16 um wide.
 Each rail strap on M9 that passes under a pad is fed at two points, 4 um
-above and below the pad's centre. Bumps with no strap of their rail under the
-pad (east of x = 209 um, where M8 alone reaches) are left out. The points are
-written by ``scripts/power_sources.py``.
+above and below the pad's centre. Bumps whose pad does not lie wholly over the
+core, and bumps with no strap of their rail under the pad, are left out. This
+gives 96 points on ``VDD`` and 72 on ``VSS``. The points are written by
+``scripts/power_sources.py``.
 
 Drops at successive levels of a hierarchy add, and the chip's drop budget
 must be divided between the levels. This partition takes the full 3% (21 mV) from
