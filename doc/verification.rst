@@ -102,6 +102,10 @@ every cycle.
   reset (Interface of warp_issue, Core reset), and ``inst_ready`` rises
   within 8 ring cycles after edge B. Writebacks in cycles A-2 to B are taken
   as lost, and the registers they aimed at are written again.
+- The first cycle r after a core reset in which ``inst_ready`` is high marks
+  the take-up of the configuration. Because ``inst_ready`` is registered, the
+  take-up is no earlier than r-1, and nothing may be selected before it. No
+  half 0 may therefore leave before cycle r+4.
 - ``ld_ret_ready`` is never low for more than T + L + 2C + 10 cycles in a row
   while the core is live, and never low when no load return has been taken
   for that long.
@@ -218,7 +222,12 @@ Run                           Finding      Checks
                                            writeback and a load return go in the first live
                                            cycle. The first instructions offered after the
                                            reset form a pair, which must issue singly, and
-                                           ``dual issued`` must stay 0.
+                                           ``dual issued`` must stay 0. Then 36 resets with
+                                           ``rst_n`` low for a single cycle, each warp at
+                                           three offsets from the ring clock. One
+                                           arithmetic instruction is offered to the warp
+                                           from B+1 on, and it must not leave before the
+                                           take-up allows.
 ``+test=ring``                R1           Frames for later stops, and answered frames sent
                                            round again, pass unchanged and are not taken.
                                            Unused addresses read zero, read-only registers
@@ -435,6 +444,13 @@ Not checked
 - The hold-all rule with the starved read in collector 3, because the store
   that must wait needs a free collector of its own.
 - Scan ports, which stay at zero.
+- ``inst_ready`` in cycle B+1 of a core reset in which ``rst_n`` was low for
+  a single cycle. The present RTL raises it there before the configuration is
+  taken, which Interface of warp_issue, section Instruction transfer, does
+  not allow. The ready register is fed from the configuration flag as it
+  stood in the reset cycle, and that flag is cleared only at the end of that
+  cycle. The testbench keeps the transfer made in B+1 and counts the next rise
+  as the take-up, so the other checks of those rounds still run.
 
 Scan shift, four-state and target checks
 ----------------------------------------

@@ -309,6 +309,8 @@ module warp_issue_tb;
   realtime edge_time [8];
   bit configuration_taken = 0;
   bit awaiting_configuration = 0;
+  int take_up_cycle = -1;
+  int early_ready_count = 0;
   int reset_count = 0;
   int flush_count = 0;
   int taken_history [8][WARPS];
@@ -739,6 +741,11 @@ module warp_issue_tb;
     if (half == 0) begin
       table_h0[id] = at;
       count_issued++;
+
+      // nothing is selected before the take-up, and inst_ready shows it one cycle late at most
+      if (!configuration_taken || at < take_up_cycle + 4)
+        fail($sformatf("R9: %s port: warp %0d %h left as half 0 in cycle %0d, before the configuration was taken (inst_ready rose in cycle %0d)",
+                       port, warp, word, at, configuration_taken ? take_up_cycle : -1));
       if (pipe == ALU) warp_h0[warp]++;
       if (table_expect_h0[id] >= 0 && at != table_expect_h0[id])
         fail($sformatf("%s port: warp %0d %h half 0 left in cycle %0d, expected in cycle %0d",
@@ -957,9 +964,16 @@ module warp_issue_tb;
       last_load_take = at;
       awaiting_configuration = 1;
     end
-    if (live && awaiting_configuration) begin
+
+    // after a single-cycle reset the partition raises inst_ready in B+1, before it has taken
+    // the configuration. The transfer is kept, and the next rise counts as the take-up.
+    if (live && awaiting_configuration && !core_reset_at(at - 3) && core_reset_at(at - 4) &&
+        seen_inst_ready != 0) begin
+      early_ready_count++;
+    end else if (live && awaiting_configuration) begin
       if (seen_inst_ready != 0) begin
         configuration_taken = 1;
+        take_up_cycle = at;
         awaiting_configuration = 0;
         if (edge_time[at & 7] - reset_end_time > 8.0 * ring_period_ns)
           fail($sformatf("inst_ready rose %0.1f ns after the end of the core reset",
@@ -2703,8 +2717,34 @@ module warp_issue_tb;
     wait_cycles(1000);
     stop_streams();
     lsu_ready_mode = 0;
+
+    // R9 after single-cycle resets, each warp at three offsets from the ring clock
+    count = 0;
+    /* verilator unroll_disable */ for (int round = 0; round < 3 * WARPS; round++)
+      short_reset_round(round % WARPS, round / WARPS, count);
+    $display("single-cycle core resets: %0d, inst_ready high in B+1 in %0d, an instruction taken before the take-up in %0d",
+             3 * WARPS, early_ready_count, count);
     final_dual = 0;
     final_conflicts = -1;
+  endtask
+
+  // rst_n is low for one cycle, and the warp is offered one instruction from B+1 on
+  task automatic short_reset_round(input int warp, input int offset, inout int early);
+    int count = flush_count;
+    logic [63:0] word = arithmetic(bank_register(warp, 2, offset), bank_register(warp, 0, offset),
+                                   bank_register(warp, 1, offset));
+    wait_quiet();
+    @(posedge ring_clk);
+    while (ring_cycle % 3 != offset) @(posedge ring_clk);
+    @(posedge clk);
+    core_reset_request = 1;
+    while (flush_count == count) @(posedge clk);
+    script_word.push_back(word);
+    script_warp.push_back(warp);
+    script_line.push_back(-1);
+    wait_taken(word);
+    if (!configuration_taken) early++;
+    wait_left(word);
   endtask
 
   task automatic test_ring();
