@@ -386,9 +386,12 @@ lines (433 of 433) and 100% of branches (128 of 128), against the 90% required, 
 exclusion is needed. ``make mutants``, which ``make ci`` runs, now includes
 the coverage check.
 
-The mutant check on the same RTL took 428 s on four threads. It catches 28 of the 30 drawn mutants (26 are
-required) and 20 of the 20 control mutants. One more drawn mutant was proved
-equivalent and replaced.
+The mutant check on the RTL of commit 29ee076, with the single-cycle reset
+rounds of the core reset run in place, took 687 s on two threads
+(``--only lock,design,bench,mutants,coverage -j 2``). It catches 29 of the 30
+drawn mutants (26 are required) and 20 of the 20 control mutants. One more
+drawn mutant was proved equivalent and replaced. The twelve runs together
+take 1.7 s of simulation.
 
 ======  ==============================================  ============================
 Mutant  Change                                          Outcome
@@ -396,10 +399,11 @@ Mutant  Change                                          Outcome
 29      the wait count of the read in collector 0,      caught by the starve run,
         source slot 1, saturates at 251 instead of      at T = 255
         255
-8       an arithmetic port queue entry loaded without   not observable
-        a push
-21      head of warp 10 allowed before the              not observable
-        configuration is taken
+8       an arithmetic port queue entry loaded without   equivalent, by a property
+        a push                                          check outside the command
+21      head of warp 10 allowed before the              caught by the core reset
+        configuration is taken                          run, after a single-cycle
+                                                        reset
 ======  ==============================================  ============================
 
 Mutant 29 survived an earlier run of the check with this testbench. It
@@ -408,14 +412,28 @@ arithmetic issue is not held. The starve run used T up to 40 only, so hold
 cases at T = 255 with the read in every collector were added. Under the
 mutant the arithmetic head is selected while the starved read still waits.
 
-Mutant 8 writes the first free entry of the queue whenever no push comes.
-That entry is read only after a push has written it again, so the stale
-value never reaches the port. Mutant 21 lets warp 10's head be selected
-without the configuration. A head exists only after an instruction has been
-taken, ``inst_ready`` rises only a cycle after the configuration is in force,
-and the configuration is dropped only by a core reset, which clears the heads
-in the same cycle. No head is therefore ever present without the
-configuration.
+Mutant 8 writes the queue entry just past the valid ones whenever no push
+comes. Without a push the count after the cycle equals that entry's index, so
+the entry stays outside the valid ones until the next push writes it again,
+and the head is decoded from entry 0 only while the count is nonzero. A
+property check (SymbiYosys, PDR) of two copies of ``alu_dispatch``, with and
+without the change, was run on the same arbitrary inputs from a reset, with
+arbitrary queue contents. It proved ``head``, ``take``,
+``release_collector``, ``alu_disp_valid`` and ``event_alu_done`` equal in
+every cycle, and ``alu_disp_half`` while valid. The other outputs are loaded
+on a move, which follows from ``head``. The check is not kept in the
+repository. The command's own proof does not finish within its time limit,
+so the mutant stays a survivor of the default draw.
+
+Mutant 21 lets warp 10's head be selected without the configuration. After a
+reset of two cycles or more no head can exist before the take-up, because
+``inst_ready`` stays low until then. After a single-cycle reset
+``inst_ready`` is high in B+1 (see Not checked), so an instruction is taken
+and becomes the head before the take-up. Under the mutant it is selected at
+once and leaves as half 0 in cycle B+8, before the take-up, and the core
+reset run fails. This was seen on a copy of the RTL with only that change,
+built and run by hand: the core reset run fails there and the other eleven
+runs pass.
 
 Not checked
 -----------
