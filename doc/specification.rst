@@ -117,14 +117,17 @@ on ``ring_clk`` and registers ``ring_rst_n`` twice itself.
 Signal             Register                                Use
 =================  ======================================  ==============================
 ``reset_early``    ``reset_stage[0] <= ~rst_n``            clears ``inst_ready`` and
-                                                           ``ld_ret_ready`` only
+                                                           ``ld_ret_ready``
 ``reset``          ``reset_stage[1] <= reset_stage[0]``    synchronous reset of all core
                                                            control state
 =================  ======================================  ==============================
 
 The ready registers therefore drop one cycle before the logic behind them is
-in reset and rise no earlier than that logic is live again. Data registers
-are not reset.
+in reset and rise no earlier than that logic is live again. ``inst_ready``
+is also held low while ``reset`` is high. After a reset of a single cycle
+``config_valid`` is cleared only at the end of the cycle in which ``reset``
+is high, and without this ``inst_ready`` would be high in the first live
+cycle, before the configuration is taken. Data registers are not reset.
 
 Unit boundary
 ~~~~~~~~~~~~~

@@ -53,9 +53,10 @@ module instruction_buffer (
   end
 
   // configured follows config_valid one cycle late, as inst_ready does, so that discards are counted
-  // from the first cycle in which inst_ready can be high
+  // from the first cycle in which inst_ready can be high. Both are also held low under reset,
+  // because after a single-cycle reset config_valid is cleared only at the end of that cycle.
   always_ff @(posedge clk) begin
-    if (reset_early) begin
+    if (reset_early || reset) begin
       configured <= 1'b0;
     end else begin
       configured <= config_valid;
@@ -158,7 +159,7 @@ module instruction_buffer (
     assign full = second_valid[w] || head_valid[w] && (write || take[w]) || write && take[w];
 
     always_ff @(posedge clk) begin
-      if (reset_early) begin
+      if (reset_early || reset) begin
         inst_ready[w] <= 1'b0;
       end else begin
         inst_ready[w] <= config_valid && (!full || issue_head[w]);
