@@ -282,6 +282,7 @@ module warp_issue_tb;
   int out_of_range_percent = 0;
   bit return_uncounted = 0;
   bit reset_garbage = 0;
+  bit script_ignores_ready = 0;
   bit exact_dependent = 0;
   bit expect_all_ready = 0;
   int infer_mode = INFER_OFF;
@@ -310,7 +311,6 @@ module warp_issue_tb;
   bit configuration_taken = 0;
   bit awaiting_configuration = 0;
   int take_up_cycle = -1;
-  int early_ready_count = 0;
   int reset_count = 0;
   int flush_count = 0;
   int taken_history [8][WARPS];
@@ -965,13 +965,13 @@ module warp_issue_tb;
       awaiting_configuration = 1;
     end
 
-    // after a single-cycle reset the partition raises inst_ready in B+1, before it has taken
-    // the configuration. The transfer is kept, and the next rise counts as the take-up.
-    if (live && awaiting_configuration && !core_reset_at(at - 3) && core_reset_at(at - 4) &&
-        seen_inst_ready != 0) begin
-      early_ready_count++;
-    end else if (live && awaiting_configuration) begin
+    // the configuration is taken in B+1 at the earliest and inst_ready is registered, so its
+    // first rise after a core reset comes in B+2 or later
+    if (live && awaiting_configuration) begin
       if (seen_inst_ready != 0) begin
+        if (!core_reset_at(at - 3))
+          fail($sformatf("R9: inst_ready %h high in cycle %0d, the first live cycle after a core reset, before the configuration can have been taken",
+                         seen_inst_ready, at));
         configuration_taken = 1;
         take_up_cycle = at;
         awaiting_configuration = 0;
@@ -1190,7 +1190,7 @@ module warp_issue_tb;
     if (script_word.size() > 0) begin
       int warp = script_warp[0];
       if (warp >= WARPS ? (live && inst_ready != 0) :
-          (inst_ready[warp] && sources_known(warp, script_word[0]))) begin
+          ((inst_ready[warp] || script_ignores_ready) && sources_known(warp, script_word[0]))) begin
         inst_valid = 1;
         inst_warp = 4'(warp);
         inst_word = script_word[0];
@@ -2719,17 +2719,15 @@ module warp_issue_tb;
     lsu_ready_mode = 0;
 
     // R9 after single-cycle resets, each warp at three offsets from the ring clock
-    count = 0;
     /* verilator unroll_disable */ for (int round = 0; round < 3 * WARPS; round++)
-      short_reset_round(round % WARPS, round / WARPS, count);
-    $display("single-cycle core resets: %0d, inst_ready high in B+1 in %0d, an instruction taken before the take-up in %0d",
-             3 * WARPS, early_ready_count, count);
+      short_reset_round(round % WARPS, round / WARPS);
     final_dual = 0;
     final_conflicts = -1;
   endtask
 
-  // rst_n is low for one cycle, and the warp is offered one instruction from B+1 on
-  task automatic short_reset_round(input int warp, input int offset, inout int early);
+  // rst_n is low for one cycle, and the warp is offered one instruction in every cycle from
+  // B+1 on, whether inst_ready is high or not, until it is taken
+  task automatic short_reset_round(input int warp, input int offset);
     int count = flush_count;
     logic [63:0] word = arithmetic(bank_register(warp, 2, offset), bank_register(warp, 0, offset),
                                    bank_register(warp, 1, offset));
@@ -2739,11 +2737,13 @@ module warp_issue_tb;
     @(posedge clk);
     core_reset_request = 1;
     while (flush_count == count) @(posedge clk);
+    @(posedge clk);
+    script_ignores_ready = 1;
     script_word.push_back(word);
     script_warp.push_back(warp);
     script_line.push_back(-1);
     wait_taken(word);
-    if (!configuration_taken) early++;
+    script_ignores_ready = 0;
     wait_left(word);
   endtask
 
