@@ -106,9 +106,9 @@ made.
        has taken the configuration once.
      - ``core_reset``. Non-default settings are written, the core alone is
        reset, and the first instruction after the reset must obey them.
-       After resets of a single cycle, an instruction offered from the first
-       live cycle on must not leave before the take-up that ``inst_ready``
-       shows.
+       After resets of a single cycle, ``inst_ready`` must stay low in the
+       first live cycle and until the take-up, and an instruction offered in
+       every cycle from then on must not be taken while it is low.
    * - R10
      - Each macro was counted at its view's own power only. With the
        specification's 3 mW added the current is about 195 mA a rail, not

@@ -95,17 +95,21 @@ every cycle.
 - While ``lsu_disp_valid`` is high and ``lsu_disp_ready`` low, the whole
   load/store bus is unchanged in the next cycle.
 - A warp never has more than 2 + C instructions taken whose half 0 has not
-  appeared at a port. When ``inst_ready[w]`` is low in a live cycle c+1, at
-  least two of the instructions taken by cycle c must still be without half
-  0 at a port in cycle c+5, because the warp holds two.
+  appeared at a port. When ``inst_ready[w]`` is low in a live cycle c+1 after
+  the take-up of the configuration, at least two of the instructions taken by
+  cycle c must still be without half 0 at a port in cycle c+5, because the
+  warp holds two.
 - ``inst_ready`` and ``ld_ret_ready`` are low in cycles A+1 to B of a core
-  reset (Interface of warp_issue, Core reset), and ``inst_ready`` rises
-  within 8 ring cycles after edge B. Writebacks in cycles A-2 to B are taken
-  as lost, and the registers they aimed at are written again.
+  reset (Interface of warp_issue, Core reset). ``inst_ready`` must also be
+  low in B+1, because the core takes the configuration in B+1 at the
+  earliest and ``inst_ready`` is registered. It rises within 8 ring cycles
+  after edge B. Writebacks in cycles A-2 to B are taken as lost, and the
+  registers they aimed at are written again.
 - The first cycle r after a core reset in which ``inst_ready`` is high marks
-  the take-up of the configuration. Because ``inst_ready`` is registered, the
-  take-up is no earlier than r-1, and nothing may be selected before it. No
-  half 0 may therefore leave before cycle r+4.
+  the take-up of the configuration, so r is B+2 or later. The take-up is no
+  earlier than r-1, and nothing may be selected before it, so no half 0 may
+  leave before cycle r+4. From cycle r on, ``inst_ready[w]`` low is judged
+  by the rule above, so it must not fall for a warp that holds nothing.
 - ``ld_ret_ready`` is never low for more than T + L + 2C + 10 cycles in a row
   while the core is live, and never low when no load return has been taken
   for that long.
@@ -226,8 +230,15 @@ Run                           Finding      Checks
                                            ``rst_n`` low for a single cycle, each warp at
                                            three offsets from the ring clock. One
                                            arithmetic instruction is offered to the warp
-                                           from B+1 on, and it must not leave before the
-                                           take-up allows.
+                                           in every cycle from B+1 on, whether
+                                           ``inst_ready`` is high or not, until it is
+                                           taken. ``inst_ready`` must be low from A+1 until
+                                           its rise at the take-up, which is no earlier
+                                           than B+2, and must then stay high while the
+                                           warp holds nothing. The offer must not be taken
+                                           while ``inst_ready`` is low, and the
+                                           instruction must not leave before the take-up
+                                           allows.
 ``+test=ring``                R1           Frames for later stops, and answered frames sent
                                            round again, pass unchanged and are not taken.
                                            Unused addresses read zero, read-only registers
@@ -381,17 +392,23 @@ The reference model gives 424 for four collectors on the same mix
 (``python3 model/warp_issue_model.py rate``, seed 1), so the testbench runs
 about 1% below it.
 
-Coverage of the RTL of commit 29ee076 by all twelve runs together is 100% of
+Coverage of the RTL of commit c6090bd by all twelve runs together is 100% of
 lines (433 of 433) and 100% of branches (128 of 128), against the 90% required, so no
 exclusion is needed. ``make mutants``, which ``make ci`` runs, now includes
 the coverage check.
 
-The mutant check on the RTL of commit 29ee076, with the single-cycle reset
-rounds of the core reset run in place, took 687 s on two threads
-(``--only lock,design,bench,mutants,coverage -j 2``). It catches 29 of the 30
-drawn mutants (26 are required) and 20 of the 20 control mutants. One more
-drawn mutant was proved equivalent and replaced. The twelve runs together
-take 1.7 s of simulation.
+The mutant check on the RTL of commit c6090bd, with the strict single-cycle
+reset rounds of the core reset run, took 740 s on two threads
+(``--only lock,design,bench,mutants,coverage -j 2``). It catches 28 of the 30
+drawn mutants (26 are required) and 20 of the 20 control mutants. One drawn
+and one control mutant were proved equivalent and replaced. The twelve runs
+together take 1.7 s of simulation.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 740 s
+           note: survivor 8 (all): rtl/alu_dispatch.sv:60: alu_port.push stuck at 1 in 'push && remaining == COUNT_BITS'(entry)', in the logic of alu_port.queue
+           note: survivor 21 (all): rtl/warp_scheduler.sv:167: ring.config_valid stuck at 1 in 'config_valid && one_available', in the logic of scheduler.warps[10].head_allowed
 
 ======  ==============================================  ============================
 Mutant  Change                                          Outcome
@@ -401,9 +418,8 @@ Mutant  Change                                          Outcome
         255
 8       an arithmetic port queue entry loaded without   equivalent, by a property
         a push                                          check outside the command
-21      head of warp 10 allowed before the              caught by the core reset
-        configuration is taken                          run, after a single-cycle
-                                                        reset
+21      head of warp 10 allowed before the              survivor, cannot show at the
+        configuration is taken                          ports since commit c6090bd
 ======  ==============================================  ============================
 
 Mutant 29 survived an earlier run of the check with this testbench. It
@@ -425,15 +441,52 @@ on a move, which follows from ``head``. The check is not kept in the
 repository. The command's own proof does not finish within its time limit,
 so the mutant stays a survivor of the default draw.
 
-Mutant 21 lets warp 10's head be selected without the configuration. After a
-reset of two cycles or more no head can exist before the take-up, because
-``inst_ready`` stays low until then. After a single-cycle reset
-``inst_ready`` is high in B+1 (see Not checked), so an instruction is taken
-and becomes the head before the take-up. Under the mutant it is selected at
-once and leaves as half 0 in cycle B+8, before the take-up, and the core
-reset run fails. This was seen on a copy of the RTL with only that change,
-built and run by hand: the core reset run fails there and the other eleven
-runs pass.
+Mutant 21 lets warp 10's head be selected without the configuration. The
+core reset run caught it while the RTL raised ``inst_ready`` in B+1 after a
+single-cycle reset, because an instruction taken there became the head before
+the take-up. Since commit c6090bd no head can exist before the take-up after
+any reset. The reset clears every entry together with ``config_valid``, an
+entry is written only after a transfer, a transfer needs ``inst_ready``, and
+``inst_ready`` is loaded from ``config_valid``. The ``config_valid`` term of
+``head_allowed`` therefore changes no output, and no test at the ports can
+catch the mutant. The command's own proof did not finish within its time
+limit, and no other proof was run, so the mutant stays a survivor of the
+default draw.
+
+Core reset take-up
+~~~~~~~~~~~~~~~~~~
+
+The rule that ``inst_ready`` stays low in B+1 was run on the RTL before and
+after commit c6090bd, with the testbench of the same branch built as the
+bench check builds it. The RTL before the change had been accepted by a
+testbench that let ``inst_ready`` rise in B+1 and counted the next rise as
+the take-up.
+
+======================  ========================================  ============
+Run                     RTL of commit 7f8f7dc                     RTL of
+                                                                  c6090bd
+======================  ========================================  ============
+``core_reset``          fails at the first single-cycle reset     pass
+the other eleven runs   pass                                      pass
+======================  ========================================  ============
+
+.. code-block:: text
+
+   BENCH FAIL cycle 4164 (core_reset): R9: inst_ready fff high in cycle 4163, the first live cycle after a core reset, before the configuration can have been taken
+
+A copy of the testbench without the B+1 rule, built only for this and not
+kept, still fails on the old RTL four cycles later. ``inst_ready`` falls in
+B+2 while warp 0 holds only the instruction taken in B+1.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 4169 (core_reset): inst_ready[0] low in cycle 4164 while the warp held at most one instruction
+
+On the RTL of commit c6090bd the bench check passes all twelve runs
+(``--only lock,design,bench -j 2``, 63 s including the build of the
+testbench, 2.0 s of simulation). After the single-cycle resets ``inst_ready``
+rises 9, 17 or 25 cycles after B, by the reset's offset from the ring clock,
+and the offer is taken in that cycle.
 
 Not checked
 -----------
@@ -462,13 +515,8 @@ Not checked
 - The hold-all rule with the starved read in collector 3, because the store
   that must wait needs a free collector of its own.
 - Scan ports, which stay at zero.
-- ``inst_ready`` in cycle B+1 of a core reset in which ``rst_n`` was low for
-  a single cycle. The present RTL raises it there before the configuration is
-  taken, which Interface of warp_issue, section Instruction transfer, does
-  not allow. The ready register is fed from the configuration flag as it
-  stood in the reset cycle, and that flag is cleared only at the end of that
-  cycle. The testbench keeps the transfer made in B+1 and counts the next rise
-  as the take-up, so the other checks of those rounds still run.
+- The ``config_valid`` term of each warp's head readiness, which no input can
+  reach since commit c6090bd (mutant 21).
 
 Scan shift, four-state and target checks
 ----------------------------------------
