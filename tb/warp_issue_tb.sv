@@ -282,6 +282,7 @@ module warp_issue_tb;
   int out_of_range_percent = 0;
   bit return_uncounted = 0;
   bit reset_garbage = 0;
+  bit script_ignores_ready = 0;
   bit exact_dependent = 0;
   bit expect_all_ready = 0;
   int infer_mode = INFER_OFF;
@@ -309,6 +310,7 @@ module warp_issue_tb;
   realtime edge_time [8];
   bit configuration_taken = 0;
   bit awaiting_configuration = 0;
+  int take_up_cycle = -1;
   int reset_count = 0;
   int flush_count = 0;
   int taken_history [8][WARPS];
@@ -739,6 +741,11 @@ module warp_issue_tb;
     if (half == 0) begin
       table_h0[id] = at;
       count_issued++;
+
+      // nothing is selected before the take-up, and inst_ready shows it one cycle late at most
+      if (!configuration_taken || at < take_up_cycle + 4)
+        fail($sformatf("R9: %s port: warp %0d %h left as half 0 in cycle %0d, before the configuration was taken (inst_ready rose in cycle %0d)",
+                       port, warp, word, at, configuration_taken ? take_up_cycle : -1));
       if (pipe == ALU) warp_h0[warp]++;
       if (table_expect_h0[id] >= 0 && at != table_expect_h0[id])
         fail($sformatf("%s port: warp %0d %h half 0 left in cycle %0d, expected in cycle %0d",
@@ -957,9 +964,16 @@ module warp_issue_tb;
       last_load_take = at;
       awaiting_configuration = 1;
     end
+
+    // the configuration is taken in B+1 at the earliest and inst_ready is registered, so its
+    // first rise after a core reset comes in B+2 or later
     if (live && awaiting_configuration) begin
       if (seen_inst_ready != 0) begin
+        if (!core_reset_at(at - 3))
+          fail($sformatf("R9: inst_ready %h high in cycle %0d, the first live cycle after a core reset, before the configuration can have been taken",
+                         seen_inst_ready, at));
         configuration_taken = 1;
+        take_up_cycle = at;
         awaiting_configuration = 0;
         if (edge_time[at & 7] - reset_end_time > 8.0 * ring_period_ns)
           fail($sformatf("inst_ready rose %0.1f ns after the end of the core reset",
@@ -1176,7 +1190,7 @@ module warp_issue_tb;
     if (script_word.size() > 0) begin
       int warp = script_warp[0];
       if (warp >= WARPS ? (live && inst_ready != 0) :
-          (inst_ready[warp] && sources_known(warp, script_word[0]))) begin
+          ((inst_ready[warp] || script_ignores_ready) && sources_known(warp, script_word[0]))) begin
         inst_valid = 1;
         inst_warp = 4'(warp);
         inst_word = script_word[0];
@@ -2703,8 +2717,34 @@ module warp_issue_tb;
     wait_cycles(1000);
     stop_streams();
     lsu_ready_mode = 0;
+
+    // R9 after single-cycle resets, each warp at three offsets from the ring clock
+    /* verilator unroll_disable */ for (int round = 0; round < 3 * WARPS; round++)
+      short_reset_round(round % WARPS, round / WARPS);
     final_dual = 0;
     final_conflicts = -1;
+  endtask
+
+  // rst_n is low for one cycle, and the warp is offered one instruction in every cycle from
+  // B+1 on, whether inst_ready is high or not, until it is taken
+  task automatic short_reset_round(input int warp, input int offset);
+    int count = flush_count;
+    logic [63:0] word = arithmetic(bank_register(warp, 2, offset), bank_register(warp, 0, offset),
+                                   bank_register(warp, 1, offset));
+    wait_quiet();
+    @(posedge ring_clk);
+    while (ring_cycle % 3 != offset) @(posedge ring_clk);
+    @(posedge clk);
+    core_reset_request = 1;
+    while (flush_count == count) @(posedge clk);
+    @(posedge clk);
+    script_ignores_ready = 1;
+    script_word.push_back(word);
+    script_warp.push_back(warp);
+    script_line.push_back(-1);
+    wait_taken(word);
+    script_ignores_ready = 0;
+    wait_left(word);
   endtask
 
   task automatic test_ring();
