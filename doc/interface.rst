@@ -311,8 +311,9 @@ A+1 to B                    ``inst_ready`` and ``ld_ret_ready`` are low,
                             writebacks presented are ignored
 B+1 on                      the core logic is live, writebacks are taken,
                             ``ld_ret_ready`` may be high
-until the configuration     ``inst_ready`` stays low and nothing is selected
-is taken
+until the configuration     ``inst_ready`` stays low and nothing is selected.
+is taken                    The take-up is in B+1 at the earliest, so
+                            ``inst_ready`` is low in B+1 in every case
 ==========================  ================================================
 
 The reset discards every instruction and load return held in the partition,

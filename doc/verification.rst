@@ -517,6 +517,16 @@ Not checked
 - Scan ports, which stay at zero.
 - The ``config_valid`` term of each warp's head readiness, which no input can
   reach since commit c6090bd (mutant 21).
+- The take-up itself, which the ports show only as the first rise of
+  ``inst_ready``. A design that raised ``inst_ready`` early, at B+2 or later,
+  and kept it high would pass unless an instruction broke the configuration,
+  and only the long reset's dual-issue pair checks that.
+- A fall of ``inst_ready`` for an empty warp within 8 cycles of a reset's
+  start, or where the warp's half 0 is held past c+5, because that rule is
+  judged through half-0 departures.
+- Single-cycle resets in mid-traffic. Those rounds offer one arithmetic
+  instruction to one warp with no other traffic, and the dispatch checks
+  still judge cycle A+1, when the logic is already in reset.
 
 Scan shift, four-state and target checks
 ----------------------------------------
