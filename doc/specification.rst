@@ -21,6 +21,15 @@ to layout called for (clock-gate enables of the load-return queue from
 registers). From there on an RTL change needs a reason from a timing or
 layout report, a review case or a failing test, named in its commit.
 
+=========  ==============================================  =====================================
+Commit     Change                                          Reason
+=========  ==============================================  =====================================
+c6090bd    ``inst_ready`` and ``configured`` held low      failing testbench check: after a
+           while ``reset`` is high                         single-cycle core reset
+                                                           ``inst_ready`` was high in B+1,
+                                                           before the configuration was taken
+=========  ==============================================  =====================================
+
 Names
 -----
 
