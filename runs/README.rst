@@ -33,6 +33,8 @@ full pass              87,317       detail           +13.9     0           +9.7 
 full pass, tree        94,495       cts repair       +0.6      0           +4.6     n/a       n/a    37,740 (50%)      `full_pass`_
 full pass, global      94,753       global route     +1.6      0           -21.6    0         n/a    37,764 (50%)      `full_pass`_
 full pass, fill        94,753       fill             -31.6     -0.776      -19.7    0         8      37,764 (50%)      `full_pass`_
+band gap, tree         n/a          cts repair       +0.4      0           +5.3     n/a       n/a    37,853 (51%)      `band_gap`_
+band gap, global       n/a          global route     -1.3      -0.003      +2.1     0         n/a    37,980 (51%)      `band_gap`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
@@ -52,3 +54,4 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _route_flow: route_flow.rst
 .. _tree_choice: tree_choice.rst
 .. _full_pass: full_pass.rst
+.. _band_gap: band_gap.rst

@@ -303,3 +303,35 @@ flow's -19.7 ps). The slack and slew misses are listed in ``signoff/pending`` wi
 they are the ones that the ECO stage repairs. At 03:20 the routing, clocks, sdc, constrained,
 exceptions, ir, goals and record checks had not reported, so the run has no verdict yet and
 ``runs/signoff.csv`` was not written.
+
+Hand-off views and the project's checks on the same database
+------------------------------------------------------------
+
+``make handoff-base`` and ``make scan-shift targets check-scripts-bad`` were run on the final
+database of ``build/flow-pre`` at two threads. The views were written, and both of their checks
+passed: the abstract (233.280 by 326.160 um, 2,130 signal pins on the east edge, 202 on the
+north and 1,620 on the south) matches the pin order, and each corner's timing model gives the
+block's own clock-to-output delay within 0.6 ps:
+
+=======  ==========================  ==========================
+Corner   ``alu_disp``, model/block   ``lsu_disp``, model/block
+=======  ==========================  ==========================
+SS       754.3 / 754.9 ps            722.6 / 723.0 ps
+TT       568.2 / 568.8 ps            541.8 / 542.1 ps
+FF       462.1 / 462.6 ps            443.0 / 443.3 ps
+=======  ==========================  ==========================
+
+The scan shift simulation passed on all nine chains of the routed netlist (eight of 2,198 or
+2,199 flops on ``clk``, one of 334 on ``ring_clk``). The targets check failed on the clock skew
+of ``clk``, measured on the routed wires::
+
+    clk skew, all registers        <= 40 ps   176.2 ps over 17589 registers, 545 tree buffers    FAIL
+    clk insertion delay            report     210.0 to 386.1 ps, mean 281.8 ps                   report
+    clk skew, port registers       <= 40 ps   160.9 ps over 4531 registers, 210.0 to 370.8 ps    FAIL
+    clk macro clock pins           report     213.5 to 314.5 ps over 16 macros                   report
+    ring_clk skew, all registers   <= 40 ps   12.3 ps over 334 registers, 61 tree buffers        pass
+
+Its other rows passed: starting utilization 46.0%, aspect 1.40, the keep-out, 3,952 pins on
+their planned sides, the 16 macros, 17,923 scan flops, signals on M1 to M7 only, the mesh on M8
+and M9, and 0.3% SLVT (295 of 94,755 cells). Each of the three scripts failed on its bad input,
+as ``check-scripts-bad`` requires.
