@@ -65,6 +65,87 @@ overflow.
 Detailed route
 --------------
 
-The router started from this database at twelve threads, with a place stage of the next pass
-and a whole sign-off run beside it. Its first pass took about 67 minutes, against 45.8 minutes
-alone in the first full pass, and left 57,778 violations, against 57,853.
+The router started from this database at twelve threads, with the next pass's stages and a
+whole sign-off run beside it, so its times are longer than they would be alone. Its first pass
+took about 67 minutes, against 45.8 minutes alone in the first full pass, and left 57,778
+violations, against 57,853. It ended clean after its seventh pass, in 3 hours 54 minutes:
+
+======  ================
+Pass    Violations left
+======  ================
+0       57,778
+1       12,344
+2       10,756
+3       586
+4       31
+5       1
+6       0
+======  ================
+
+The gap between the band's rows removed the eight M4 markers that the first full pass kept to
+its 64th pass.
+
+Fill and the ECO stage
+----------------------
+
+The fill stage (6.4 minutes) extracted the routed database. With hold repaired before routing,
+it has less left to repair than the first full pass at the same point:
+
+===============================  ==============  ==============
+Extracted (fill stage)           ``full_pass``   ``band_gap``
+===============================  ==============  ==============
+worst setup slack                -31.6 ps        -18.3 ps
+setup TNS                        -0.776 ns       -1.119 ns
+worst hold slack                 -19.7 ps        -8.7 ps
+slew or capacitance violations   73              8
+cell area, utilization           37,764 um2      37,980 um2
+===============================  ==============  ==============
+
+The ECO stage found 2 slew violations to repair (3 buffers) and 185 setup endpoints. Its repair
+warns that it has no estimated parasitics and uses wire load models, so the nets that it changes
+are timed without their wires until the next extraction. The stage had not ended when this
+record was written.
+
+The committed RTL and grid, to global route
+-------------------------------------------
+
+The next pass carries the reset fix of commit c6090bd and the grid's two added strap pairs
+(commit be20f7a), with the same flow. Its synthesized netlist differs from the one above, so its
+placement does too. It ran to global route beside the router above, at a lower priority:
+
+==============  ========  ==================================================================
+Stage           Minutes   Result
+==============  ========  ==================================================================
+place           44.0      timing-driven, -81.3 ps before repair
+repair          3.9       +6.1 ps
+detail          5.4       -6.9 ps (TNS -35 ps), hold +8.9 ps, 36,572 um2 (49%)
+cts repair      37.4      +3.5 ps, hold +7.2 ps, 37,809 um2 (51%)
+leaves          3.8       +2.1 ps, hold -49.6 ps
+global route    41.3      no overflow, 31.57% used; -18.5 ps (TNS -0.22 ns), hold -9.5 ps
+==============  ========  ==================================================================
+
+Here the global-route stage did not close. The setup repair left -8.8 ps at 65 endpoints, all
+on the load-return entries (``writeback.entries[0].lanes[3].data[29]``), and the second hold
+round, 861 endpoints with 506 buffers, took setup to -18.5 ps and still read -9.5 ps of hold after
+the incremental route. Both limits fall on the load-return entries, where hold buffers on
+the paths from the load-return pins lengthen paths that also miss setup. The pass was not
+routed.
+
+The worst setup path was read on a fresh global route of the stage's database (-31.6 ps, hold
++0.2 ps there). The port budgets are taken at the mean clock arrival of ``clk``,
+which this path's reference register has at 493.5 ps, while the capturing entry's gated clock
+arrives at 384.5 ps. The 109 ps of skew costs more than the miss. The data path itself decodes
+the register number into the entry's write enable and drives 89 loads (171 ps in one cell)::
+
+    500.0  993.5 ^ input external delay
+     5.4   998.9 ^ ld_ret_reg[3] (in)
+    ...
+    28.2  1407.6 v place12423/Y (BUFx10_ASAP7_75t_SL)                  fanout 89
+   171.4  1579.0 v _130323_/Y (OA211x2_ASAP7_75t_SL)
+    20.9  1599.9 ^ _130324_/Y (AOI21x1_ASAP7_75t_L)
+          1634.5 ^ writeback.entries[0].lanes[3].data[106]$_DFFE_PP_/CLK
+          -31.6   slack (VIOLATED)
+
+The clock skew of ``clk`` (160.9 ps over the port registers in the first full pass) is therefore
+the first thing to close before this pass is routed. The load-return registers are not fenced
+near their pins either (see *Load-return fence*).

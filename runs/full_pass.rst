@@ -299,10 +299,34 @@ route and, from 01:43, the next pass's flow running beside it. The checks that h
 Mutants: 28 of 30 and 20 of 20 caught; the survivors are ``alu_port.push`` stuck at 1 in the
 queue's count and ``ring.config_valid`` stuck at 1 in a warp's head permission. Sign-off's slack
 agrees with the flow's extracted figures after fill (-31.6 ps setup, and hold within 4 ps of the
-flow's -19.7 ps). The slack and slew misses are listed in ``signoff/pending`` with these figures;
-they are the ones that the ECO stage repairs. At 03:20 the routing, clocks, sdc, constrained,
-exceptions, ir, goals and record checks had not reported, so the run has no verdict yet and
-``runs/signoff.csv`` was not written.
+flow's -19.7 ps). That run was stopped at the end of its session with routing, clocks, sdc,
+constrained, exceptions, ir, goals and record still running.
+
+The run was started again on the same database with ``-j 4`` at 04:16 of the next session, with
+the band_gap route and the next pass's stages beside it. Its checks agreed with the first run
+where both ended, and it went further (times from the run's start)::
+
+    OPEN  electrical   11 of 13 items passed, 7725 s
+    OPEN  slack        29 of 36 items passed, 7742 s
+    OPEN  ir           0 of 2 items passed, 9013 s
+            fail drop/VDD: 3.262 % (at most 3), 22.8 mV at (231.957, 324.27)
+            fail drop/VSS: 3.3766 % (at most 3), 23.6 mV at (231.903, 324.54)
+    PASS  exceptions   3 of 3 items passed, 17458 s
+    FAIL  clocks       15 of 16 items passed, 17460 s
+            fail port_skew/func/SS/clk: 0.068008 ns (at most 0.0625), writeback.lanes[0].data[82]$_DFF_P_/CLK at 0.3382, mean 0.4062; 127 of 4546 port registers over
+    PASS  constrained  19 of 19 items passed, 17460 s
+    PASS  sdc          23 of 23 items passed, 17466 s
+
+Electrical, slack and ir are OPEN because their misses are in ``signoff/pending``. The clocks
+check's port skew was not listed when the run started, and is now. The timing audit of each mode
+took about 70 minutes on one thread, and the routing check split one tile four times to judge
+the markers at its edges; routing, goals and record had not reported when this record was
+written.
+
+The drop is worst at the north-east corner, 73 um from the nearest ``VDD`` feed point, where no
+M9 strap lay east of x = 209 um and no M8 strap north of y = 293 um. The grid now adds a pair of
+each there (commit be20f7a), and the ``VDD`` bumps of the east column are then fed; that grid has
+not been routed yet.
 
 Hand-off views and the project's checks on the same database
 ------------------------------------------------------------

@@ -11,83 +11,95 @@ its own 100 MHz clock sets the select policy, dual issue and bank priority, and
 reads event counters. The block is implemented flat on ASAP7 at 800 MHz. It is
 not signed off.
 
-![layout after global route](doc/images/global_route.png)
+![routed layout](doc/images/routed.png)
 
-The picture is the database of `full_pass` after global route and its repair: the register-file
-band of 16 macros across the west and centre, the north-west keep-out, instruction and ring pins
-on the north edge, arithmetic buses on the east edge, load/store buses on the south edge.
+The picture is the final database of `full_pass`, routed and filled, before its ECO stage: the
+register-file band of 16 macros across the west and centre, the north-west keep-out, instruction
+and ring pins on the north edge, arithmetic buses on the east edge, load/store buses on the south
+edge. Its two macro rows still abut; the committed floorplan leaves a gap between them.
 
 ## Targets and results
 
-Figures are from the runs named, on the RTL of commit 29ee076 (the RTL freeze) unless stated.
-Timing is at the slow corner (setup) and the fast corner (hold) with 5% derates and 38 ps of
-setup uncertainty. Up to global route it is on parasitics estimated by the flow; from the fill
-stage on, on parasitics extracted from the routed database. The routed run `full_pass` used the
-band's earlier floorplan, whose two macro rows abutted; the committed floorplan leaves a gap
-between them and has not been routed yet.
+Figures are from the runs named. `full_pass` used the RTL of commit 29ee076 (the RTL freeze)
+and the band's earlier floorplan, whose two macro rows abutted. `band_gap` used the same RTL with
+the committed floorplan. The committed RTL adds one change since the freeze (commit c6090bd, a
+reset fix), and the committed power grid two strap pairs (see below). Neither has been routed
+yet. Timing is at the slow corner (setup) and the fast corner (hold) with 5% derates and 38 ps
+of setup uncertainty. Up to global route it is on parasitics estimated by the flow, and from the
+fill stage on, on parasitics extracted from the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | +13.9 ps after detailed placement (ideal clocks); +0.6 ps after the clock tree and its repair; +1.6 ps after repair at global route; -31.6 ps (TNS -0.78 ns) extracted after detailed route and fill, before the ECO stage | `full_pass` |
-| hold at FF | >= 0 | +4.6 ps after the clock tree and its repair (3,836 hold buffers); -21.6 ps on global routes; -19.7 ps extracted after detailed route and fill, before the ECO stage | `full_pass` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route | `full_pass`; `band_gap` |
+| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers) | `full_pass`; `band_gap` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
-| cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized; 94,495 after the clock tree and its repair | `full_pass` |
+| cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized; 94,755 placed in the final database (1.9 times 50,000) | `full_pass` |
 | collectors | 2 to 4 | 4 | `rate_study` |
 | starting utilization | 46% | 46.0% at the floorplan | `first_flow`, own targets check |
 | outline | about 1.4:1, long edges east and west | 228.096 x 319.680 um core | `first_flow` |
-| SLVT share | <= 28% of cells | 0.3% (290 of 94,495) after the clock tree and its repair | `full_pass` |
-| clock skew | 40 ps at SS | 132.6 ps over the clock pins of `clk` (388.1 to 520.7 ps), its port registers -60.0 to +39.5 ps about the mean; `ring_clk` 21.2 ps, after the tree's repair on placement parasitics | `full_pass` |
+| SLVT share | <= 28% of cells | 0.3% (295 of 94,755) in the final database | `full_pass`, own targets check |
+| clock skew | 40 ps at SS | 176.2 ps over the 17,589 registers of `clk` and 160.9 ps over its 4,531 port registers, on the routed and extracted database (own targets check); sign-off's port skew 68.0 ps against its 62.5 ps; `ring_clk` 12.3 ps | `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it) | `full_pass` |
-| global-route overflow | none | none, 31.6% of resources used | `full_pass` |
-| routing, DRC | clean | 8 metal spacing markers on M4 after the router's 64 passes (4 hours 25 minutes at 12 threads), one at the lowest pin of each upper macro of the band, where the two rows abutted; the committed floorplan puts a gap between the rows | `full_pass` |
-| static IR drop | <= 3% per rail | not run | none |
-| LVS, antennas | clean | not run | none |
-| scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on the stitched database of `full_pass` | `full_pass`, own scan check |
-| coverage | 90% of lines and branches | 100% (433 of 433) and 100% (128 of 128) | `make mutants` on 29ee076 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | `make mutants` on 29ee076 |
+| global-route overflow | none | none, 31.85% of resources used | `band_gap` |
+| routing, DRC | clean | 8 metal spacing markers on M4 after the router's 64 passes, where the band's rows abutted; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers not judged | `full_pass` |
+| static IR drop | <= 3% per rail | 3.26% (22.8 mV) on `VDD` and 3.38% (23.6 mV) on `VSS`, at the north-east corner, 119 mW in all | `full_pass` sign-off run |
+| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_pass` sign-off run |
+| scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on all nine chains of the routed final netlist | `full_pass`, own scan check |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built for the base revision; the abstract matches the pin order and each corner's model gives the block's clock-to-output delay within 0.6 ps | `full_pass`, before the ECO stage |
+| coverage | 90% of lines and branches | 100% (433 of 433) and 100% (128 of 128) | mutant check on c6090bd |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | mutant check on c6090bd |
 
 ## What is closed and what is open
 
 Closed in this state of the repository: the specification and interface, the
-design review tables, the full-size RTL with four collectors, frozen at commit
-29ee076, the reference model, the self-checking testbench (twelve runs, 100%
-line and branch coverage, 28 of 30 mutants caught), the constraints for `func`
-and `shift`, the flow as scripted stages from synthesis to the final database
-and GDS, the project's own checks (scan shift through every chain, a
-four-state reset simulation, measured targets), the hand-off view targets and
-`make signoff`.
+design review tables, the full-size RTL with four collectors (frozen at commit
+29ee076, with one change since, from a failing testbench check), the reference
+model, the self-checking testbench (twelve runs, 100% line and branch coverage,
+28 of 30 mutants caught), the constraints for `func` and `shift`, the flow as
+scripted stages from synthesis to the final database and GDS, the project's
+own checks (scan shift through every chain, a four-state reset simulation,
+measured targets), the hand-off view targets and `make signoff`.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- Run `full_pass` was routed in detail, filled and streamed to GDS. The router
-  ended after its 64 passes with eight metal spacing markers on M4, at the
-  lowest pin of each upper macro of the band, where the band's two rows
-  abutted. The floorplan now leaves a gap of 2.4 um between the rows; that
-  floorplan has been run only from the floorplan to the power grid, not
-  placed or routed (`runs/full_pass.rst`).
-- The first whole sign-off run read the final database made from the fill
-  stage's output, before the ECO stage, because the ECO stage's route was
-  still running (`runs/full_pass.rst`). The function, logic, placement,
-  power, grid, lvs, drc, parasitics, corners and macros checks passed; slack
-  (setup -31.6 ps, hold -23.3 ps) and electrical (73 slew pins) failed and are
-  in `signoff/pending` with their figures. The routing, clocks, sdc,
-  constrained, exceptions, ir, goals and record checks had not reported when
-  this state was committed, so the run has no verdict. The ECO stage's repair
-  (1,246 hold buffers, 29 slew buffers) had not finished routing.
-- Extracted after fill, setup is -31.6 ps and hold -19.7 ps, with 73 slew
-  violations, most on scan hops.
-- Clock skew on `clk` is 132.6 ps in the flow's report after the tree's
-  repair, against the specification's 40 ps (`targets_clk_skew` in
-  `signoff/pending`). Four macro clock pins and one flop still see 70 to 85 ps
-  of clock slew at SS after the leaf stage, against the 60 ps that sign-off
-  allows at the typical corner.
+- The whole sign-off run on the final database of `full_pass` before its ECO
+  stage (`runs/full_pass.rst`) passed the function, logic, placement, power,
+  grid, lvs, drc, parasitics, corners and macros checks. Slack (setup
+  -31.6 ps, hold -23.3 ps), electrical (73 slew pins) and ir (3.26% and
+  3.38%) failed and are in `signoff/pending` with their figures, as is the
+  clocks check's port skew (68.0 ps against 62.5 ps). The sdc and
+  constrained checks passed after about 4 hours 50 minutes. The routing,
+  exceptions, goals and record checks had not reported when this state was
+  committed, so the run has no verdict yet and `runs/signoff.csv` is not
+  written.
+- The ECO stage has not yet finished on any routed database. Run `band_gap`
+  (`runs/band_gap.rst`) repairs hold on global routes before detailed routing,
+  so that its ECO stage has less to do. Its detailed route ended with no
+  violation, and its extracted database had -18.3 ps of setup, -8.7 ps of
+  hold and 8 slew violations, against -31.6 ps, -19.7 ps and 73 in
+  `full_pass`. Its ECO stage was running when this state was committed.
+- The pass on the committed RTL and grid reached global route with -18.5 ps of
+  setup and -9.5 ps of hold on the load-return entries, and was not routed.
+  The worst path loses 109 ps to clock skew between the port budgets'
+  reference and the capturing register, so the tree's skew comes first.
+- The static drop exceeds 3% at the north-east corner, where no M9 strap lay
+  east of x = 209 um and no M8 strap north of y = 293 um. The committed grid
+  adds a pair of each (commit be20f7a); its drop is measured at the next routed
+  database.
+- Clock skew on `clk` is 176.2 ps on the routed database against the
+  specification's 40 ps (`targets_clk_skew` in `signoff/pending`). The
+  registers outside the clock gates sit 20 buffers deep and arrive 20 to
+  170 ps after the gated branches.
+- After a single-cycle core reset the RTL raised `inst_ready` in the first
+  live cycle, before the configuration was taken. The testbench now fails on
+  that, and commit c6090bd holds `inst_ready` low under reset. The routed
+  runs above predate the fix; the next pass carries it.
 - The sustained rate is 419 warp instructions per 1,000 cycles against 500.
   `runs/rate_study.rst` shows that the goal needs reads that pass waiting load
   returns (an interface change), bank-aware select and a parked half-1 read.
-- The cell count is about 1.9 times the planned 50,000 after the clock tree
-  and its repair (94,753 at global route). The specification plans about
-  85,000 placed cells from the measured counts.
+- The cell count is about 1.9 times the planned 50,000 (94,755 placed). The
+  specification plans about 85,000 placed cells from the measured counts.
 - The load-return input registers are not fenced into the south-west corner,
   because a fence broke the issue loop's timing (`runs/load_return_fence.rst`).
 - The ECO revision is not built, so `make handoff` fails on its second
@@ -98,8 +110,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   an unknown condition, so it can miss an unknown. It failed to catch a
   missing reset of `alu_disp_valid` and is seen to fail on a missing reset of
   `second_valid`.
-- The targets check now extracts parasitics on a routed database before it
-  measures clock latency; it has not yet been run on one.
+- Two mutants survive the default draw. One was proved equivalent outside the
+  command, and the other (`config_valid` in a warp's head readiness) can no
+  longer change any output since the reset fix; the command's own proofs of
+  both did not finish (`doc/verification.rst`).
 
 ## Layout of the repository
 
@@ -136,7 +150,10 @@ pytest. `build/` holds every result and is not committed.
 | `make model-check` | the model's tests and the check that the committed cases are current |
 
 Each stage runs again only when the content of its inputs changes. A clean
-rebuild takes about 100 minutes to global route on eight threads (timing-driven
-placement 33 minutes, the tree's repair 33); detailed routing took 4 hours 25
-minutes more at 12 threads in run `full_pass`, and the fill and final stages
-about 10 minutes each.
+rebuild takes about two and a half hours to global route on eight threads
+(timing-driven placement 38 to 44 minutes, the tree's repair 37 to 43, global
+route with its two repair rounds 41 minutes, in runs `band_gap` and the pass
+after it). Detailed routing took 3 hours 54 minutes more at 12 threads in run
+`band_gap`, with other work beside it, and the fill and final stages about
+10 minutes each. The whole sign-off run takes about five hours at four
+threads (run `full_pass`).
