@@ -37,6 +37,9 @@ band gap, tree         n/a          cts repair       +0.4      0           +5.3 
 band gap, global       n/a          global route     -1.3      -0.003      +2.1     0         n/a    37,980 (51%)      `band_gap`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
+--record`` writes them. It is from run ``full_pass``, on the final database before its ECO stage.
+
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
 macros. The RTL changed after that synthesis. The flow rows have 17,301 and 17,287 flops and

@@ -317,11 +317,18 @@ where both ended, and it went further (times from the run's start)::
     PASS  constrained  19 of 19 items passed, 17460 s
     PASS  sdc          23 of 23 items passed, 17466 s
 
-Electrical, slack and ir are OPEN because their misses are in ``signoff/pending``. The clocks
-check's port skew was not listed when the run started, and is now. The timing audit of each mode
-took about 70 minutes on one thread, and the routing check split one tile four times to judge
-the markers at its edges; routing, goals and record had not reported when this record was
-written.
+    FAIL  routing      5 of 6 items passed, 18348 s
+            fail rules/Metal_Spacing/M4: 8 in .../routing/violations.txt: banks[2].bank.lanes[0].sram.read_data[0] and inst:banks[0].bank.lanes[0].sram.memory at 17.788 194.184 um, ...
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL warp_issue (not signed off): 22 passed; failed: routing, clocks; open: ir, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Electrical, slack, ir and goals are OPEN because their misses are in ``signoff/pending``. The
+clocks check's port skew and the routing check's eight markers (the abutted rows' M4 spacing,
+found by the router too) were not listed when the run started, and are now. The timing audit of
+each mode took about 70 minutes on one thread, and the routing check split one tile four times
+to judge the markers at its edges. The whole run took 5 hours 6 minutes. Its figures are in
+``runs/signoff.csv``.
 
 The drop is worst at the north-east corner, 73 um from the nearest ``VDD`` feed point, where no
 M9 strap lay east of x = 209 um and no M8 strap north of y = 293 um. The grid now adds a pair of

@@ -68,11 +68,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   grid, lvs, drc, parasitics, corners and macros checks. Slack (setup
   -31.6 ps, hold -23.3 ps), electrical (73 slew pins) and ir (3.26% and
   3.38%) failed and are in `signoff/pending` with their figures, as is the
-  clocks check's port skew (68.0 ps against 62.5 ps). The sdc and
-  constrained checks passed after about 4 hours 50 minutes. The routing,
-  exceptions, goals and record checks had not reported when this state was
-  committed, so the run has no verdict yet and `runs/signoff.csv` is not
-  written.
+  clocks check's port skew (68.0 ps against 62.5 ps) and the routing
+  check's eight M4 markers where the band's rows abutted. The run ended
+  SIGNOFF FAIL after 5 hours 6 minutes, on routing and clocks, which were not
+  yet listed, and its figures are in `runs/signoff.csv`.
 - The ECO stage has not yet finished on any routed database. Run `band_gap`
   (`runs/band_gap.rst`) repairs hold on global routes before detailed routing,
   so that its ECO stage has less to do. Its detailed route ended with no
@@ -155,5 +154,5 @@ rebuild takes about two and a half hours to global route on eight threads
 route with its two repair rounds 41 minutes, in runs `band_gap` and the pass
 after it). Detailed routing took 3 hours 54 minutes more at 12 threads in run
 `band_gap`, with other work beside it, and the fill and final stages about
-10 minutes each. The whole sign-off run takes about five hours at four
-threads (run `full_pass`).
+10 minutes each. The whole sign-off run took 5 hours 6 minutes at four
+threads (run `full_pass`), with the flow beside it.
