@@ -42,7 +42,7 @@ fill stage on, on parasitics extracted from the routed database.
 | clock skew | 40 ps at SS | 176.2 ps over the 17,589 registers of `clk` and 160.9 ps over its 4,531 port registers, on the routed and extracted database (own targets check); sign-off's port skew 68.0 ps against its 62.5 ps; `ring_clk` 12.3 ps | `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it) | `full_pass` |
 | global-route overflow | none | none, 31.85% of resources used | `band_gap` |
-| routing, DRC | clean | 8 metal spacing markers on M4 after the router's 64 passes, where the band's rows abutted; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers not judged | `full_pass` |
+| routing, DRC | clean | 8 metal spacing markers on M4 where the band's rows abutted, after the router's 64 passes and in sign-off's routing check; no violation after 7 passes on the committed floorplan; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers not judged | `full_pass`; `band_gap` |
 | static IR drop | <= 3% per rail | 3.26% (22.8 mV) on `VDD` and 3.38% (23.6 mV) on `VSS`, at the north-east corner, 119 mW in all | `full_pass` sign-off run |
 | LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_pass` sign-off run |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on all nine chains of the routed final netlist | `full_pass`, own scan check |
