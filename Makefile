@@ -2,7 +2,7 @@ PROJECT_DIR := $(CURDIR)
 PYTHON ?= python3
 THREADS ?= 8
 # the detailed router scales with threads and its result depends on their count, so it is pinned apart
-DROUTE_THREADS ?= 12
+DROUTE_THREADS ?= 14
 
 # physical flow settings
 FLOW_BUILD ?= build/flow

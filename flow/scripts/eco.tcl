@@ -12,10 +12,9 @@ set hold [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "extracted: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" $setup $hold $electrical]
 # clock sinks with slow edges: the sign-off limit is 60 ps at TT, and a routed database whose worst
-# sink had 85.2 ps at SS met it. The leaf stage moves only buffers that drive sinks alone, so a sink
-# that hangs on a branch of the tree keeps its long wire (139.8 ps at SS at placement in run
-# clock_balance). Such sinks get a leaf buffer of the tree's kind beside them.
-set eco_clock_slew 75
+# sink had 85.2 ps at SS met it. The leaf stage buffers sinks on a branch of the tree that are over
+# that at placement; a sink that routing makes slower gets a leaf buffer of the tree's kind here.
+set eco_clock_slew 85
 set slow_sinks [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
@@ -31,14 +30,32 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0
 }
 
 # nets as they are routed
+# a net counts by its pins' shapes, not their cells' names: the threshold-voltage flavours of a
+# cell share their outline and pin shapes (their LEFs differ only in the implant layers of the
+# obstructions), so a swap of flavour leaves the net's wires valid
 set block [ord::get_db_block]
+proc pin_shapes {mterm} {
+  set key [expr {"[[$mterm getMaster] getWidth]x[[$mterm getMaster] getHeight]"}]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      lappend key [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $key]
+}
 proc signatures {} {
   set found [dict create]
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
     dict set found [$net getName] [lsort [lmap iterm [$net getITerms] {
       set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+      set mterm [$iterm getMTerm]
+      set shape "[[$mterm getMaster] getName]/[$mterm getName]"
+      if {![info exists ::shapes($shape)]} {
+        set ::shapes($shape) [pin_shapes $mterm]
+      }
+      list [$inst getName] [$mterm getName] $::shapes($shape) [$inst getLocation] [$inst getOrient]
     }]]
   }
   return $found
@@ -74,8 +91,18 @@ dict for {name pins} $slow_sinks {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# setup first by swaps of threshold-voltage flavour, which need no new wires, and only then by the
+# resizer's other moves (in run band_gap 27 of its 37 resized cells were such swaps)
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+# hold on extracted parasitics needs no allowance for the estimates' error, only for the gap to
+# sign-off's own extraction: in run full_pass sign-off read hold 3.6 ps worse than this stage's
+# input (-23.3 against -19.7 ps). The margin of the stages before, 10 ps, made 336 hold buffers in
+# a trial of this stage on run band_gap's filled database, each a net to route again.
+set eco_hold_repair_margin 5
+repair_timing -hold -hold_margin $eco_hold_repair_margin
 
 # only new and resized cells move
 set locked {}

@@ -88,10 +88,61 @@ foreach inst $leaves {
 puts "$split macro clock pins given a leaf buffer of their own"
 
 detailed_placement
+
+# registers on a branch of the tree
+# a register or macro driven from a net that also feeds further tree cells keeps the branch's long
+# wire: in run clock_balance two event registers hung on a branch buffer with 139.8 and 119.0 ps of
+# clock slew at SS after this stage, which moves only leaf buffers. Such sinks over 85 ps at SS get
+# a leaf buffer of the tree's kind in the middle of their box, ahead of routing. The limit is the
+# worst sink slew at SS of a routed database that met the sign-off limit of 60 ps at TT (85.2 ps);
+# at 75 ps two SRAMs on the balancing stage's delay nets (79.1 and 80.3 ps) took a buffer too, which
+# made them 15 ps later than any other sink.
+set sink_slew_limit 85
+estimate_parasitics -placement
+report_worst_slack -max
+set branch_sinks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
+  if {$slew <= $sink_slew_limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential]} {
+      set branch 1
+      break
+    }
+  }
+  if {!$branch} continue
+  dict lappend branch_sinks [$net getName] $pin
+  puts [format "clock sink %s on branch %s: %.1f ps at SS" [get_full_name $pin] [$net getName] $slew]
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name pins} $branch_sinks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name branch_leaf -net_name branch_leaf_net
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+puts "[dict size $branch_sinks] branch nets gave their slow sinks a leaf buffer"
+if {[dict size $branch_sinks]} {
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+# a full timing update first: the vertex slews read below are not updated on their own
+report_worst_slack -max
 set slews {}
 set arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
