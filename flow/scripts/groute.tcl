@@ -80,18 +80,13 @@ global_route -end_incremental -congestion_report_file $reports/5_1_groute.repair
 # here, where the router places their buffers from the start.
 # The same routed database had 73 slew violations at the slow corner, mostly scan inputs over
 # 0.32 ns by up to 26%, where global routes had shown two: the slew repair keeps a margin of 20%.
-# This repair keeps a wider hold margin than the stages before it: run band_gap's routed and
-# extracted database missed hold by 11 ps more than its global routes had shown (+2.1 ps on global
-# routes, -8.7 ps extracted, 310 endpoints), and the ECO stage's 333 hold buffers then cost over an
-# hour a route pass over the whole die.
-set groute_hold_margin [expr {$hold_margin + 10}]
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.hold.congestion.rpt
 check_placement -verbose
