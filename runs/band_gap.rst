@@ -123,6 +123,25 @@ An ECO that adds a few hundred cells to a routed database of this size costs ove
 routing at eight threads, most of it in passes over the whole die. The repairs before detailed
 routing are therefore what keeps the ECO stage short.
 
+Two later copies of the stage that stop before the route ran on this database with the script of
+commit 1eb8e0e, which repairs setup first by swaps of threshold-voltage flavour, counts a net as
+changed by its pins' shapes (the flavours share them), and repairs hold to 5 ps rather than the
+earlier stages' 10 ps:
+
+=====================================  ===============  =====================  ==================
+Trial up to the route                  6f426c0          hold 10 ps, sink 75    1eb8e0e
+=====================================  ===============  =====================  ==================
+clock sinks given a leaf buffer        2 (over 75 ps)   2 (over 75 ps)         1 (over 85 ps)
+setup repair                           37 resized       29 swaps, +0.04 ps     29 swaps, +0.04 ps
+hold endpoints repaired, buffers       310, 336         311, 336               36, 38
+nets to route again                    782              663                    83
+cells added                            341              341                    42
+=====================================  ===============  =====================  ==================
+
+The middle trial is commit 1eb8e0e's script with the earlier hold margin and clock sink limit.
+Each trial also put three slew buffers on two nets. The route itself was not run on this
+database.
+
 The committed RTL and grid, to global route
 -------------------------------------------
 
