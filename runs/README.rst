@@ -38,6 +38,7 @@ band gap, global       n/a          global route     -1.3      -0.003      +2.1 
 band gap, fill         n/a          fill             -18.3     -1.119      -8.7     0         0      37,980 (51%)      `band_gap`_
 balanced, tree         n/a          cts repair       +1.4      0           +9.5     n/a       n/a    37,727 (50%)      `clock_balance`_
 balanced, global       n/a          global route     -10.1     -0.074      -2.5     0         n/a    37,843 (51%)      `clock_balance`_
+ECO stage, global      n/a          global route     -7.8      -0.041      +1.8     0         n/a    37,850 (51%)      `eco_stage`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
@@ -62,3 +63,4 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _full_pass: full_pass.rst
 .. _band_gap: band_gap.rst
 .. _clock_balance: clock_balance.rst
+.. _eco_stage: eco_stage.rst

@@ -1,0 +1,58 @@
+ECO stage pass
+==============
+
+This pass takes the committed RTL and grid with the balanced clock tree (see *Clock balancing*)
+from the leaf stage to the final database, through the ECO stage. Synthesis to the tree's repair
+are the databases of run ``clock_balance``, reused because their inputs did not change; the
+router of that run was stopped by the end of its session in its fourth pass. Stages up to global
+route ran at eight threads, detailed routing and the ECO stage at fourteen (commit 1eb8e0e).
+
+Leaf stage: registers on a branch
+---------------------------------
+
+In run ``clock_balance`` two event registers (``events.lsu_done`` and ``events.bank_conflict``)
+hung directly on a branch buffer of the tree, with 139.8 and 119.0 ps of clock slew at SS after
+the leaf stage, which moves only the buffers that drive sinks alone. The stage now gives a sink
+over 85 ps at SS on a net that also feeds tree cells a leaf buffer of the tree's kind in the
+middle of its group (commit 1eb8e0e). The limit is the worst sink slew at SS of a routed database
+that met sign-off's 60 ps at TT (run ``full_pass``, 85.2 ps). A first try at 75 ps also caught two
+SRAMs on the balancing step's delay nets (79.1 and 80.3 ps) and was stopped before global route.
+
+At 85 ps the stage put one buffer on ``clknet_5_18__leaf_clk_regs`` for the two event registers.
+After the stage, at placement estimates with M5's wire values::
+
+    clock pin slew at the slow corner after: 87.5 ps at most, 4 pins over 60 ps
+      87.5 ps at banks[3].bank.lanes[0].sram.memory/clk
+      80.3 ps at banks[0].bank.lanes[2].sram.memory/clk
+      79.1 ps at banks[0].bank.lanes[0].sram.memory/clk
+      72.1 ps at banks[2].bank.lanes[0].sram.memory/clk
+    clk arrival at the slow corner: 428.7 to 552.9 ps
+    worst slack max -8.00
+    worst slack min -8.55
+
+The four are macro clock pins on leaf nets of their own; the SRAM at 87.5 ps is left to the ECO
+stage's check on extracted parasitics.
+
+Global route
+------------
+
+A first try kept 20 ps in the hold repair on global routes, 10 ps more than the stages before it,
+for the 11 ps that run ``band_gap`` lost between global routes and extraction. It found 11,350
+endpoints under that margin (-20.0 ps at worst) and had not reported its first iteration after
+13 minutes, so it was stopped; the ECO stage's own hold repair was made cheaper instead (below).
+
+With the stages' 10 ps the stage took 36.2 minutes. The first global route read -38.3 ps of setup
+(TNS -1.27 ns) and -20.0 ps of hold. Setup repair resized 21 cells (18 of them swaps of
+threshold-voltage flavour); the hold rounds inserted 290 buffers on placement parasitics and 664
+on global routes, and the slew repairs 13 and 87. The stage ended at -7.8 ps of setup (TNS
+-41 ps) and +1.8 ps of hold, with no overflow (31.65% of resources, 37,850 um2 of cells and
+macros, 51%). Run ``clock_balance`` ended this stage at -10.1 ps (TNS -74 ps) and -2.5 ps.
+
+A fresh global route of the stage's database, at placement-free global-route parasitics, read
+-9.6 ps of setup and -24.4 ps of hold. The setup path runs from a writeback entry's warp field
+(clocked at 537.9 ps behind a clock gate and two balancing buffers) through the issue logic and a
+buffer with a fanout of 47 (104 ps) to a rank's age bit, a free register at 425.8 ps after the
+eleven delay buffers of the tree builder. The hold path runs from ``ld_ret_data[147]`` to
+``writeback.entries[1].lanes[1].data[19]``, whose gated leaf buffer drives a wire that this
+route made 62.7 ps long at FF; the stage's own routes, which detailed routing follows, read
++1.8 ps there. Both are left to the ECO stage's repair on extracted parasitics.

@@ -82,17 +82,22 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   333 hold buffers, but the ECO route took 67 minutes a pass over the whole
   die and then stopped with DRT-1231 on two scan inputs that the ECO had not
   touched. The stage now reroutes such nets and tries again (commit 977b88d),
-  and gives clock sinks over 75 ps of slew at SS a leaf buffer (commit
-  6f426c0). Run up to its route on `band_gap`'s filled database, it buffered
-  two such sinks and changed 782 nets with 341 new cells; it has not yet run
-  to its end. An ECO of a few hundred cells costs over two
-  hours of routing here, so the repairs before detailed routing matter.
-- The pass on the committed RTL and grid (`runs/clock_balance.rst`) reached
-  global route with -10.1 ps of setup (TNS -74 ps) and -2.5 ps of hold, with
-  the clock tree balanced. In the previous pass on the same files the worst
-  path lost 109 ps to clock skew between the port budgets' reference and a
-  load-return entry; those paths now miss hold by at most 1.8 ps. Its
-  detailed route was running when this state was committed.
+  repairs setup first by swaps of threshold-voltage flavour that need no new
+  wires, counts a net as changed by its pins' shapes, repairs hold to 5 ps
+  rather than 10, and gives clock sinks over 85 ps of slew at SS a leaf
+  buffer (commit 1eb8e0e). Run up to its route on `band_gap`'s filled
+  database, it reached +0.04 ps of setup by 29 swaps and changed 83 nets with
+  42 new cells, against 782 nets and 341 cells before; it has not yet run to
+  its end.
+- The pass on the committed RTL and grid with the balanced clock tree
+  (`runs/clock_balance.rst`) reached global route with -10.1 ps of setup
+  (TNS -74 ps) and -2.5 ps of hold; its detailed route was stopped in its
+  fourth pass by the end of a working session. Run `eco_stage`
+  (`runs/eco_stage.rst`) takes the same databases on from the leaf stage,
+  which now also buffers two event registers hung on a branch of the tree:
+  global route ended at -7.8 ps of setup (TNS -41 ps) and +1.8 ps of hold,
+  with no overflow. Its detailed route was running when this state was
+  committed.
 - The static drop exceeds 3% at the north-east corner, where no M9 strap lay
   east of x = 209 um and no M8 strap north of y = 293 um. The committed grid
   adds a pair of each (commit be20f7a); its drop is measured at the next routed
