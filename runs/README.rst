@@ -39,6 +39,7 @@ band gap, fill         n/a          fill             -18.3     -1.119      -8.7 
 balanced, tree         n/a          cts repair       +1.4      0           +9.5     n/a       n/a    37,727 (50%)      `clock_balance`_
 balanced, global       n/a          global route     -10.1     -0.074      -2.5     0         n/a    37,843 (51%)      `clock_balance`_
 ECO stage, global      n/a          global route     -7.8      -0.041      +1.8     0         n/a    37,850 (51%)      `eco_stage`_
+ECO stage, fill        n/a          fill             -47.4     -1.808      -10.1    0         0      37,850 (51%)      `eco_stage`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run

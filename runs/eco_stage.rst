@@ -56,3 +56,44 @@ eleven delay buffers of the tree builder. The hold path runs from ``ld_ret_data[
 ``writeback.entries[1].lanes[1].data[19]``, whose gated leaf buffer drives a wire that this
 route made 62.7 ps long at FF; the stage's own routes, which detailed routing follows, read
 +1.8 ps there. Both are left to the ECO stage's repair on extracted parasitics.
+
+Detailed route
+--------------
+
+The router ran alone at fourteen threads and ended clean after its sixth pass, in 3 hours 36
+minutes of routing (223 minutes for the stage, against 3 hours 54 minutes at twelve threads with
+other work beside it in run ``band_gap``):
+
+======  ================  ========
+Pass    Violations left   Minutes
+======  ================  ========
+0       61,909            50.8
+1       12,976            72.3
+2       10,891            50.6
+3       582               32.8
+4       27                8.9
+5       0                 0.7
+======  ================  ========
+
+Most of the first pass's violations are end-of-line keep-outs on M2 (24,357). The routed design
+has 1,638,288 um of wire and 1,276,461 vias, 37,850 um2 of cells and macros (51%).
+
+Fill
+----
+
+The fill stage (7.8 minutes) placed 1,112,220 fillers and extracted the routed database:
+
+===============================  ==============  ==============  ==============
+Extracted (fill stage)           ``full_pass``   ``band_gap``    this run
+===============================  ==============  ==============  ==============
+worst setup slack                -31.6 ps        -18.3 ps        -47.4 ps
+setup TNS                        -0.776 ns       -1.119 ns       -1.808 ns
+worst hold slack                 -19.7 ps        -8.7 ps         -10.1 ps
+slew violations (SS, 320 ps)     73              8               5
+===============================  ==============  ==============  ==============
+
+Setup lost 40 ps between the stage's global routes (-7.8 ps) and extraction, against 17 ps in
+run ``band_gap``; where it went has not yet been read. The worst slew is 324.6 ps at the scan
+input of ``scheduler.buffer.warps[3].second_entry[105]``. OpenSTA's skew report gives 284.5 ps
+of setup skew on ``clk`` between ``lsu_port.count[2]`` (484.4 ps) and a clock gate's clock pin
+(231.7 ps), which is the gate's place early in its branch rather than a fault of the tree.
