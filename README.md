@@ -31,8 +31,8 @@ fill stage on, on parasitics extracted from the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree | `full_pass`; `band_gap`; `clock_balance` |
-| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree | `full_pass`; `band_gap`; `clock_balance` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, before the ECO stage | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, before the ECO stage | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized; 94,755 placed in the final database (1.9 times 50,000) | `full_pass` |
@@ -96,8 +96,13 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   (`runs/eco_stage.rst`) takes the same databases on from the leaf stage,
   which now also buffers two event registers hung on a branch of the tree:
   global route ended at -7.8 ps of setup (TNS -41 ps) and +1.8 ps of hold,
-  with no overflow. Its detailed route was running when this state was
-  committed.
+  with no overflow. Its detailed route ended clean after six passes (3 hours
+  36 minutes at 14 threads). Extracted, it misses setup by 47.4 ps (TNS
+  -1.81 ns, 183 endpoints, worst at an ALU port register), 40 ps more than
+  its global routes showed, hold by 10.1 ps, and has 5 slew violations; the
+  cause of the setup loss has not yet been read. Its ECO stage was running
+  when this state was committed, so its final database, the whole sign-off
+  run on it, its views and the own checks on it are still to come.
 - The static drop exceeds 3% at the north-east corner, where no M9 strap lay
   east of x = 209 um and no M8 strap north of y = 293 um. The committed grid
   adds a pair of each (commit be20f7a); its drop is measured at the next routed
@@ -172,6 +177,7 @@ rebuild takes about two and a half hours to global route on eight threads
 (timing-driven placement 38 to 44 minutes, the tree's repair 37 to 43, global
 route with its two repair rounds 41 minutes, in runs `band_gap` and the pass
 after it). Detailed routing took 3 hours 54 minutes more at 12 threads in run
-`band_gap`, with other work beside it, and the fill and final stages about
+`band_gap`, with other work beside it, and 3 hours 43 minutes alone at 14
+threads in run `eco_stage`, and the fill and final stages about
 10 minutes each. The whole sign-off run took 5 hours 6 minutes at four
 threads (run `full_pass`), with the flow beside it.
