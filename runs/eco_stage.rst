@@ -97,3 +97,13 @@ run ``band_gap``; where it went has not yet been read. The worst slew is 324.6 p
 input of ``scheduler.buffer.warps[3].second_entry[105]``. OpenSTA's skew report gives 284.5 ps
 of setup skew on ``clk`` between ``lsu_port.count[2]`` (484.4 ps) and a clock gate's clock pin
 (231.7 ps), which is the gate's place early in its branch rather than a fault of the tree.
+
+ECO stage
+---------
+
+The stage found no clock sink over 85 ps at SS. Its repair on the extracted parasitics put one
+buffer on a slew violation, took setup from -47.4 to -0.17 ps by 39 swaps of threshold-voltage
+flavour and 4 pin swaps (the swaps alone left one endpoint), then to +0.09 ps by one more swap in
+the resizer's full sequence, and repaired 29 hold endpoints (-10.1 ps at worst) with 29 buffers to
++5.3 ps. 65 nets changed and 30 cells were added; the last extracted timing of these repairs is
+the next extraction's. Its route over the whole die had started when this record was written.
