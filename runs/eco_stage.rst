@@ -93,7 +93,21 @@ slew violations (SS, 320 ps)     73              8               5
 ===============================  ==============  ==============  ==============
 
 Setup lost 40 ps between the stage's global routes (-7.8 ps) and extraction, against 17 ps in
-run ``band_gap``; where it went has not yet been read. The worst slew is 324.6 ps at the scan
+run ``band_gap``. The 80 worst endpoints after fill were read on both parasitics, the global
+routes' from a fresh global route of the stage's database: 62 of them start at
+``writeback.alu_present`` and 12 at ``alu_port.count[0]``, and they lost 30.7 ps of slack on
+average. Clock arrivals fell by about 43 ps at both ends, launch and capture alike (why they fell has not
+been read), so the loss is in the data paths. On the worst path, from
+``alu_port.count[0]`` to ``alu_port.lanes[0].sources[0].data[43]``, the data path took 50.2 ps
+longer extracted; its twelve cells differ by 3.0 ps in all and its wires by 47.5 ps. Those wires
+are a chain of seven buffers that the placement's repair strung on one select signal, each net
+with 14 to 51 loads: their wire delays rose from 206.8 to 252.6 ps in all (most at
+``place15578/A``, 56.3 against 40.8 ps) while the drivers' loads stayed within 6%. Over the
+signal nets with 20 or more loads and every twentieth of the others, the extracted wire capacitance is 3% below to 2% above the estimate in classes of
+fewer than 40 loads and 6% below it above, so the added delay is resistance:
+those long nets are routed on narrower or lower layers, or longer, than their guides foresaw;
+which of these has not been read. A buffer tree in place of the chain, or the select decoded
+nearer its loads, would shorten the path; neither is built. The worst slew is 324.6 ps at the scan
 input of ``scheduler.buffer.warps[3].second_entry[105]``. OpenSTA's skew report gives 284.5 ps
 of setup skew on ``clk`` between ``lsu_port.count[2]`` (484.4 ps) and a clock gate's clock pin
 (231.7 ps), which is the gate's place early in its branch rather than a fault of the tree.

@@ -99,8 +99,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   with no overflow. Its detailed route ended clean after six passes (3 hours
   36 minutes at 14 threads). Extracted, it misses setup by 47.4 ps (TNS
   -1.81 ns, 183 endpoints, worst at an ALU port register), 40 ps more than
-  its global routes showed, hold by 10.1 ps, and has 5 slew violations; the
-  cause of the setup loss has not yet been read. Its ECO stage was running
+  its global routes showed, hold by 10.1 ps, and has 5 slew violations. Of
+  the 50 ps that the worst path lost, 47.5 ps are wire delay on a chain of
+  seven buffers that placement's repair strung on one select signal, with
+  the wires' capacitance unchanged; the chain is not yet replaced by a tree. Its ECO stage was running
   when this state was committed, so its final database, the whole sign-off
   run on it, its views and the own checks on it are still to come.
 - The static drop exceeds 3% at the north-east corner, where no M9 strap lay
