@@ -113,13 +113,12 @@ fill: droute
 		--outputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/fill.tcl
 
-# last repairs on the routed database, then the final database, netlist, DEF and GDS
-# the ECO's route passes each cover the whole die (67 minutes a pass at eight threads in run
-# band_gap), so the stage runs at the router's pinned thread count
+# last repairs on the routed database (flavour swaps, which need no route), then the final
+# database, netlist, DEF and GDS
 eco: fill
 	$(STAGE) 6_1_eco --inputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl flow/constraints/func.sdc \
 		--outputs $(RESULTS)/6_1_eco.odb -- \
-		openroad -exit -no_init -threads $(DROUTE_THREADS) $(FLOW_SCRIPTS)/eco.tcl
+		$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
 
 final: eco
 	$(STAGE) 6_2_final --inputs $(RESULTS)/6_1_eco.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/final.tcl \

@@ -120,4 +120,46 @@ buffer on a slew violation, took setup from -47.4 to -0.17 ps by 39 swaps of thr
 flavour and 4 pin swaps (the swaps alone left one endpoint), then to +0.09 ps by one more swap in
 the resizer's full sequence, and repaired 29 hold endpoints (-10.1 ps at worst) with 29 buffers to
 +5.3 ps. 65 nets changed and 30 cells were added; the last extracted timing of these repairs is
-the next extraction's. Its route over the whole die had started when this record was written.
+the next extraction's.
+
+Its route was run again from the stage's start in the next working session, at fourteen threads
+(the first was stopped by the end of a session during its first pass, at the same count of
+markers). Pin access took 5.1 minutes; then, from the router's own lines:
+
+=========================  ========  ===========================================================
+Pass                       Minutes   Markers left
+=========================  ========  ===========================================================
+0                          43.5      4,370 (metal spacing: 1,721 on M1, 2,199 on M2)
+1                          42.4      3,912 (metal spacing: 1,721 on M1, 2,185 on M2)
+2                          9.5       stopped at 40% with DRT-1231
+=========================  ========  ===========================================================
+
+The 1,721 spacing markers on M1, where the router lays no wire, stayed through both passes; which
+shapes they lie between has not been read, since the router writes its marker file only at its
+end. In the third pass the router stopped with DRT-1231: the D pin of
+``collectors[0].collector.lanes[2].sources[0].data[115]``, on a net that the ECO had not changed,
+had no access point. The stage took out that net's wires and started the route again as it is
+written to, with a new pin access (5.7 minutes) and a new first pass, which had 5,635 markers at
+30%. That route could not have ended within the session, with the sign-off run still to follow,
+and was stopped. Each pass costs about as much as a pass of the main route, over the whole die,
+however few nets changed.
+
+The stage was therefore rewritten to change nothing that needs a wire: swaps of
+threshold-voltage flavour only, whose cells keep their outline and pin shapes, checked by the same
+pin-shape signatures, which must come out unchanged. Its wires and so its extracted parasitics are
+the fill stage's, and its timing is read on them. On this run's filled database, in the tool's
+lines:
+
+- Setup: the resizer's flavour swaps with its last phase took -47.4 ps to -2.9 ps (45 cells, 5
+  endpoints left), but that phase also sized three cells up, one of them (``place12429``, BUFx2
+  to BUFx6f) to another outline; undoing it left -8.9 ps. A second call without the last phase
+  ended at -9.7 ps, 22 endpoints, TNS -73.4 ps. The pin swaps that the earlier form made (4 cells,
+  to +0.09 ps) are left out, since they move a net to another pin.
+- Slew: the flop ``scheduler.buffer.warps[3].second_entry[49]``, whose output drives the scan input
+  at 324.6 ps, took the faster flavour, and no slew or capacitance violation is left.
+- Hold: the leaf and trunk buffers of the gated branches of ``writeback.entries[0|1].lanes[0|1]``
+  took the faster flavour, seven in all, each kept only where the endpoint's hold rose, the hold
+  TNS rose and setup got no worse: -10.1 ps to -6.0 ps. The worst endpoint left,
+  ``writeback.entries[1].lanes[1].data[23]`` from ``ld_ret_data[151]``, has its clock gate next
+  above those buffers; its data path runs through two buffers of the slower flavour already.
+- 253 of 95,999 cells are SLVT (0.3%).

@@ -11,20 +11,23 @@ set hold [worst_slack -min]
 # the fanout count is left out because it crashes OpenSTA (signal 11 in CheckFanouts) on this design
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "extracted: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" $setup $hold $electrical]
-# clock sinks with slow edges: the sign-off limit is 60 ps at TT, and a routed database whose worst
-# sink had 85.2 ps at SS met it. The leaf stage buffers sinks on a branch of the tree that are over
-# that at placement; a sink that routing makes slower gets a leaf buffer of the tree's kind here.
+# The stage changes cells only where their pins keep their shapes: swaps of threshold-voltage
+# flavour. Its earlier form also inserted hold and slew buffers and routed the changed nets again;
+# on run eco_stage's database that route went over the whole die at each pass (43 minutes at
+# fourteen threads), kept 3,912 spacing markers on M1 and M2 after two passes, and stopped in its
+# third with DRT-1231 on a pin of a net that the ECO had not touched. Misses that need new cells
+# are left to the stages before detailed routing, and are reported here.
 set eco_clock_slew 85
-set slow_sinks [dict create]
+set slow_sinks 0
 foreach pin [sta::all_registers -clock_pins] {
   set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
   if {$slew > $eco_clock_slew} {
-    dict lappend slow_sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-    puts [format "clock sink %s: %.1f ps at SS" [get_full_name $pin] $slew]
+    incr slow_sinks
+    puts [format "clock sink %s: %.1f ps at SS, over the stage's %d ps" [get_full_name $pin] $slew $eco_clock_slew]
   }
 }
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0 && [dict size $slow_sinks] == 0} {
-  puts "nothing to repair"
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0} {
+  puts "nothing to repair by flavour swaps"
   file copy -force $results/5_3_fill.odb $results/6_1_eco.odb
   exit
 }
@@ -60,124 +63,174 @@ proc signatures {} {
   }
   return $found
 }
-remove_fillers
 set before [signatures]
+# the global router follows every change of master, and crashes in it (signal 11 in addDirtyNet)
+# unless its incremental mode is open; it only marks the nets, whose wires stay
+global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair on extracted parasitics
-global_route -start_incremental
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-dict for {name pins} $slow_sinks {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+# names hold brackets, which a pattern would read as a set of characters
+proc literal {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+# a cell swapped to another master of the same footprint, in the database, which the timer follows
+proc swap_master {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+# the faster flavour of a cell, where the library has it
+proc faster_flavour {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+    return 0
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  puts "eco: leaf buffer for [llength $pins] clock sinks on $name"
+  if {[get_lib_cells -quiet */$faster] eq ""} {
+    return 0
+  }
+  swap_master $inst $faster
+  return 1
 }
-# the scan enable is held low by case analysis in func, and repair_design then leaves its nets
-# alone: after global route its trunk from the port to the region buffers had 2.8 ns of slew. With
-# the case analysis lifted for the repair, 24 buffers on 7 nets cleared every slew violation.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-# setup first by swaps of threshold-voltage flavour, which need no new wires, and only then by the
-# resizer's other moves (in run band_gap 27 of its 37 resized cells were such swaps)
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+
+# a master whose pins differ from the one it replaced would need a route: such changes are undone
+proc footprint {master} {
+  set m [[ord::get_db] findMaster $master]
+  return [list [$m getWidth] [$m getHeight] [lmap mterm [$m getMTerms] {
+    list [$mterm getName] [pin_shapes $mterm]
+  }]]
+}
+proc undo_footprints {} {
+  set undone 0
+  foreach inst [$::block getInsts] {
+    set old [dict get $::masters [$inst getName]]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new && [footprint $old] ne [footprint $new]} {
+      swap_master $inst $old
+      incr undone
+      puts "undone: [$inst getName] from $new back to $old"
+    }
+  }
+  puts [format "setup: %d changes of footprint undone, worst slack %.1f ps" $undone [worst_slack -max]]
+}
+
+# setup by swaps of threshold-voltage flavour, which need no new wires; pin swaps would need them.
+# The resizer's last phase also sizes cells up, which moves their pins: those changes are undone,
+# and a second call without that phase swaps flavours for the endpoints left.
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap
+undo_footprints
 if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_last_gasp
+  undo_footprints
 }
-# hold on extracted parasitics needs no allowance for the estimates' error, only for the gap to
-# sign-off's own extraction: in run full_pass sign-off read hold 3.6 ps worse than this stage's
-# input (-23.3 against -19.7 ps). The margin of the stages before, 10 ps, made 336 hold buffers in
-# a trial of this stage on run band_gap's filled database, each a net to route again.
-set eco_hold_repair_margin 5
-repair_timing -hold -hold_margin $eco_hold_repair_margin
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# slew: the driver of each net with a pin over its limit takes its faster flavour
+set report $::env(FLOW_BUILD)/reports/6_1_eco.slew.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set handle [open $report]
+set swapped 0
+while {[gets $handle line] >= 0} {
+  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet [literal $name]]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[faster_flavour $inst]} {
+      incr swapped
+      puts "slew: [$inst getName] takes the faster flavour for [get_full_name $pin]"
+    }
+  }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+close $handle
 
-# changed nets are routed again
+# hold: the capture clock's last buffers take the faster flavour where setup allows. After fill
+# in run eco_stage the misses were from the load-return inputs into writeback entries whose gated
+# branch the balancing step had delayed (-10.1 ps at FF); their data paths are of the slower of the
+# two flavours loaded already, and a delay cell would need a route. Up to three buffers above each
+# missing endpoint are tried, nearest first; a swap stays only if the endpoint's hold improves and
+# setup stays at or above its margin everywhere.
+proc endpoint_slack {pin kind} {
+  set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
+  if {$paths eq ""} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc clock_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+set hold_swaps 0
+# the endpoints are taken by name first, since the timer's paths do not outlive a change of master
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  lappend hold_ends [get_full_name [get_property $path endpoint]]
+}
+foreach name $hold_ends {
+  set endpoint [get_pins [literal $name]]
+  set clock_pin [get_pins -quiet "[literal [get_full_name [get_cells -of_objects $endpoint]]]/CLK"]
+  if {$clock_pin eq ""} continue
+  set slack [endpoint_slack $endpoint min]
+  set pin $clock_pin
+  for {set level 0} {$level < 3 && $slack < 0} {incr level} {
+    set buffer [clock_driver $pin]
+    if {$buffer eq ""} break
+    set master [[$buffer getMaster] getName]
+    set setup_before [worst_slack -max]
+    set hold_tns_before [total_negative_slack -min]
+    if {[faster_flavour $buffer]} {
+      set after_swap [endpoint_slack $endpoint min]
+      # the buffer may also launch other hold paths, which an earlier clock makes worse
+      if {$after_swap > $slack && [total_negative_slack -min] > $hold_tns_before
+          && [worst_slack -max] >= min($setup_margin, $setup_before)} {
+        puts [format "hold: %s takes the faster flavour for %s, %.1f to %.1f ps" [$buffer getName] $name $slack $after_swap]
+        set slack $after_swap
+        incr hold_swaps
+      } else {
+        swap_master $buffer $master
+      }
+    }
+    # the database's names carry their brackets escaped already
+    set pin [get_pins "[$buffer getName]/A"]
+  }
+}
+puts "hold: $hold_swaps clock buffers took the faster flavour"
+
+# nothing may have changed that needs a wire
 set after [signatures]
 set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "eco: $changed nets changed, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
-global_route -end_incremental -congestion_report_file $reports/6_1_eco.congestion.rpt
-# the router's passes are capped: on a database that the main route left with violations, an
-# uncapped ECO route would repeat the main route's search for up to 64 passes
-set eco_route_passes 5
-# the router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did not
-# touch but that a new neighbour crowds (band_gap: two scan inputs, after 2 h 40 min). The wires of
-# those pins' nets are taken out too and the route runs again, at most twice.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -file $reports/6_1_eco.route.log [list detailed_route -output_drc $reports/6_1_eco.drc.rpt \
-      -verbose 1 -droute_end_iter $eco_route_passes]
-  } message]
-  if {!$failed} break
-  set handle [open $reports/6_1_eco.route.log]
-  set route_log [read $handle]
-  close $handle
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt > 2 || ![llength $pins]} {
-    error "eco route failed: $message"
-  }
-  foreach {line pin} $pins {
-    # the router names the pin as the database does: instance/terminal
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco route: wires of [$net getName] taken out for $pin"
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    puts "changed: $name"
+    incr changed
   }
 }
-if {![design_is_routed]} {
-  error "the eco left nets unrouted"
+if {$changed || [dict size $after] != [dict size $before]} {
+  error "the ECO changed the pins of $changed nets, which would need a route"
 }
 
-set markers 0
-set drc [open $reports/6_1_eco.drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[regexp {^\s*violation type:} $line]} {
-    incr markers
+global_route -end_incremental
+
+# what is left, on the same parasitics, since no wire changed
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
   }
 }
-close $drc
-puts "eco route: $markers violations"
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations, %d slew swaps, %d hold swaps, SLVT %d of %d cells" \
+  $setup $hold $electrical $swapped $hold_swaps $slvt $cells]
+report_tns
 write_db $results/6_1_eco.odb
