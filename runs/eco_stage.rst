@@ -163,3 +163,14 @@ lines:
   ``writeback.entries[1].lanes[1].data[23]`` from ``ld_ret_data[151]``, has its clock gate next
   above those buffers; its data path runs through two buffers of the slower flavour already.
 - 253 of 95,999 cells are SLVT (0.3%).
+
+That first run of the new form closed the global router's incremental mode at its end, which it
+had opened because the resizer's swaps otherwise crash in the router's callback (signal 11 in
+``addDirtyNet``). Closing it took out the wires of the 224 nets on the swapped cells: the final
+database had 224 signal nets without wires, which the hand-off views' extraction found (224
+drivers without parasitics) and a count on the database confirmed. The whole sign-off run started
+on it was stopped. The stage now only decides the swaps in that session and writes them to a
+list, and ``eco_apply.tcl`` makes them on the filled database in a session without the router or
+the resizer, checking each pair of masters for equal outline and pin shapes and that the count of
+nets with wires is unchanged. A swap alone, in such a session, was seen to keep the wires of its
+cell's nets.

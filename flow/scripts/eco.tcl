@@ -28,7 +28,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0} {
   puts "nothing to repair by flavour swaps"
-  file copy -force $results/5_3_fill.odb $results/6_1_eco.odb
+  close [open $results/6_1_eco.swaps w]
   exit
 }
 
@@ -64,8 +64,10 @@ proc signatures {} {
   return $found
 }
 set before [signatures]
-# the global router follows every change of master, and crashes in it (signal 11 in addDirtyNet)
-# unless its incremental mode is open; it only marks the nets, whose wires stay
+# The resizer has the global router follow every change of master, which crashes (signal 11 in
+# addDirtyNet) unless the router's incremental mode is open; closing that mode then took out the
+# wires of the 224 nets on the swapped cells. So this session only decides the swaps, and
+# eco_apply.tcl makes them on the filled database in a session of its own, without the router.
 global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -214,9 +216,7 @@ if {$changed || [dict size $after] != [dict size $before]} {
   error "the ECO changed the pins of $changed nets, which would need a route"
 }
 
-global_route -end_incremental
-
-# what is left, on the same parasitics, since no wire changed
+# what is left, on the same parasitics, since no wire changes
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -233,4 +233,13 @@ foreach inst [$block getInsts] {
 puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations, %d slew swaps, %d hold swaps, SLVT %d of %d cells" \
   $setup $hold $electrical $swapped $hold_swaps $slvt $cells]
 report_tns
-write_db $results/6_1_eco.odb
+
+# the swaps, for eco_apply.tcl
+set handle [open $results/6_1_eco.swaps w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $handle [list [$inst getName] [dict get $masters [$inst getName]] $master]
+  }
+}
+close $handle
