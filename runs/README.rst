@@ -4,9 +4,10 @@ Runs
 Timing is at the slow corner for setup and the fast corner for hold, with scan flops, clock
 gates, 5% derates (10% on the macro) and 38 ps of setup uncertainty, on parasitics estimated from
 placement or, at global route, from the global routes. Clocks are ideal up to detailed placement
-and propagated after the tree. Hold before the clock tree is indicative only. The ``fill`` row
-is on parasitics extracted from the routed database, and its DRC count is the router's markers
-at the end of detailed routing. Overflow is from a global route. Area is cells
+and propagated after the tree. Hold before the clock tree is indicative only. The ``fill``
+and ``eco`` rows are on parasitics extracted from the routed database (the ECO stage swaps
+flavours only, so its wires are the fill stage's), and the DRC count is the router's markers at
+the end of detailed routing. Overflow is from a global route. Area is cells
 and macros, with utilization over the core.
 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
@@ -40,6 +41,7 @@ balanced, tree         n/a          cts repair       +1.4      0           +9.5 
 balanced, global       n/a          global route     -10.1     -0.074      -2.5     0         n/a    37,843 (51%)      `clock_balance`_
 ECO stage, global      n/a          global route     -7.8      -0.041      +1.8     0         n/a    37,850 (51%)      `eco_stage`_
 ECO stage, fill        n/a          fill             -47.4     -1.808      -10.1    0         0      37,850 (51%)      `eco_stage`_
+ECO stage, swaps       n/a          eco              -9.7      -0.073      -6.0     0         0      37,850 (51%)      `eco_stage`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
