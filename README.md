@@ -24,30 +24,30 @@ Figures are from the runs named. `full_pass` used the RTL of commit 29ee076 (the
 and the band's earlier floorplan, whose two macro rows abutted. `band_gap` used the same RTL with
 the committed floorplan. The committed RTL adds one change since the freeze (commit c6090bd, a
 reset fix), the committed power grid two strap pairs (see below), and the clock-tree stage a
-balancing step (commit 0dce8f7). `clock_balance` runs on all three and had reached detailed
-routing when this state was committed. Timing is at the slow corner (setup) and the fast corner (hold) with 5% derates and 38 ps
+balancing step (commit 0dce8f7). `clock_balance` ran on all three to global route, and
+`eco_stage` took its databases on to the final database. Timing is at the slow corner (setup) and the fast corner (hold) with 5% derates and 38 ps
 of setup uncertainty. Up to global route it is on parasitics estimated by the flow, and from the
 fill stage on, on parasitics extracted from the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, before the ECO stage | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
-| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, before the ECO stage | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
-| cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized; 94,755 placed in the final database (1.9 times 50,000) | `full_pass` |
+| cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized at the freeze; 95,999 placed in the final database (1.92 times 50,000) | `full_pass`; `eco_stage`, own targets check |
 | collectors | 2 to 4 | 4 | `rate_study` |
 | starting utilization | 46% | 46.0% at the floorplan | `first_flow`, own targets check |
 | outline | about 1.4:1, long edges east and west | 228.096 x 319.680 um core | `first_flow` |
-| SLVT share | <= 28% of cells | 0.3% (295 of 94,755) in the final database | `full_pass`, own targets check |
-| clock skew | 40 ps at SS | 176.2 ps over the 17,589 registers of `clk` and 160.9 ps over its 4,531 port registers, on the routed and extracted database (own targets check); sign-off's port skew 68.0 ps against its 62.5 ps; `ring_clk` 12.3 ps. With the balancing step, at placement estimates after the leaf stage: 1st to 99th percentile 457.3 to 514.3 ps (57.0 ps), all 424.2 to 523.9 ps, port registers -29.5 to +23.8 ps about the mean; not yet routed | `full_pass`; `clock_balance` |
+| SLVT share | <= 28% of cells | 0.3% (253 of 95,999) in the final database | `eco_stage`, own targets check |
+| clock skew | 40 ps at SS | 139.5 ps over the 17,589 registers of `clk` and 112.2 ps over its 4,531 port registers, on the routed and extracted final database with the balancing step (own targets check); `ring_clk` 22.1 ps. Without it, 176.2 and 160.9 ps, and sign-off's port skew 68.0 ps against its 62.5 ps | `eco_stage`; `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it); with the balanced tree 6 pins over 60 ps, at most 134.1 ps (161.3 ps before the leaf stage) | `full_pass`; `clock_balance` |
 | global-route overflow | none | none, 31.85% of resources used; none, 31.65% with the balanced tree | `band_gap`; `clock_balance` |
 | routing, DRC | clean | 8 metal spacing markers on M4 where the band's rows abutted, after the router's 64 passes and in sign-off's routing check; no violation after 7 passes on the committed floorplan; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers not judged | `full_pass`; `band_gap` |
 | static IR drop | <= 3% per rail | 3.26% (22.8 mV) on `VDD` and 3.38% (23.6 mV) on `VSS`, at the north-east corner, 119 mW in all | `full_pass` sign-off run |
 | LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_pass` sign-off run |
-| scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on all nine chains of the routed final netlist | `full_pass`, own scan check |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built for the base revision; the abstract matches the pin order and each corner's model gives the block's clock-to-output delay within 0.6 ps | `full_pass`, before the ECO stage |
+| scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on all nine chains of the routed final netlist | `full_pass`; `eco_stage`, own scan check |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built for the base revision from the final database; the abstract (232.848 by 326.160 um) matches the pin order and each corner's model gives the block's clock-to-output delay within 0.4 ps | `eco_stage` |
 | coverage | 90% of lines and branches | 100% (433 of 433) and 100% (128 of 128) | mutant check on c6090bd |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | mutant check on c6090bd |
 
@@ -73,57 +73,50 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   check's eight M4 markers where the band's rows abutted. The run ended
   SIGNOFF FAIL after 5 hours 6 minutes, on routing and clocks, which were not
   yet listed, and its figures are in `runs/signoff.csv`.
-- The ECO stage has not yet finished on any routed database, so no final
-  database with its repairs has been signed off. Run `band_gap`
-  (`runs/band_gap.rst`) repairs hold on global routes before detailed routing.
-  Its detailed route ended with no violation, and its extracted database had
-  -18.3 ps of setup, -8.7 ps of hold and 8 slew violations, against -31.6 ps,
-  -19.7 ps and 73 in `full_pass`. Its ECO repair reached +0.5 ps of setup with
-  333 hold buffers, but the ECO route took 67 minutes a pass over the whole
-  die and then stopped with DRT-1231 on two scan inputs that the ECO had not
-  touched. The stage now reroutes such nets and tries again (commit 977b88d),
-  repairs setup first by swaps of threshold-voltage flavour that need no new
-  wires, counts a net as changed by its pins' shapes, repairs hold to 5 ps
-  rather than 10, and gives clock sinks over 85 ps of slew at SS a leaf
-  buffer (commit 1eb8e0e). Run up to its route on `band_gap`'s filled
-  database, it reached +0.04 ps of setup by 29 swaps and changed 83 nets with
-  42 new cells, against 782 nets and 341 cells before; it has not yet run to
-  its end.
-- The pass on the committed RTL and grid with the balanced clock tree
-  (`runs/clock_balance.rst`) reached global route with -10.1 ps of setup
-  (TNS -74 ps) and -2.5 ps of hold; its detailed route was stopped in its
-  fourth pass by the end of a working session. Run `eco_stage`
-  (`runs/eco_stage.rst`) takes the same databases on from the leaf stage,
-  which now also buffers two event registers hung on a branch of the tree:
-  global route ended at -7.8 ps of setup (TNS -41 ps) and +1.8 ps of hold,
-  with no overflow. Its detailed route ended clean after six passes (3 hours
-  36 minutes at 14 threads). Extracted, it misses setup by 47.4 ps (TNS
-  -1.81 ns, 183 endpoints, worst at an ALU port register), 40 ps more than
-  its global routes showed, hold by 10.1 ps, and has 5 slew violations. Of
-  the 50 ps that the worst path lost, 47.5 ps are wire delay on a chain of
-  seven buffers that placement's repair strung on one select signal, with
-  the wires' capacitance unchanged; the chain is not yet replaced by a tree. Its ECO stage was running
-  when this state was committed, so its final database, the whole sign-off
-  run on it, its views and the own checks on it are still to come.
+- Run `eco_stage` (`runs/eco_stage.rst`) is the pass on the committed RTL
+  and grid with the balanced clock tree (`runs/clock_balance.rst` took it to
+  global route), with the leaf stage also buffering two event registers hung
+  on a branch of the tree. Global route ended at -7.8 ps of setup (TNS
+  -41 ps) and +1.8 ps of hold, with no overflow; detailed route ended clean
+  after six passes (3 hours 36 minutes at 14 threads). Extracted, it missed
+  setup by 47.4 ps (TNS -1.81 ns, 183 endpoints), 40 ps more than its global
+  routes showed, hold by 10.1 ps, and had 5 slew violations. Of the 50 ps
+  that the worst path lost, 47.5 ps are wire delay on a chain of seven
+  buffers that placement's repair strung on one select signal, with the
+  wires' capacitance unchanged; the chain is not yet replaced by a tree.
+- The ECO stage no longer routes. Its earlier form inserted hold and slew
+  buffers and routed the changed nets again, but the router passed over the
+  whole die at each pass (43 minutes at 14 threads for 65 changed nets),
+  kept 3,912 spacing markers on M1 and M2 after two passes, and stopped with
+  DRT-1231 on a pin of an untouched net, as it had on run `band_gap`. It now
+  swaps threshold-voltage flavours only, which keep every pin shape, and
+  makes the swaps in a session of its own that checks every net keeps its
+  wires. On `eco_stage`'s filled database it took setup from -47.4 to
+  -9.7 ps (TNS -73 ps), hold from -10.1 to -6.0 ps by the faster flavour on
+  seven clock buffers of the load-return entries' gated branches, and the
+  slew violations from 5 to none, with 83 swaps. What is left needs new
+  cells, which only the stages before detailed routing can add; the final
+  database of `eco_stage` therefore misses setup and hold by these margins.
 - The static drop exceeds 3% at the north-east corner, where no M9 strap lay
   east of x = 209 um and no M8 strap north of y = 293 um. The committed grid
   adds a pair of each (commit be20f7a); its drop is measured at the next routed
   database.
-- Clock skew on `clk` is 176.2 ps on the routed database of `full_pass`
-  against the specification's 40 ps (`targets_clk_skew` in `signoff/pending`).
-  The tree builder balanced the groups behind the clock gates only by their
-  means, which spread over 137 ps. The balancing step raises early groups by
-  delay buffers; after it the sinks' 1st to 99th percentile spans 57 ps at
-  placement, still over 40 ps, and late sinks are not moved. It is not yet
-  measured on a routed database.
+- Clock skew on `clk` is 139.5 ps over all its registers and 112.2 ps over
+  its port registers on the routed and extracted final database of
+  `eco_stage` (own targets check), against the specification's 40 ps
+  (`targets_clk_skew` in `signoff/pending`); it was 176.2 and 160.9 ps in
+  `full_pass`. The tree builder balanced the groups behind the clock gates
+  only by their means, which spread over 137 ps. The balancing step raises
+  early groups by delay buffers, but late sinks are not moved.
 - After a single-cycle core reset the RTL raised `inst_ready` in the first
   live cycle, before the configuration was taken. The testbench now fails on
-  that, and commit c6090bd holds `inst_ready` low under reset. The routed
-  runs above predate the fix; the next pass carries it.
+  that, and commit c6090bd holds `inst_ready` low under reset. Runs
+  `full_pass` and `band_gap` predate the fix; `eco_stage` carries it.
 - The sustained rate is 419 warp instructions per 1,000 cycles against 500.
   `runs/rate_study.rst` shows that the goal needs reads that pass waiting load
   returns (an interface change), bank-aware select and a parked half-1 read.
-- The cell count is about 1.9 times the planned 50,000 (94,755 placed). The
+- The cell count is about 1.9 times the planned 50,000 (95,999 placed in the
+  final database of `eco_stage`). The
   specification plans about 85,000 placed cells from the measured counts.
 - The load-return input registers are not fenced into the south-west corner,
   because a fence broke the issue loop's timing (`runs/load_return_fence.rst`).
