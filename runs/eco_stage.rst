@@ -174,3 +174,21 @@ list, and ``eco_apply.tcl`` makes them on the filled database in a session witho
 the resizer, checking each pair of masters for equal outline and pin shapes and that the count of
 nets with wires is unchanged. A swap alone, in such a session, was seen to keep the wires of its
 cell's nets.
+
+Final database, views and own checks
+------------------------------------
+
+With the swaps made by ``eco_apply.tcl`` (83 swaps, 99,219 nets keeping their wires; the stage
+took 8.2 minutes), the final stage (6.9 minutes) wrote ``final.odb``, the netlist, DEF and GDS.
+On that database, at two threads beside the sign-off run:
+
+- ``make handoff-base``: views written; the abstract (232.848 by 326.160 um, signal pins 2,130
+  east, 202 north and 1,620 south) matches the pin order, and each corner's timing model gives the
+  block's clock-to-output delay within 0.4 ps (``alu_disp`` 776.4 against 776.8 ps at SS, 580.7
+  against 581.1 ps at TT, 474.1 against 474.5 ps at FF; ``lsu_disp`` alike).
+- ``make scan-shift``: all nine chains pass on the final netlist (2,198 or 2,199 flops on each
+  ``clk`` chain, 334 on the ``ring_clk`` chain).
+- ``make targets``: every target passes but clock skew. On ``clk`` it is 139.5 ps over its 17,589
+  registers (insertion 255.1 to 394.6 ps) and 112.2 ps over its 4,531 port registers, against
+  40 ps; ``ring_clk`` has 22.1 and 6.7 ps. The macros' clock pins arrive at 238.7 to 362.3 ps.
+  SLVT is 0.3% of 95,999 cells, and signal routing stays on M1 to M7.
