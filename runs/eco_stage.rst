@@ -192,3 +192,51 @@ On that database, at two threads beside the sign-off run:
   registers (insertion 255.1 to 394.6 ps) and 112.2 ps over its 4,531 port registers, against
   40 ps; ``ring_clk`` has 22.1 and 6.7 ps. The macros' clock pins arrive at 238.7 to 362.3 ps.
   SLVT is 0.3% of 95,999 cells, and signal routing stays on M1 to M7.
+
+Whole sign-off run on the final database
+----------------------------------------
+
+``signoff run signoff/warp_issue.toml -D flow=build/flow --out build/signoff/warp_issue -j 12
+--record``, started at 03:16 on this run's final database, with the views and own checks beside it
+for the first 50 minutes. The checks that had ended by 04:49, in the tool's own lines (times from
+the run's start)::
+
+    PASS  lock, size, structure, design, coverage, bench       (126 s at most)
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 289 s
+    PASS  crossings    4 of 4 items passed, 307 s
+    PASS  mutants      2 of 2 items passed, 323 s
+    PASS  placement    4 of 4 items passed, 442 s
+    PASS  rtl          6 of 6 items passed, 444 s
+    PASS  gatesim      24 of 24 items passed, 518 s
+    PASS  grid         7 of 7 items passed, 1667 s
+    PASS  lvs          7 of 7 items passed, 1854 s
+    PASS  power        4 of 4 items passed, 2175 s
+    PASS  drc          3 of 3 items passed, 2589 s
+            note: the deck ran on 159 of the die's 792 windows; --seed draws others
+            note: 57448 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  macros       7 of 7 items passed, 2919 s
+    PASS  parasitics   3 of 3 items passed, 3812 s
+    FAIL  electrical   13 of 14 items passed, 3813 s
+            fail pending/slew/*: nothing fails under the pending row warp_issue:electrical:slew/*: remove the row
+    FAIL  slack        30 of 37 items passed, 3816 s
+            fail pending/setup/func/SS: nothing fails under the pending row warp_issue:slack:setup/func/SS: remove the row
+            fail hold/func/SS: -0.006976 ns (at least 0), scan_in[3] to scheduler.board.half_written[179]$_SDFF_PP0_/SI;
+                 3 of 38173 endpoints miss, by 0.01313 ns in all [open: ...]
+            fail hold/func/TT: -0.002138 ns (at least 0), ld_ret_data[151] to writeback.entries[1].lanes[1].data[23]$_DFF_P_/D;
+                 1 of 38173 endpoints miss [open: ...]
+            fail hold/func/FF: -0.009466 ns (at least 0), ld_ret_data[151] to writeback.entries[1].lanes[1].data[23]$_DFF_P_/D;
+                 14 of 38173 endpoints miss, by 0.04045 ns in all [open: ...]
+            fail hold/shift/SS, TT, FF: the same figures as func
+    PASS  corners      11 of 11 items passed, 3816 s
+
+Setup and slew now pass in sign-off, so their pending rows were stale, which the tool fails as it
+should; they are removed, and the hold row carries the new figures. Sign-off's worst setup path
+at SS in ``func`` has +0.8 ps (its ``setup.rpt``), against -9.7 ps on the fill stage's parasitics
+in the ECO stage; in run ``full_pass`` the two agreed. Where the 10.5 ps come from has not been
+read. Hold misses by 9.5 ps at FF on the same load-return path that the ECO stage read at
+-6.0 ps, and by 7.0 ps at SS on a scan input, which the stage did not see at FF.
+
+The ir, clocks, routing, sdc, constrained, exceptions, goals and record checks had not ended when
+this record was written, so the run has no verdict here and ``runs/signoff.csv`` still holds the
+figures of run ``full_pass``.

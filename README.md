@@ -31,8 +31,8 @@ fill stage on, on parasitics extracted from the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
-| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics; +0.8 ps in sign-off's timing of the final database | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps; -7.0, -2.1 and -9.5 ps at SS, TT and FF in sign-off's timing of the final database | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized at the freeze; 95,999 placed in the final database (1.92 times 50,000) | `full_pass`; `eco_stage`, own targets check |
@@ -43,9 +43,9 @@ fill stage on, on parasitics extracted from the routed database.
 | clock skew | 40 ps at SS | 139.5 ps over the 17,589 registers of `clk` and 112.2 ps over its 4,531 port registers, on the routed and extracted final database with the balancing step (own targets check); `ring_clk` 22.1 ps. Without it, 176.2 and 160.9 ps, and sign-off's port skew 68.0 ps against its 62.5 ps | `eco_stage`; `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it); with the balanced tree 6 pins over 60 ps, at most 134.1 ps (161.3 ps before the leaf stage) | `full_pass`; `clock_balance` |
 | global-route overflow | none | none, 31.85% of resources used; none, 31.65% with the balanced tree | `band_gap`; `clock_balance` |
-| routing, DRC | clean | 8 metal spacing markers on M4 where the band's rows abutted, after the router's 64 passes and in sign-off's routing check; no violation after 7 passes on the committed floorplan; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers not judged | `full_pass`; `band_gap` |
+| routing, DRC | clean | 8 metal spacing markers on M4 where the band's rows abutted, after the router's 64 passes and in sign-off's routing check; no violation after 7 passes on the committed floorplan, and after 6 in `eco_stage`; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers (57,448 in `eco_stage`) not judged | `full_pass`; `band_gap`; `eco_stage` |
 | static IR drop | <= 3% per rail | 3.26% (22.8 mV) on `VDD` and 3.38% (23.6 mV) on `VSS`, at the north-east corner, 119 mW in all | `full_pass` sign-off run |
-| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_pass` sign-off run |
+| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_pass` and `eco_stage` sign-off runs |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on all nine chains of the routed final netlist | `full_pass`; `eco_stage`, own scan check |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built for the base revision from the final database; the abstract (232.848 by 326.160 um) matches the pin order and each corner's model gives the block's clock-to-output delay within 0.4 ps | `eco_stage` |
 | coverage | 90% of lines and branches | 100% (433 of 433) and 100% (128 of 128) | mutant check on c6090bd |
@@ -64,6 +64,17 @@ measured targets), the hand-off view targets and `make signoff`.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
+- A whole sign-off run on the final database of `eco_stage`
+  (`runs/eco_stage.rst`) was still running when this state was committed.
+  By then it had passed the function, logic, placement, power, grid, lvs,
+  drc, macros, parasitics and corners checks, and setup and slew (setup's
+  worst path +0.8 ps at SS). Hold misses by 7.0 ps at SS (3 endpoints,
+  a scan input), 2.1 ps at TT and 9.5 ps at FF (14 endpoints, from the
+  `ld_ret_data` pins), in `signoff/pending`. Its slack and electrical checks
+  failed on the stale setup and slew rows, which are now removed. The ir,
+  clocks, routing, sdc, constrained, exceptions and goals checks had not
+  ended, so it has no verdict yet and `runs/signoff.csv` is still
+  `full_pass`'s.
 - The whole sign-off run on the final database of `full_pass` before its ECO
   stage (`runs/full_pass.rst`) passed the function, logic, placement, power,
   grid, lvs, drc, parasitics, corners and macros checks. Slack (setup
