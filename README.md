@@ -184,6 +184,6 @@ rebuild takes about two and a half hours to global route on eight threads
 route with its two repair rounds 41 minutes, in runs `band_gap` and the pass
 after it). Detailed routing took 3 hours 54 minutes more at 12 threads in run
 `band_gap`, with other work beside it, and 3 hours 43 minutes alone at 14
-threads in run `eco_stage`, and the fill and final stages about
+threads in run `eco_stage`, the ECO stage 8 minutes, and the fill and final stages about
 10 minutes each. The whole sign-off run took 5 hours 6 minutes at four
 threads (run `full_pass`), with the flow beside it.
