@@ -4,9 +4,14 @@ Runs
 Timing is at the slow corner for setup and the fast corner for hold, with scan flops, clock
 gates, 5% derates (10% on the macro) and 38 ps of setup uncertainty, on parasitics estimated from
 placement or, at global route, from the global routes. Clocks are ideal up to detailed placement
-and propagated after the tree. Hold before the clock tree is indicative only. The ``fill``
+and propagated after the tree. Hold before the clock tree is indicative only. At every stage before fill, and in the
+fill and ECO rows up to ``ECO stage, swaps``, the constraints are read before the parasitics, so
+the ports' budgets count from a register chosen on arrivals without wires; from ``ECO stage,
+reread`` on, the fill, ECO and final stages read them after the parasitics, as sign-off does
+(`eco_stage`_). The ``fill``
 and ``eco`` rows are on parasitics extracted from the routed database (the ECO stage swaps
-flavours only, so its wires are the fill stage's), and the DRC count is the router's markers at
+flavours only, so its wires are the fill stage's), the ``final`` row on the final database's own
+extraction, and the DRC count is the router's markers at
 the end of detailed routing. Overflow is from a global route. Area is cells
 and macros, with utilization over the core.
 
@@ -42,6 +47,9 @@ balanced, global       n/a          global route     -10.1     -0.074      -2.5 
 ECO stage, global      n/a          global route     -7.8      -0.041      +1.8     0         n/a    37,850 (51%)      `eco_stage`_
 ECO stage, fill        n/a          fill             -47.4     -1.808      -10.1    0         0      37,850 (51%)      `eco_stage`_
 ECO stage, swaps       n/a          eco              -9.7      -0.073      -6.0     0         0      37,850 (51%)      `eco_stage`_
+ECO stage, reread      n/a          fill             -47.4     -1.586      -13.4    0         0      37,850 (51%)      `eco_stage`_
+ECO stage, swaps 2     n/a          eco              +0.3      0           -0.1     0         0      37,850 (51%)      `eco_stage`_
+ECO stage, final       n/a          final            +0.4      0           -0.7     0         0      37,850 (51%)      `eco_stage`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run

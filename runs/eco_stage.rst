@@ -231,12 +231,28 @@ the run's start)::
     PASS  corners      11 of 11 items passed, 3816 s
 
 Setup and slew now pass in sign-off, so their pending rows were stale, which the tool fails as it
-should; they are removed, and the hold row carries the new figures. Sign-off's worst setup path
-at SS in ``func`` has +0.8 ps (its ``setup.rpt``), against -9.7 ps on the fill stage's parasitics
-in the ECO stage; in run ``full_pass`` the two agreed. Where the 10.5 ps come from has not been
-read. Hold misses by 9.5 ps at FF on the same load-return path that the ECO stage read at
--6.0 ps, and by 7.0 ps at SS on a scan input, which the stage did not see at FF.
+should; they are removed, and the hold row carries the new figures. Hold misses by 9.5 ps at FF
+on the same load-return path that the ECO stage read at -6.0 ps, and by 7.0 ps at SS on a scan
+input, which the stage did not see at FF. The ir, clocks, routing, sdc, constrained, exceptions,
+goals and record checks were still running when the working session ended, which stopped the
+run, so it has no verdict.
 
-The ir, clocks, routing, sdc, constrained, exceptions, goals and record checks had not ended when
-this record was written, so the run has no verdict here and ``runs/signoff.csv`` still holds the
-figures of run ``full_pass``.
+Sign-off and the ECO stage disagree at the ports
+------------------------------------------------
+
+Sign-off's worst setup path at SS in ``func`` had +0.8 ps, against -9.7 ps for the same endpoint
+(``writeback.entries[0].lanes[2].data[127]``) in the ECO stage. That path starts at the input
+``ld_ret_reg[3]``, and the hold misses left are also from inputs. The port budgets count from the
+register whose clock arrives nearest the mean (``at_mean_arrival``), and that register is chosen
+when the constraints are read. Sign-off reads the parasitics first; the ECO stage read the
+constraints first, so its register was chosen on arrivals without wires. A look in a session of
+its own on the filled database (the stage's order, then the arrivals after the parasitics) gave a
+mean arrival of 447.5 ps at SS and 281.9 ps at FF, and the chosen register
+(``collectors[3].collector.lanes[1].sources[0].data[16]``) at 458.3 and 285.5 ps: 10.8 ps late at
+SS and 3.6 ps at FF. Every input's budget moved by that much, which is the 10.6 ps of setup at SS
+and the 3.5 ps of hold at FF between the two.
+
+The ECO stage, the fill stage and the final stage now read the parasitics before the
+constraints. The stages before fill read the constraints before they estimate parasitics, so
+their repairs saw the same kind of shift at the inputs; they are unchanged in this run, since any
+change there needs the route again.

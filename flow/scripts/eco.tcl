@@ -1,9 +1,14 @@
 source flow/scripts/setup.tcl
 load_design $results/5_3_fill.odb
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+# the parasitics come before the constraints, as in sign-off: the port budgets count from the
+# register whose clock arrival is nearest the mean, and that register is chosen when the
+# constraints are read. Read before the parasitics, the chosen register on run eco_stage's filled
+# database was 10.8 ps past the mean at SS and 3.6 ps at FF once they were read, and the stage's
+# hold at the inputs read that much better than sign-off's.
 read_spef -corner slow $results/5_3_fill.spef
 read_spef -corner fast $results/5_3_fill.spef
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
 
 # what is left
 set setup [worst_slack -max]
@@ -145,12 +150,17 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# hold: the capture clock's last buffers take the faster flavour where setup allows. After fill
-# in run eco_stage the misses were from the load-return inputs into writeback entries whose gated
-# branch the balancing step had delayed (-10.1 ps at FF); their data paths are of the slower of the
-# two flavours loaded already, and a delay cell would need a route. Up to three buffers above each
-# missing endpoint are tried, nearest first; a swap stays only if the endpoint's hold improves and
-# setup stays at or above its margin everywhere.
+# hold: flavour swaps on the capture clock's path, and on the data path where it holds cells of the
+# faster flavour. After fill in run eco_stage the misses were from the load-return inputs into
+# writeback entries whose gated branch the balancing step had delayed (-10.1 ps at FF), and from
+# scan inputs at SS; their data paths are of the slower of the two flavours loaded already, and a
+# delay cell would need a route. The stage climbs the capture clock's path from the register,
+# through buffers and clock gates, up to twelve cells, and tries the faster flavour on each. The
+# stage aims above zero, since sign-off times each corner in a session of its own.
+set hold_target 5
+# a swap stays only if the endpoint's hold improves, the summed shortfall below the target over all
+# endpoints shrinks (an earlier clock also launches other registers' paths earlier), and setup's
+# worst and total negative slack get no worse
 proc endpoint_slack {pin kind} {
   set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
   if {$paths eq ""} {
@@ -158,50 +168,112 @@ proc endpoint_slack {pin kind} {
   }
   return [get_property [lindex $paths 0] slack]
 }
+proc hold_shortfall {} {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $::hold_target] {
+    set sum [expr {$sum + [get_property $path slack] - $::hold_target}]
+  }
+  return $sum
+}
 proc clock_driver {pin} {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [[sta::sta_to_db_pin $driver] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      return $inst
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      return [list $inst A]
+    }
+    if {[string match ICG* $master]} {
+      return [list $inst CLK]
     }
   }
   return ""
 }
+# tries one swap and keeps it if the rules above allow; returns the endpoint's slack
+proc try_swap {inst endpoint slack swap} {
+  set master [[$inst getMaster] getName]
+  set setup_before [worst_slack -max]
+  set setup_tns_before [total_negative_slack -max]
+  set shortfall_before [hold_shortfall]
+  if {![$swap $inst]} {
+    return $slack
+  }
+  set after_swap [endpoint_slack $endpoint min]
+  if {$after_swap > $slack && [hold_shortfall] > $shortfall_before
+      && [worst_slack -max] >= min($::setup_margin, $setup_before)
+      && [total_negative_slack -max] >= $setup_tns_before} {
+    puts [format "hold: %s from %s to %s for %s, %.1f to %.1f ps" [$inst getName] $master \
+      [[$inst getMaster] getName] [get_full_name $endpoint] $slack $after_swap]
+    incr ::hold_swaps
+    return $after_swap
+  }
+  puts [format "hold: %s kept as %s for %s (%.1f ps with the swap)" [$inst getName] $master [get_full_name $endpoint] $after_swap]
+  swap_master $inst $master
+  return $slack
+}
+# the slower flavour of a cell, for data paths
+proc slower_flavour {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
+    return 0
+  }
+  swap_master $inst $slower
+  return 1
+}
 set hold_swaps 0
 # the endpoints are taken by name first, since the timer's paths do not outlive a change of master
 set hold_ends {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
   lappend hold_ends [get_full_name [get_property $path endpoint]]
 }
+puts "hold: [llength $hold_ends] endpoints below the stage's target of $hold_target ps"
+# a macro's pin is a bit of a bus, whose brackets are the pin's own
+proc find_pin {name} {
+  set pin [get_pins -quiet [literal $name]]
+  if {$pin eq "" && [regexp {^(.*)/([^/]+)$} $name -> inst port]} {
+    set pin [get_pins -quiet "[literal $inst]/$port"]
+  }
+  return $pin
+}
 foreach name $hold_ends {
-  set endpoint [get_pins [literal $name]]
+  set endpoint [find_pin $name]
+  if {$endpoint eq ""} {
+    error "hold: no pin named $name"
+  }
+  set slack [endpoint_slack $endpoint min]
+  # data path: cells of the faster flavour take the slower one
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+      lappend cells [[[sta::sta_to_db_pin $pin] getInst] getName]
+    }
+  }
+  foreach cell $cells {
+    if {$slack >= $hold_target} break
+    set inst [$block findInst $cell]
+    if {$inst ne "NULL"} {
+      set slack [try_swap $inst $endpoint $slack slower_flavour]
+    }
+  }
+  # capture clock: the register's own flavour (its hold time and clock pin change with it), then
+  # the clock's path from the register up
   set clock_pin [get_pins -quiet "[literal [get_full_name [get_cells -of_objects $endpoint]]]/CLK"]
   if {$clock_pin eq ""} continue
-  set slack [endpoint_slack $endpoint min]
+  if {$slack < $hold_target} {
+    set slack [try_swap [[sta::sta_to_db_pin $clock_pin] getInst] $endpoint $slack faster_flavour]
+  }
   set pin $clock_pin
-  for {set level 0} {$level < 3 && $slack < 0} {incr level} {
-    set buffer [clock_driver $pin]
-    if {$buffer eq ""} break
-    set master [[$buffer getMaster] getName]
-    set setup_before [worst_slack -max]
-    set hold_tns_before [total_negative_slack -min]
-    if {[faster_flavour $buffer]} {
-      set after_swap [endpoint_slack $endpoint min]
-      # the buffer may also launch other hold paths, which an earlier clock makes worse
-      if {$after_swap > $slack && [total_negative_slack -min] > $hold_tns_before
-          && [worst_slack -max] >= min($setup_margin, $setup_before)} {
-        puts [format "hold: %s takes the faster flavour for %s, %.1f to %.1f ps" [$buffer getName] $name $slack $after_swap]
-        set slack $after_swap
-        incr hold_swaps
-      } else {
-        swap_master $buffer $master
-      }
-    }
+  for {set level 0} {$level < 12 && $slack < $hold_target} {incr level} {
+    set driver [clock_driver $pin]
+    if {$driver eq ""} break
+    lassign $driver inst input
+    set slack [try_swap $inst $endpoint $slack faster_flavour]
     # the database's names carry their brackets escaped already
-    set pin [get_pins "[$buffer getName]/A"]
+    set pin [get_pins "[$inst getName]/$input"]
   }
 }
-puts "hold: $hold_swaps clock buffers took the faster flavour"
+puts "hold: $hold_swaps swaps"
 
 # nothing may have changed that needs a wire
 set after [signatures]

@@ -10,12 +10,14 @@ write_db $results/5_3_fill.odb
 
 # extracted timing
 # extraction drops the router's patches from the session, so it follows the database
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+# the constraints follow the parasitics, since the port budgets' reference register is chosen
+# when they are read (see eco.tcl)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_3_fill.spef
 read_spef -corner slow $results/5_3_fill.spef
 read_spef -corner fast $results/5_3_fill.spef
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
 
 report_worst_slack -max
 report_worst_slack -min

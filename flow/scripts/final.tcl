@@ -40,12 +40,14 @@ exec klayout -zz -rd design_name=warp_issue -rd in_def=$results/final.def \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # extracted timing of the final database
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+# the constraints follow the parasitics, since the port budgets' reference register is chosen
+# when they are read (see eco.tcl)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns
