@@ -256,3 +256,37 @@ The ECO stage, the fill stage and the final stage now read the parasitics before
 constraints. The stages before fill read the constraints before they estimate parasitics, so
 their repairs saw the same kind of shift at the inputs; they are unchanged in this run, since any
 change there needs the route again.
+
+The ECO stage, with the parasitics read first
+---------------------------------------------
+
+With the parasitics read first, the filled database read -47.4 ps of setup (TNS -1.59 ns; the
+worst path is the register-to-register one above) and -13.4 ps of hold, against -10.1 ps before,
+at ``writeback.entries[1].lanes[1].data[23]`` from ``ld_ret_data[151]``. The stage's hold repair
+was widened at the same time, since the faster flavour on clock buffers up to the first clock gate
+had left that endpoint at -6.0 ps. It now takes every endpoint below 5 ps (55 here), and tries in
+turn the slower flavour on data-path cells of the faster one, the faster flavour on the capturing
+register, and the faster flavour on up to twelve buffers and clock gates of the capture clock's
+path, from the register up. A swap stays only where the endpoint's hold rises, the summed
+shortfall below 5 ps over all endpoints shrinks, and setup's worst and total negative slack get
+no worse. From the stage's own lines in the run recorded here (``make final`` from the fill stage,
+whose script had changed):
+
+- Setup: the resizer's flavour swaps, one call, took -47.4 ps to +0.3 ps with 16 cells; no change
+  of outline was left to undo.
+- Slew: the same flop as before took the faster flavour, and no slew or capacitance violation is
+  left.
+- Hold: 33 swaps took the worst endpoint from -13.4 to -0.1 ps. ``writeback.entries[1].lanes[1]
+  .data[23]`` rose from -13.4 to -0.1 ps through eight cells above it (two buffers of its gated
+  branch, its clock gate, two leaf buffers and three of the balancing step's buffers); the four
+  buffers above those would each have raised it further, but lowered setup or other endpoints'
+  hold, and were kept as they were. The faster flavour on that register itself took its hold to
+  -19.0 ps (a longer hold time), and was not kept; on five other registers it helped and was.
+  The scan inputs into ``scheduler.board`` that sign-off had found at SS (-6.0, -4.1 and 0.0 ps
+  here) rose to +5.6, +9.2 and +8.2 ps through two or three buffers each.
+- 50 swaps in all (18 BUFx12f, 8 BUFx4, 5 SDFHx1, 3 ICGx1 and 16 others, all from LVT to SLVT);
+  220 of 95,999 cells are SLVT. ``eco_apply.tcl`` made them with all 99,219 routed nets keeping
+  their wires.
+
+The stage took 9.3 minutes and the final stage 5.6. The final stage's own extraction gives +0.4 ps of setup (TNS 0) and
+-0.7 ps of hold at the two corners together.

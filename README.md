@@ -13,10 +13,10 @@ not signed off.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of `full_pass`, routed and filled, before its ECO stage: the
-register-file band of 16 macros across the west and centre, the north-west keep-out, instruction
-and ring pins on the north edge, arithmetic buses on the east edge, load/store buses on the south
-edge. Its two macro rows still abut; the committed floorplan leaves a gap between them.
+The picture is the final database of `eco_stage`, routed and filled, after its ECO stage: the
+register-file band of 16 macros in two rows across the west and centre, the north-west keep-out,
+instruction and ring pins on the north edge, arithmetic buses on the east edge, load/store buses
+on the south edge.
 
 ## Targets and results
 
@@ -31,15 +31,15 @@ fill stage on, on parasitics extracted from the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics; +0.8 ps in sign-off's timing of the final database | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
-| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps; -7.0, -2.1 and -9.5 ps at SS, TT and FF in sign-off's timing of the final database | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics, with the constraints read before them; +0.8 ps in sign-off's timing of that final database. With the constraints read after the parasitics, as in sign-off, -47.4 ps (TNS -1.59 ns) extracted, +0.3 ps after the ECO stage's swaps and +0.4 ps on the final database's extraction | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps; -7.0, -2.1 and -9.5 ps at SS, TT and FF in sign-off's timing of that final database. With the constraints read after the parasitics, -13.4 ps extracted, -0.1 ps after the ECO stage's wider hold swaps and -0.7 ps on the final database's extraction | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized at the freeze; 95,999 placed in the final database (1.92 times 50,000) | `full_pass`; `eco_stage`, own targets check |
 | collectors | 2 to 4 | 4 | `rate_study` |
 | starting utilization | 46% | 46.0% at the floorplan | `first_flow`, own targets check |
 | outline | about 1.4:1, long edges east and west | 228.096 x 319.680 um core | `first_flow` |
-| SLVT share | <= 28% of cells | 0.3% (253 of 95,999) in the final database | `eco_stage`, own targets check |
+| SLVT share | <= 28% of cells | 0.2% (220 of 95,999) in the final database | `eco_stage`, own targets check |
 | clock skew | 40 ps at SS | 139.5 ps over the 17,589 registers of `clk` and 112.2 ps over its 4,531 port registers, on the routed and extracted final database with the balancing step (own targets check); `ring_clk` 22.1 ps. Without it, 176.2 and 160.9 ps, and sign-off's port skew 68.0 ps against its 62.5 ps | `eco_stage`; `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it); with the balanced tree 6 pins over 60 ps, at most 134.1 ps (161.3 ps before the leaf stage) | `full_pass`; `clock_balance` |
 | global-route overflow | none | none, 31.85% of resources used; none, 31.65% with the balanced tree | `band_gap`; `clock_balance` |
@@ -102,12 +102,16 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   DRT-1231 on a pin of an untouched net, as it had on run `band_gap`. It now
   swaps threshold-voltage flavours only, which keep every pin shape, and
   makes the swaps in a session of its own that checks every net keeps its
-  wires. On `eco_stage`'s filled database it took setup from -47.4 to
-  -9.7 ps (TNS -73 ps), hold from -10.1 to -6.0 ps by the faster flavour on
-  seven clock buffers of the load-return entries' gated branches, and the
-  slew violations from 5 to none, with 83 swaps. What is left needs new
-  cells, which only the stages before detailed routing can add; the final
-  database of `eco_stage` therefore misses setup and hold by these margins.
+  wires. It also reads the parasitics before the constraints, as sign-off
+  does: read the other way, the register that the port budgets count from
+  was chosen on arrivals without wires, 10.8 ps late at SS and 3.6 ps at FF,
+  which was the whole gap between the stage's timing at the inputs and
+  sign-off's. On `eco_stage`'s filled database it took setup from -47.4 to
+  +0.3 ps and hold from -13.4 to -0.1 ps, with 50 swaps (33 for hold, on
+  the data path, the capturing register and up to twelve cells of the
+  capture clock's path). The stages before fill still read the constraints
+  before they estimate parasitics, so their repairs at the inputs are off by
+  the same kind of shift; changing them needs the route again.
 - The static drop exceeds 3% at the north-east corner, where no M9 strap lay
   east of x = 209 um and no M8 strap north of y = 293 um. The committed grid
   adds a pair of each (commit be20f7a); its drop is measured at the next routed
