@@ -25,10 +25,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 detailed_placement
 check_placement -verbose
 
-# skew and insertion
+# skew and insertion, with the wires estimated before the constraints choose the ports' reference
+# register
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
-estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency

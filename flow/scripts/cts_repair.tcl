@@ -3,9 +3,12 @@ load_design $results/4_1_cts.odb
 set_wire_rc -clock -layer $clock_wire_layer
 
 # budgets against the built tree
+# the port budgets count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read, so the wires are estimated first, as sign-off reads
+# the parasitics before the constraints
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,5 +1,11 @@
 source flow/scripts/setup.tcl
 load_design $results/4_3_leaves.odb
+# the port budgets count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read, so the wires are estimated first, as sign-off reads
+# the parasitics before the constraints;
+# they are read again on the global routes below
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
@@ -46,8 +52,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_groute.congestion.rpt -verbose
 
-# timing on global routes
+# timing on global routes, with the ports' reference register chosen again on them
 estimate_parasitics -global_routing
+read_sdc flow/constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,6 +1,10 @@
 source flow/scripts/setup.tcl
 load_design $results/4_2_cts_repair.odb
 set_wire_rc -clock -layer $clock_wire_layer
+# the port budgets count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read, so the wires are estimated first, as sign-off reads
+# the parasitics before the constraints
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
