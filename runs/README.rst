@@ -8,7 +8,8 @@ and propagated after the tree. Hold before the clock tree is indicative only. At
 fill and ECO rows up to ``ECO stage, swaps``, the constraints are read before the parasitics, so
 the ports' budgets count from a register chosen on arrivals without wires; from ``ECO stage,
 reread`` on, the fill, ECO and final stages read them after the parasitics, as sign-off does
-(`eco_stage`_). The ``fill``
+(`eco_stage`_). In run ``port_reference`` every stage after the tree estimates the wires before it
+reads the constraints (`port_reference`_). The ``fill``
 and ``eco`` rows are on parasitics extracted from the routed database (the ECO stage swaps
 flavours only, so its wires are the fill stage's), the ``final`` row on the final database's own
 extraction, and the DRC count is the router's markers at
@@ -53,7 +54,8 @@ ECO stage, final       n/a          final            +0.4      0           -0.7 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``full_pass``, on the final database before its ECO stage.
+--record`` writes them. It is from run ``eco_stage``, on the final database after its second ECO
+stage (the run's verdict was never read; see `eco_stage`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
@@ -75,3 +77,4 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _band_gap: band_gap.rst
 .. _clock_balance: clock_balance.rst
 .. _eco_stage: eco_stage.rst
+.. _port_reference: port_reference.rst

@@ -290,3 +290,35 @@ whose script had changed):
 
 The stage took 9.3 minutes and the final stage 5.6. The final stage's own extraction gives +0.4 ps of setup (TNS 0) and
 -0.7 ps of hold at the two corners together.
+
+Whole sign-off run after the second ECO stage
+---------------------------------------------
+
+``signoff run signoff/warp_issue.toml -D flow=build/flow --out build/signoff/warp_issue -j 12
+--record`` on the final database above. From the run's log, read while it ran:
+
+- Passed: lock, size, design, structure, coverage, bench, equiv, mutants, gatesim, rtl,
+  crossings, lvs (875 s from the start), placement, drc (1,681 s), grid (2,122 s), power
+  (2,878 s), macros (3,838 s), parasitics, electrical (13 of 13 items) and corners.
+- Slack: 34 of 36 items passed. Setup passes in both modes at every corner, and hold at SS
+  (+6.8 ps) and TT (+3.9 ps). Hold at FF misses by 0.35 ps in ``func`` and in ``shift``, at one
+  endpoint, from ``ld_ret_data[151]`` to ``writeback.entries[1].lanes[1].data[23]``: the
+  endpoint that the ECO stage left at -0.1 ps. It is in ``signoff/pending``.
+
+The ir, clocks, routing, sdc, constrained, exceptions and goals checks had not ended when the log
+was last read. ``runs/signoff.csv``, which ``--record`` writes once the checks have ended, holds
+this run's figures (setup +0.76 ps, hold -0.35 ps, 120.3 mW), but the run's last lines were never
+read: the machine that held its build folder was replaced before then, so this run has no verdict
+on record.
+
+A run of the checks that this one had not reached, ``--only
+ir,clocks,routing,sdc,constrained,exceptions``, had started earlier on the final database of the
+first ECO stage (the same wires and grid, 50 fewer flavour swaps), in its own output folder. Its
+sdc, constrained and exceptions checks passed. Its routing check found nothing failing under the
+pending row of the eight M4 markers of run ``full_pass`` and failed on that stale row, which is
+now removed. Its ir check left one of the two rails over 3%, and its clocks check had not ended;
+those figures were not written down before the build folder was lost, so the ir and port-skew rows
+in ``signoff/pending`` still carry run ``full_pass``'s figures.
+
+Only a fresh run on a rebuilt database can give these figures now (see *Ports' reference
+register before repair*).

@@ -31,8 +31,8 @@ fill stage on, on parasitics extracted from the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics, with the constraints read before them; +0.8 ps in sign-off's timing of that final database. With the constraints read after the parasitics, as in sign-off, -47.4 ps (TNS -1.59 ns) extracted, +0.3 ps after the ECO stage's swaps and +0.4 ps on the final database's extraction | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
-| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps; -7.0, -2.1 and -9.5 ps at SS, TT and FF in sign-off's timing of that final database. With the constraints read after the parasitics, -13.4 ps extracted, -0.1 ps after the ECO stage's wider hold swaps and -0.7 ps on the final database's extraction | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| core clock, setup at SS | 1.25 ns, WNS >= 0 | -31.6 ps (TNS -0.78 ns, 58 endpoints) in the whole sign-off run on the final database before the ECO stage; -1.3 ps (TNS -2.6 ps) after repair at global route; -10.1 ps (TNS -74 ps) at global route with the balanced tree; -47.4 ps (TNS -1.81 ns) extracted after detailed route, and -9.7 ps (TNS -73 ps) after the ECO stage's flavour swaps, on the same parasitics, with the constraints read before them; +0.8 ps in sign-off's timing of that final database. With the constraints read after the parasitics, as in sign-off, -47.4 ps (TNS -1.59 ns) extracted, +0.3 ps after the ECO stage's swaps and +0.4 ps on the final database's extraction; +0.76 ps in the whole sign-off run on that final database | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
+| hold | >= 0 at every corner | -23.3, -21.3 and -22.9 ps at SS, TT and FF in the whole sign-off run before the ECO stage, from the `ld_ret_data` pins; +2.1 ps on global routes after the second hold repair (1,242 buffers); -2.5 ps with the balanced tree; -10.1 ps extracted after detailed route, and -6.0 ps after the ECO stage's swaps; -7.0, -2.1 and -9.5 ps at SS, TT and FF in sign-off's timing of that final database. With the constraints read after the parasitics, -13.4 ps extracted, -0.1 ps after the ECO stage's wider hold swaps and -0.7 ps on the final database's extraction; in the whole sign-off run on that final database +6.8 ps at SS, +3.9 ps at TT and -0.35 ps at FF (one endpoint, from `ld_ret_data[151]`) | `full_pass`; `band_gap`; `clock_balance`; `eco_stage` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419 | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed (limit: 150,000 synthesized) | 84,237 synthesized at the freeze; 95,999 placed in the final database (1.92 times 50,000) | `full_pass`; `eco_stage`, own targets check |
@@ -43,7 +43,7 @@ fill stage on, on parasitics extracted from the routed database.
 | clock skew | 40 ps at SS | 139.5 ps over the 17,589 registers of `clk` and 112.2 ps over its 4,531 port registers, on the routed and extracted final database with the balancing step (own targets check); `ring_clk` 22.1 ps. Without it, 176.2 and 160.9 ps, and sign-off's port skew 68.0 ps against its 62.5 ps | `eco_stage`; `full_pass` |
 | clock pin slew | 60 ps at TT (sign-off) | at SS, 5 pins over 60 ps after the leaf stage, at most 85.2 ps at a macro's clock pin (226 pins and 137.9 ps before it); with the balanced tree 6 pins over 60 ps, at most 134.1 ps (161.3 ps before the leaf stage) | `full_pass`; `clock_balance` |
 | global-route overflow | none | none, 31.85% of resources used; none, 31.65% with the balanced tree | `band_gap`; `clock_balance` |
-| routing, DRC | clean | 8 metal spacing markers on M4 where the band's rows abutted, after the router's 64 passes and in sign-off's routing check; no violation after 7 passes on the committed floorplan, and after 6 in `eco_stage`; the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers (57,448 in `eco_stage`) not judged | `full_pass`; `band_gap`; `eco_stage` |
+| routing, DRC | clean | 8 metal spacing markers on M4 where the band's rows abutted, after the router's 64 passes and in sign-off's routing check; no violation after 7 passes on the committed floorplan, and after 6 in `eco_stage`, where sign-off's routing check found nothing under the M4 markers' pending row (now removed); the drc check passed on 159 of 792 windows, with the stock blocks' 56,763 markers (57,448 in `eco_stage`) not judged | `full_pass`; `band_gap`; `eco_stage` |
 | static IR drop | <= 3% per rail | 3.26% (22.8 mV) on `VDD` and 3.38% (23.6 mV) on `VSS`, at the north-east corner, 119 mW in all | `full_pass` sign-off run |
 | LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_pass` and `eco_stage` sign-off runs |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | 8 of 2,198 or 2,199 flops and 1 of 334; the own scan shift check passed on all nine chains of the routed final netlist | `full_pass`; `eco_stage`, own scan check |
@@ -64,17 +64,25 @@ measured targets), the hand-off view targets and `make signoff`.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- A whole sign-off run on the final database of `eco_stage`
-  (`runs/eco_stage.rst`) was still running when this state was committed.
-  By then it had passed the function, logic, placement, power, grid, lvs,
-  drc, macros, parasitics and corners checks, and setup and slew (setup's
-  worst path +0.8 ps at SS). Hold misses by 7.0 ps at SS (3 endpoints,
-  a scan input), 2.1 ps at TT and 9.5 ps at FF (14 endpoints, from the
-  `ld_ret_data` pins), in `signoff/pending`. Its slack and electrical checks
-  failed on the stale setup and slew rows, which are now removed. The ir,
-  clocks, routing, sdc, constrained, exceptions and goals checks had not
-  ended, so it has no verdict yet and `runs/signoff.csv` is still
-  `full_pass`'s.
+- The whole sign-off run on the final database of `eco_stage`, after its
+  second ECO stage (`runs/eco_stage.rst`), passed the function, logic,
+  placement, power, grid, lvs, drc, macros, parasitics, electrical and
+  corners checks, setup in both modes at every corner, and hold at SS
+  (+6.8 ps) and TT (+3.9 ps). Hold at FF misses by 0.35 ps at one endpoint
+  (`ld_ret_data[151]` to `writeback.entries[1].lanes[1].data[23]`), in
+  `signoff/pending`. Its figures are in `runs/signoff.csv`, but its last
+  lines, and so its verdict and the ir, clocks, routing, sdc, constrained,
+  exceptions and goals checks, were never read: the machine that held its
+  build folder was replaced first. A run of those checks on the database
+  of the first ECO stage (same wires and grid) had passed sdc, constrained
+  and exceptions, failed routing only on a stale pending row (now removed)
+  and left one rail over 3% in ir.
+- Every result is now being rebuilt from an empty build folder, as run
+  `port_reference` (`runs/port_reference.rst`), with one change to the
+  flow: the stages after the clock tree estimate the wires before they read
+  the constraints, so that the register the port budgets count from is
+  chosen as sign-off chooses it. The hold miss above is of the kind that
+  this changes.
 - The whole sign-off run on the final database of `full_pass` before its ECO
   stage (`runs/full_pass.rst`) passed the function, logic, placement, power,
   grid, lvs, drc, parasitics, corners and macros checks. Slack (setup
@@ -109,9 +117,9 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   sign-off's. On `eco_stage`'s filled database it took setup from -47.4 to
   +0.3 ps and hold from -13.4 to -0.1 ps, with 50 swaps (33 for hold, on
   the data path, the capturing register and up to twelve cells of the
-  capture clock's path). The stages before fill still read the constraints
-  before they estimate parasitics, so their repairs at the inputs are off by
-  the same kind of shift; changing them needs the route again.
+  capture clock's path). In `eco_stage` the stages before fill still read
+  the constraints before they estimated parasitics; run `port_reference`
+  is the first with them the other way round.
 - The static drop exceeds 3% at the north-east corner, where no M9 strap lay
   east of x = 209 um and no M8 strap north of y = 293 um. The committed grid
   adds a pair of each (commit be20f7a); its drop is measured at the next routed
@@ -188,6 +196,6 @@ rebuild takes about two and a half hours to global route on eight threads
 route with its two repair rounds 41 minutes, in runs `band_gap` and the pass
 after it). Detailed routing took 3 hours 54 minutes more at 12 threads in run
 `band_gap`, with other work beside it, and 3 hours 43 minutes alone at 14
-threads in run `eco_stage`, the ECO stage 8 minutes, and the fill and final stages about
+threads in run `eco_stage`, the ECO stage 9 minutes, and the fill and final stages about
 10 minutes each. The whole sign-off run took 5 hours 6 minutes at four
 threads (run `full_pass`), with the flow beside it.
