@@ -27,3 +27,43 @@ The tree stage's report, the tree's repair and the leaf stage now estimate place
 before they read the constraints. Global route estimates them before it reads the constraints,
 and reads the constraints again on the global routes, so that its repairs count from the register
 chosen on them. The fill, ECO and final stages already read the extracted parasitics first.
+
+A look in a session of its own on this run's database after the tree's repair (placement
+estimates, M5's wire values for the clock) shows the size of the shift. Read without estimated
+wires, the constraints choose ``collectors[3].collector.lanes[1].sources[0].data[16]``, the
+register that run ``eco_stage`` used; read after them, they choose
+``collectors[1].collector.lanes[2].sources[0].data[60]``. Against the mean arrival of 473.2 ps at
+SS and 294.6 ps at FF, the first is clocked at 486.5 and 298.5 ps (13.2 and 3.8 ps late), the
+second at 473.3 and 294.7 ps.
+
+Stages
+------
+
+==============  ========  ==================================================================
+Stage           Minutes   Result
+==============  ========  ==================================================================
+synthesis       n/a       83,497 cells, 33,926 um2 with the macros
+place           28.0      timing-driven, -81.3 ps (TNS -14.7 ns) before repair
+repair          3.0       +6.1 ps, hold +10.0 ps, 36,572 um2 (49%)
+detail          4.0       -6.9 ps (TNS -35 ps), hold +8.9 ps
+chains          1.9       -50.9 ps (TNS -8.29 ns), hold +8.1 ps
+cts             20.3      -121.5 ps (TNS -125.7 ns), hold -59.9 ps, 113 delay buffers, 37,492 um2
+cts repair      15.3      +0.2 ps, hold +9.5 ps, 3,394 hold buffers, 37,741 um2 (50%)
+leaves          3.9       -8.0 ps (TNS -121 ps), hold -8.6 ps; clock pin slew 87.5 ps at most
+global route    38.4      no overflow, 31.69% of resources; -7.4 ps (TNS -34 ps), hold +6.2 ps
+==============  ========  ==================================================================
+
+Up to the tree the stages are as before, since their inputs did not change. The tree's repair
+gave +0.2 ps and +9.5 ps with 3,394 hold buffers, where run ``clock_balance`` (whose databases
+run ``eco_stage`` reused to that point) gave +1.4 and +9.5 ps with 3,201: the input paths were
+repaired against budgets 13 ps shorter for setup and 4 ps longer for hold.
+
+Global route, with the constraints read again on the global routes, first read -53.9 ps of setup
+(TNS -4.81 ns) and -28.1 ps of hold, against -38.3 ps (TNS -1.27 ns) and -20.0 ps in run
+``eco_stage``. The slew repairs inserted 14 and 78 buffers, setup repair resized 61 cells (45 of
+them flavour swaps), and the hold rounds inserted 280 buffers on placement parasitics and 601 on
+global routes. The stage ended at -7.4 ps of setup (TNS -34 ps) and +6.2 ps of hold, with
+37,870 um2 (51%), against -7.8 ps (TNS -41 ps), +1.8 ps and 37,850 um2 in run ``eco_stage``.
+
+Detailed routing started at 13:27 at fourteen threads. Its first pass left 61,149 violations
+(61,909 in run ``eco_stage``).
