@@ -15,8 +15,8 @@ The port budgets count from the register whose clock arrives nearest the mean
 estimated parasitics, so the register was chosen on arrivals without wires. On the filled
 database of that run the register so chosen was 10.8 ps late at SS and 3.6 ps at FF against the
 mean on extracted wires (see *ECO stage pass*, *Sign-off and the ECO stage disagree at the
-ports*): every input path was repaired against a budget that was 10.8 ps too long for setup and
-3.6 ps too short for hold. What that run left in sign-off is of that kind: hold at FF missed by
+ports*). Input data was then taken to arrive that much later than sign-off takes it, so every
+input path was judged 10.8 ps worse for setup and 3.6 ps better for hold than sign-off judges it. What that run left in sign-off is of that kind: hold at FF missed by
 0.35 ps at one endpoint from ``ld_ret_data[151]``, and the ECO stage, which swaps flavours only,
 had no cell left to slow that path.
 
@@ -55,8 +55,9 @@ global route    38.4      no overflow, 31.69% of resources; -7.4 ps (TNS -34 ps)
 
 Up to the tree the stages are as before, since their inputs did not change. The tree's repair
 gave +0.2 ps and +9.5 ps with 3,394 hold buffers, where run ``clock_balance`` (whose databases
-run ``eco_stage`` reused to that point) gave +1.4 and +9.5 ps with 3,201: the input paths were
-repaired against budgets 13 ps shorter for setup and 4 ps longer for hold.
+run ``eco_stage`` reused to that point) gave +1.4 and +9.5 ps with 3,201, with the input data
+taken 13 ps late at SS and 4 ps late at FF. Hold at the inputs is now judged 4 ps harder, which
+is where the further hold buffers would be expected; where they went has not been read.
 
 Global route, with the constraints read again on the global routes, first read -53.9 ps of setup
 (TNS -4.81 ns) and -28.1 ps of hold, against -38.3 ps (TNS -1.27 ns) and -20.0 ps in run
