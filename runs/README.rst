@@ -51,6 +51,10 @@ ECO stage, swaps       n/a          eco              -9.7      -0.073      -6.0 
 ECO stage, reread      n/a          fill             -47.4     -1.586      -13.4    0         0      37,850 (51%)      `eco_stage`_
 ECO stage, swaps 2     n/a          eco              +0.3      0           -0.1     0         0      37,850 (51%)      `eco_stage`_
 ECO stage, final       n/a          final            +0.4      0           -0.7     0         0      37,850 (51%)      `eco_stage`_
+reference, global      96,276       global route     -7.4      -0.034      +6.2     0         n/a    37,870 (51%)      `port_reference`_
+reference, fill        96,276       fill             -50.4     -1.728      -24.5    0         0      37,870 (51%)      `port_reference`_
+reference, eco         96,276       eco              +0.1      0           -0.8     0         0      37,870 (51%)      `port_reference`_
+reference, final       96,276       final            +3.0      0           -0.8     0         0      37,870 (51%)      `port_reference`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run

@@ -51,6 +51,10 @@ cts             20.3      -121.5 ps (TNS -125.7 ns), hold -59.9 ps, 113 delay bu
 cts repair      15.3      +0.2 ps, hold +9.5 ps, 3,394 hold buffers, 37,741 um2 (50%)
 leaves          3.9       -8.0 ps (TNS -121 ps), hold -8.6 ps; clock pin slew 87.5 ps at most
 global route    38.4      no overflow, 31.69% of resources; -7.4 ps (TNS -34 ps), hold +6.2 ps
+detailed route  202.3     clean after 6 passes
+fill            5.9       extracted: -50.4 ps (TNS -1.73 ns), hold -24.5 ps
+eco             11.6      +0.1 ps, hold -0.8 ps, 47 flavour swaps
+final           7.1       +3.0 ps, hold -0.83 ps on its own extraction
 ==============  ========  ==================================================================
 
 Up to the tree the stages are as before, since their inputs did not change. The tree's repair
@@ -66,5 +70,27 @@ them flavour swaps), and the hold rounds inserted 280 buffers on placement paras
 global routes. The stage ended at -7.4 ps of setup (TNS -34 ps) and +6.2 ps of hold, with
 37,870 um2 (51%), against -7.8 ps (TNS -41 ps), +1.8 ps and 37,850 um2 in run ``eco_stage``.
 
-Detailed routing started at 13:27 at fourteen threads. Its first pass left 61,149 violations
-(61,909 in run ``eco_stage``).
+Detailed routing, fill, ECO and final
+-------------------------------------
+
+Detailed routing ran alone at fourteen threads and ended clean after its sixth pass, in 202.3
+minutes for the stage (223 in run ``eco_stage``): 61,149 violations after the first pass, then
+12,392, 10,963, 572, 16 and 0.
+
+The fill stage (5.9 minutes) extracted the routed database: setup -50.4 ps (TNS -1.73 ns, 123
+endpoints), hold -24.5 ps, 5 slew or capacitance violations, against -47.4 ps, -13.4 ps and 5 in
+run ``eco_stage`` with the same order of reading. The worst hold endpoint is no longer at the
+inputs: it is the scan input of ``scheduler.board.pending[445]``, a shift path between registers.
+
+The ECO stage (11.6 minutes) made 47 flavour swaps (1 for slew, 29 for hold, the rest the
+resizer's for setup), with all 99,496 routed nets keeping their wires, and ended at +0.1 ps of
+setup and -0.8 ps of hold, with no slew or capacitance violation and 187 of 96,276 cells SLVT.
+The scan input above rose from -24.5 to +5.4 ps through eleven clock-path swaps. From the stage's
+log, 13 swaps were tried and not kept. Which endpoint is left at -0.8 ps has not yet been read.
+
+The final stage (7.1 minutes) wrote ``final.odb``, the netlist, DEF and GDS; its own extraction
+gives +3.0 ps of setup (TNS 0) and -0.83 ps of hold at the two corners together.
+
+Not yet run on this database: the hand-off views, the scan shift and targets checks, and the
+whole sign-off run. They were started in that order after the final stage, without ``--record``,
+when this record was written.

@@ -77,12 +77,17 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   of the first ECO stage (same wires and grid) had passed sdc, constrained
   and exceptions, failed routing only on a stale pending row (now removed)
   and left one rail over 3% in ir.
-- Every result is now being rebuilt from an empty build folder, as run
+- Every stage was rebuilt from an empty build folder as run
   `port_reference` (`runs/port_reference.rst`), with one change to the
   flow: the stages after the clock tree estimate the wires before they read
   the constraints, so that the register the port budgets count from is
-  chosen as sign-off chooses it. The hold miss above is of the kind that
-  this changes.
+  chosen as sign-off chooses it (the old choice was 13.2 ps late at SS).
+  Global route ended with no overflow at -7.4 ps of setup and +6.2 ps of
+  hold, detailed routing clean after six passes, and the final database's
+  own extraction gives +3.0 ps of setup and -0.83 ps of hold after the ECO
+  stage. The hand-off views, own checks and whole sign-off run on that
+  database had not been run when this state was committed, so the figures
+  above from `eco_stage` stand in the table.
 - The whole sign-off run on the final database of `full_pass` before its ECO
   stage (`runs/full_pass.rst`) passed the function, logic, placement, power,
   grid, lvs, drc, parasitics, corners and macros checks. Slack (setup
