@@ -202,13 +202,250 @@ pins), the fit of the macro band below the keep-out, routing through the
 channels and over the macros, the macro read and bank arbitration within a
 cycle, and the 130 ps reserve for the ECO's 688 ps.
 
-The tables cover the plan as reviewed. The rules added to the specification
-since then are not covered by them and have had no independent review yet:
-dispatch in select order, the half-1 read rule, ``hold_all``, the collector
-counting free in the cycle its half 1 moves out, the write-after-read wait
-narrowed to older readers of the destination, the fixes of R13 and R15, and
-the instruction buffer's clock-gate enables, which no longer come from the
-issue loop. The last one replaces the
-in-order read rule that the review found sound, so that finding no longer
-applies until the new rule is reviewed. The testbench's program-order operand
-check covers it in every run.
+The tables above cover the plan as reviewed. The rules below entered the
+specification later and were reviewed afterwards against the RTL and the
+testbench.
+
+Rules added after the review
+----------------------------
+
+Each rule was read in Specification of warp_issue and Interface of
+warp_issue, followed through the RTL of commit c6090bd signal by signal, and
+worked through for read-after-write, write-after-read and write-after-write
+hazards, for lost or repeated writebacks and load returns, for deadlock and
+starvation (``lsu_disp_ready`` low, load returns, full collectors, bank
+conflicts, ring writes of the select policy, dual issue and T in traffic, and
+both resets), and against the latency bound and the sustained rate. Deadlock
+freedom rests on one argument for all of them. Every wait points at an older
+instruction (the port queue, the write-after-read blockers and
+``collector_older`` in ``bank_arbiter``), no instruction in flight needs a
+later selection, and so the oldest instruction in flight always moves once
+``lsu_disp_ready`` rises and the writebacks ahead of its reads drain.
+
+The bench check (lock, design and bench) passed all twelve runs on the
+committed RTL and testbench, at 419 warp instructions a kilocycle. For every
+rule a copy of the RTL was then changed to break it and built with the
+unchanged testbench, and the twelve runs were made on each copy. A directed
+testbench drove the cases of R16, R17 and R19 below and traced the scheduler,
+arbiter and collectors cycle by cycle. These builds used Verilator, a plain
+model of the macro and the project's model of the clock gate, and are not
+kept. On the unchanged RTL the same build passes all twelve runs with the same
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 31 24 6 17
+
+   * - Id
+     - Rule
+     - Checked
+     - Finding
+     - Severity
+     - Covered by
+   * - A1
+     - Dispatch in select order (Specification, Dispatch order. Interface,
+       Dispatch).
+     - ``alu_push`` and ``lsu_push`` fill the queues of ``alu_dispatch`` and
+       ``lsu_dispatch`` from ``issue_valid`` in s+1, a pair to both queues.
+       Only the entry at the head moves, ``pop`` needs ``second_half``, and
+       ``release_collector`` equals the half-1 move. The skid register keeps
+       the order behind a refused port.
+     - Sound, and the RTL implements it as stated. The latency bound that
+       Interface attaches to the ports is stated too narrowly (R17).
+     -
+     - Port order check (message "sent ..., but the oldest waiting
+       instruction"), load/store order check and ``select_order``. A copy
+       whose arithmetic queue lets its second entry pass a first that is not
+       ready fails six runs on the port order check.
+   * - A2
+     - Half-1 read rule (Specification, Bank arbitration).
+     - ``read_half``, ``first_half_in``, ``accept``, ``slot_load``,
+       ``second_half_landed`` and the repeat term of ``read_request`` in
+       ``operand_collector``. Half-1 data is taken only in the cycle in which
+       half 0 moves or later, never overwrites half 0, and a dropped read is
+       requested again.
+     - Sound for hazards, and the RTL implements it as stated. The
+       repeated reads tie all issue to ``lsu_disp_ready`` through the guard
+       (R16), and the specification names only one of their causes (R19).
+     - medium (R16)
+     - Operand check (message "carries the wrong data") in every run with a
+       refused load/store port. A copy that takes half-1 data at once fails
+       nine runs there. A copy that drops without a repeat fails nine runs,
+       seven of them on "no progress for 3000 cycles".
+   * - A3
+     - ``hold_all`` (Specification, Starvation guard).
+     - ``hold_all`` in ``bank_arbiter`` from ``read_starved`` and the sticky
+       ``lost_to_load``, registered, and ``pipe_open`` of both pipes in
+       ``warp_scheduler``, which also stops pairs. It falls in the cycle after
+       the read is granted, and the work it waits for needs no selection.
+     - Sound, and the RTL implements it as stated. It also stops all
+       selection for as long as the port is refused when the read loses to
+       repeated half-1 reads (R16).
+     - medium (R16)
+     - Hold rounds of ``starve`` (message "hold all: warp 4 selected").
+       Only that check fails on a copy without ``hold_all`` and on a copy
+       without the sticky term.
+   * - A4
+     - A collector counts free in the cycle its half 1 moves out
+       (Specification, Dispatch order and Collector count and sustained
+       rate. Interface, Dispatch).
+     - ``collector_free`` in ``warp_issue`` is ``~collector_busy |
+       collector_release``, decoded from registers. ``allocated`` masks the
+       choice in s+1, the issue bus loads the collector at the end of s+1,
+       after the move, and a queue never holds more than C entries. Blocker
+       bits that point at the freed collector clear in the edge of the move,
+       and age bits when it is loaded again, while it requests nothing.
+     - Sound, and the RTL implements it as stated.
+     -
+     - A copy that frees a collector at its half-0 move fails every run,
+       ten of them on "no progress for 3000 cycles". A copy that frees it a
+       cycle late fails only ``select_order``. Its workload figure falls to
+       405, which the testbench does not judge.
+   * - A5
+     - Write-after-read wait narrowed to older readers of the destination
+       (Specification, Dispatch order. Interface, Dispatch, third rule).
+     - ``reads_destination``, ``same_warp`` and ``blockers`` in
+       ``operand_collector``, set at load from busy collectors of the warp
+       that read the destination and have not read both halves, and
+       ``war_clear`` on the half-0 move at both ports. A pair relies on the
+       pairing check. Reads of other registers may then pass each other,
+       because the scoreboard holds read-after-write and write-after-write.
+     - Sound, and the RTL implements it as stated. The rule replaces the
+       in-order read rule, so the finding above on write-after-read through
+       that rule no longer applies and this row stands for it. The narrowing
+       itself is not tested (R18).
+     - low (R18)
+     - Twelve write-after-read pairs and the write-after-read stream of
+       ``backpressure``. A copy without blockers fails three runs ("half 1
+       carries the wrong data").
+   * - A6
+     - Fix of R13 (Specification, Issue loop. Interface, Issue and
+       Writebacks).
+     - ``half_written`` in ``scoreboard`` toggles on a write to a pending
+       register, ``clear`` needs it, and a set wins over a clear. The
+       one-hot ``written_*`` inputs come from registers and are gated with
+       ``load_served``. Both halves of a register share a bank, so they are
+       never written in one cycle, and writes to a register that is not
+       pending change neither bit.
+     - Sound, and the RTL implements it as stated.
+     -
+     - Split returns and exact timing of ``dependent``, and the operand
+       check (messages "expected in cycle" and "left before its producer
+       ... wrote it"). A copy that clears at the first half fails eight
+       runs.
+   * - A7
+     - Fix of R15 (Specification, Starvation guard. Interface, Bank
+       priority and starvation).
+     - ``starved_read_lost_to_load`` in ``bank_arbiter`` per source slot,
+       and ``ld_ret_ready`` in ``writeback_input``. The queue of two never
+       overflows, no return is lost or taken twice, and each beat closes
+       ``ld_ret_ready`` for one cycle only. The timeline of the bound was
+       traced.
+     - Sound, and the RTL implements it as stated. One sentence of
+       Interface overstates it (R19).
+     - low (R19)
+     - Load return floods of ``starve`` (message "beyond the read bound").
+       A copy without the term fails there, 225 cycles against 40.
+   * - A8
+     - Clock-gate enables of the instruction buffer, issue register and
+       load-return entries from registers and pins (Specification, Dispatch
+       order).
+     - ``head_gate`` (``write || head_valid``) and ``second_gate``
+       (``write``) in ``instruction_buffer``, ``issue_gate``
+       (``|head_valid``) in ``warp_scheduler`` and the entry gates in
+       ``writeback_input``. For every next-state case the entry changes only
+       in a cycle with its gate enabled, and the select only chooses the
+       data.
+     - Sound, and the RTL implements it as stated.
+     -
+     - Port order and operand checks of every run. A copy whose head gate
+       lacks ``write`` fails all twelve runs, and one whose first load-return
+       entry lacks ``count == 2`` fails eight.
+
+Findings R16 to R19 are open. The RTL and the testbench have not been
+changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R16
+     - Stores of warps 2, 3 and 5 read bank 0 while ``lsu_disp_ready`` is
+       low. The first fills the output and skid registers. The other two
+       wait in collectors whose half-1 reads of bank 0 are dropped and
+       repeated, one in odd and one in even cycles, so a younger arithmetic
+       read of bank 0 by warp 4 loses in every cycle. ``hold_arith`` rises
+       when the read has waited more than T = 16 cycles. A load return then
+       beats it, and ``hold_all`` stays high until the port opens. An arithmetic
+       instruction of warp 7 reading banks 1 and 2 only, offered in cycle
+       260, was selected in cycle 403, three cycles after the port opened.
+       A monitor added to a copy of the testbench finds ``hold_arith`` high
+       in 4,669 live cycles of ``backpressure``, 4,590 of them with the port
+       refused (``random``: 287 and 277). No
+       hazard and no deadlock follow, but issue of every warp waits for
+       ``lsu_disp_ready``, and Interface names only younger instructions of
+       the stalled warp.
+     - medium
+     - Open. A collector that cannot move its half 0 should not repeat its
+       half-1 reads until it can (the parked half-1 read of the rate study),
+       or the guard should count only losses to writebacks, which is all
+       that its hold can relieve. Interface must state the outcome.
+     - None. The case should become a testbench case.
+   * - R17
+     - Store D of warp 1 has both sources in bank 0, so its own second read
+       loses twice. Store B of warp 0 reads r1 and is selected two cycles
+       later, behind D on its port. Arithmetic A of warp 0 writes r1 and is
+       selected in the next cycle (205). ``lsu_disp_ready`` is high
+       throughout. Neither A, nor an older instruction on its port, nor B
+       meets a bank conflict, but A waits for B's reads and B waits behind D, so A's half 0 leaves in
+       cycle 212, seven cycles after its select. With arithmetic writebacks
+       to bank 0 of warp 1 for 12 cycles it takes 19.
+     - low
+     - Open. Interface, Dispatch should take the condition of
+       Specification, Dispatch order ("no bank conflict delays the
+       instruction, an older instruction on its port or an older
+       instruction of its warp"), which covers the case. The requirement's
+       six cycles without bank conflicts hold.
+     - ``latency`` checks the bound on an all-arithmetic stream only.
+   * - R18
+     - A copy of the RTL with the earlier in-order read rule (a blocker for
+       every busy collector of the warp) passes all twelve runs. Only the
+       workload figure falls, from 419 to 389, and the testbench does not
+       judge it. The rule that older instructions that do not read the
+       destination do not hold it back has no check.
+     - low
+     - Open. A directed case is needed in which an older load/store
+       instruction of the warp that does not read the destination is held
+       at the port and the arithmetic writer must leave in s+5.
+     - None.
+   * - R19
+     - Specification, Bank arbitration says that half-1 data is dropped only
+       under port contention. In R17's case with writebacks, A is the only
+       instruction on the arithmetic port and waits for the write-after-read
+       rule alone, and its half-1 reads of banks 2 and 3 are granted and
+       dropped in every other cycle from 208 to 220. Interface, Bank priority
+       and starvation says that ``ld_ret_ready`` never depends on
+       ``lsu_disp_ready``. In R16's case it is low in cycle 252 because the
+       read waited behind repeats that the refused port caused. It rises in
+       the next cycle, so it never waits for ``lsu_disp_ready``, which is
+       what the deadlock argument needs.
+     - low
+     - Open. Both sentences are to be corrected.
+     - None needed.
+
+Not checked: no property check or model check was run on these rules, and
+deadlock freedom rests on the argument above and the runs. The rules were
+simulated only with C = 4 and with the random run at seed 7. Resets in the
+middle of each rule and ring writes in traffic were followed in the RTL (a
+core reset clears the wait counters, holds, half-written bits, blockers and
+queues at one edge, and the ring settings act only in the select and the
+guard's compare), and were simulated only as the core reset, ring and random
+runs do. The gate enables were checked in RTL simulation with a behavioural
+clock gate, not on the netlist, and their timing is left to sign-off. The
+reference model was neither read nor run. The rules do not restore the
+sustained rate, which stays at 419 against 500.
