@@ -544,6 +544,7 @@ Target                 Script                          Input
 =====================  ==============================  ==========================================
 ``scan-shift``         ``scripts/scan_shift.py``       ``final.odb``, ``scan_chains.txt``
 ``xprop``              ``scripts/xprop.py``            the RTL named in ``design.json``
+``xprop-gate``         ``scripts/xprop.py``            ``final.odb``
 ``targets``            ``scripts/check_targets.py``    ``2_1_floorplan.odb``, ``final.odb``,
                                                        ``flow/settings.tcl``
 ``check-scripts-bad``  all three                       the bad inputs below
@@ -551,9 +552,10 @@ Target                 Script                          Input
 
 The databases are taken from ``build/flow/results/asap7/warp_issue/base``,
 or from another build with ``make FLOW_BUILD=...``. Each can also be named
-alone (``SCAN_DATABASE``, ``SCAN_CHAINS``, ``TARGET_START``,
-``TARGET_FINAL``, ``TARGET_CTS``). Results are written to ``build/checks``.
-The targets are defined in ``flow/checks.mk`` and use 2 threads.
+alone (``SCAN_DATABASE``, ``SCAN_CHAINS``, ``XPROP_DATABASE``,
+``TARGET_START``, ``TARGET_FINAL``, ``TARGET_CTS``). Results are written to
+``build/checks``. The targets are defined in ``flow/checks.mk`` and use 2
+threads.
 
 Scan shift
 ~~~~~~~~~~
@@ -628,6 +630,57 @@ instruction buffer, stays unknown and is caught. Data read from the macros
 stays unknown, because the platform's model ORs each write into the old word,
 and no data bus is judged.
 
+Four-state simulation of the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xprop-gate`` runs the same testbench on the netlist of a database,
+``final.odb`` unless ``XPROP_DATABASE`` names another, and judges the same
+outputs by the same rules. ``scripts/write_netlist.tcl`` writes the netlist in
+an OpenROAD session of its own and leaves out taps, fill and decaps, which have
+no signal pin and no model. The cells are modelled as in the scan check: Yosys
+makes functional models from the kit's slow-corner Liberty, the macros use the
+platform's model without its specify block, and the clock gates use
+``scripts/clock_gate_cell.v``. The simulation has no delays.
+
+Every flop of the netlist is an ``SDFH``, which Yosys models as a register
+that takes the Liberty's next state on the rising edge of ``CLK`` and drives
+``QN``. The register has no initial value, so every flop starts unknown, and
+the script cannot run if the models give any register one. Synthesis folds
+each synchronous reset into the logic ahead of the flop, in most flops as an
+input of the gate that drives D (an AND2, AND3 or OA21 fed by the inverted
+second reset stage). An unknown passes each cell as the cell's Verilog
+expression passes it, which is pessimistic where a signal reconverges or a
+select is unknown. A register whose next value in reset
+still depends on unknown state is therefore seen, whichever branch the RTL
+would have taken.
+
+Note that a flop behind a clock gate whose enable is unknown still takes its
+D, because Icarus counts a change from 0 to x as a rising edge. On
+``2_5_scan.odb`` and ``4_3_leaves.odb``, 92 of the 123 gates had an unknown
+enable at the edge at which the reset first acts, and none from the next edge
+on. The registers that drive the judged valid and ready outputs are not
+behind a gate.
+
+The netlist of ``4_3_leaves.odb`` (94,701 instances) compiles in 12 s and
+simulates in 9 s, and writing the netlist and the models takes about 2 s
+more. Compilation and simulation each time out after 30 minutes.
+
+=====================  ======================  =================================
+Database               Instances               Result
+=====================  ======================  =================================
+``2_5_scan.odb``       83,908                  pass
+``3_4_chains.odb``     87,519                  pass
+``4_1_cts.odb``        91,300                  pass
+``4_3_leaves.odb``     94,701                  pass
+=====================  ======================  =================================
+
+Every run judged 701 core and 86 ring cycles, in which 12 instructions were
+taken, 8 arithmetic and 16 load/store halves dispatched, 8 loads returned
+and 6 frames passed, the same as the RTL run. A copy of the RTL without the
+reset of ``alu_disp_valid`` passes the RTL run. The netlist in which that
+register is fed past its reset gate (the bad input below) fails with
+``alu_disp_valid`` unknown in core cycle 3.
+
 Targets
 ~~~~~~~
 
@@ -676,6 +729,9 @@ Script                Bad input                                            Expec
                       (``tests/cases/scan_shift_bad.tcl``)
 ``xprop.py``          the reset of ``second_valid`` removed from a copy    ``inst_ready`` unknown
                       of the RTL (``tests/cases/xprop_bad.patch``)
+``xprop.py`` netlist  ``D`` of the ``alu_disp_valid`` flop moved from its  ``alu_disp_valid`` unknown
+                      reset AND2 to the gate's other input, in a copy of
+                      the database (``tests/cases/xprop_gate_bad.tcl``)
 ``check_targets.py``  35% of the cells moved to their SLVT twins           SLVT share failed
                       (``tests/cases/targets_bad.tcl``)
 ====================  ===================================================  ================================
@@ -736,6 +792,8 @@ Not checked
 - Capture and test coverage. The scan check shifts only, without delays and
   with both clocks in phase. Shift timing is left to sign-off in the
   ``shift`` mode.
-- Unknown values that Icarus resolves optimistically, as described above, and
-  a reset of one domain alone, which the testbench covers in two-state
-  simulation.
+- Unknown values that Icarus resolves optimistically in the RTL, as described
+  above, except where the netlist run sees them, and a reset of one domain
+  alone, which the testbench covers in two-state simulation.
+- In the netlist run, flops behind a clock gate with an unknown enable, and
+  any effect of delays. The run has not been made on ``final.odb``.

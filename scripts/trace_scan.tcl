@@ -1,32 +1,14 @@
 # openroad -exit -no_init scripts/trace_scan.tcl, with SCAN_DATABASE, SCAN_NETLIST and SCAN_TRACE set
 
-foreach name {SCAN_DATABASE SCAN_NETLIST SCAN_TRACE} {
-  if {![info exists ::env($name)]} {
-    error "$name is not set"
-  }
+if {![info exists ::env(SCAN_TRACE)]} {
+  error "SCAN_TRACE is not set"
 }
-if {![file isfile $::env(SCAN_DATABASE)]} {
-  error "no database $::env(SCAN_DATABASE)"
-}
-read_db $::env(SCAN_DATABASE)
-set block [ord::get_db_block]
 
-# netlist for simulation, without cells that have no signal pin
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {!$signals} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
+# netlist for simulation
+set ::env(NETLIST_DATABASE) $::env(SCAN_DATABASE)
+set ::env(NETLIST) $::env(SCAN_NETLIST)
+source [file join [file dirname [info script]] write_netlist.tcl]
+set block [ord::get_db_block]
 
 # buffers and inverters that a chain may pass
 proc stage_kind {master} {

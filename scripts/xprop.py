@@ -3,12 +3,15 @@ import json
 import os
 import re
 import shutil
+import time
 from pathlib import Path
 
 from check_support import CannotRun, macro_model, main, need_file, need_tool, run, setting, table
+from scan_shift import cell_models
 
 SCRIPTS = Path(__file__).resolve().parent
 SHOWN = 20
+TIMEOUT = 1800
 
 
 def sources(folder, patch):
@@ -25,18 +28,42 @@ def sources(folder, patch):
     return [copy / name for name in files]
 
 
+def gate_netlist(folder, database):
+    netlist = folder / "netlist.v"
+    netlist.unlink(missing_ok=True)
+    run([need_tool("openroad"), "-exit", "-no_init", "-threads", setting("THREADS", "2"),
+         str(SCRIPTS / "write_netlist.tcl")], folder / "netlist.log", 600,
+        {"NETLIST_DATABASE": str(database), "NETLIST": str(netlist)})
+
+    # every flop must start unknown, so no model may give a register an initial value
+    cells = cell_models(folder)
+    if re.search(r"^\s*initial\b|^\s*reg\b[^;]*=", cells.read_text(), re.M):
+        raise CannotRun(f"{cells} gives a register an initial value")
+    return [cells, need_file(netlist)]
+
+
 def check():
     folder = Path(setting("XPROP_BUILD", "build/checks/xprop"))
     patch = os.environ.get("XPROP_PATCH", "")
+    database = os.environ.get("XPROP_DATABASE", "")
     folder.mkdir(parents=True, exist_ok=True)
 
-    files = sources(folder, patch)
+    if database and patch:
+        raise CannotRun("XPROP_PATCH applies to the RTL, not to a database")
+    if database:
+        files = gate_netlist(folder, need_file(database))
+        print(f"netlist of {database}")
+    else:
+        files = sources(folder, patch)
     models = [macro_model(folder), SCRIPTS / "clock_gate_cell.v"]
     simulation = folder / "xprop.vvp"
     simulation.unlink(missing_ok=True)
+    start = time.monotonic()
     run([need_tool("iverilog"), "-g2012", "-s", "xprop_tb", "-o", str(simulation),
-         *map(str, files + models), str(SCRIPTS / "xprop_tb.sv")], folder / "iverilog.log", 300)
-    output = run([need_tool("vvp"), "-n", str(simulation)], folder / "simulation.log", 300)
+         *map(str, files + models), str(SCRIPTS / "xprop_tb.sv")], folder / "iverilog.log", TIMEOUT)
+    compiled = time.monotonic()
+    output = run([need_tool("vvp"), "-n", str(simulation)], folder / "simulation.log", TIMEOUT)
+    print(f"compiled in {compiled - start:.1f} s, simulated in {time.monotonic() - compiled:.1f} s")
 
     unknown = []
     counts = None
@@ -83,4 +110,4 @@ def check():
 
 
 if __name__ == "__main__":
-    main(check, "xprop")
+    main(check, "xprop_gate" if os.environ.get("XPROP_DATABASE") else "xprop")
