@@ -116,12 +116,12 @@ fill: droute
 # last repairs on the routed database (flavour swaps, which need no route), then the final
 # database, netlist, DEF and GDS
 eco: fill
-	$(STAGE) 6_1_eco --inputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl flow/constraints/func.sdc \
+	$(STAGE) 6_1_eco --inputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/rvt.tcl flow/constraints/func.sdc \
 		--outputs $(RESULTS)/6_1_eco.swaps $(RESULTS)/6_1_eco.odb -- \
 		sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl && $(OPENROAD) $(FLOW_SCRIPTS)/eco_apply.tcl'
 
 final: eco
-	$(STAGE) 6_2_final --inputs $(RESULTS)/6_1_eco.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/final.tcl \
+	$(STAGE) 6_2_final --inputs $(RESULTS)/6_1_eco.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/rvt.tcl \
 		--outputs $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl
 

@@ -786,6 +786,9 @@ any grid above the M9 pins is not part of it and must be budgeted at the
 shader core and the chip.
 
 Vt is LVT, with SLVT only where timing repair needs it, at most 28% of cells.
+After routing, the ECO stage may give a cell on a short path its RVT twin to
+slow that path for hold, since an RVT cell keeps the LVT outline and pins and
+needs no new wire.
 
 Test
 ----

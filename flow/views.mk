@@ -55,7 +55,7 @@ view-layout: view-final
 
 # parasitics and timing model, one session for each corner
 $(VIEW_TIMING): view-timing-%: view-final
-	$(VIEW_STAGE) timing_$* --inputs $(VIEW_DATABASE) $(VIEW_FUNC_SDC) flow/scripts/view_timing.tcl \
+	$(VIEW_STAGE) timing_$* --inputs $(VIEW_DATABASE) $(VIEW_FUNC_SDC) flow/scripts/view_timing.tcl flow/scripts/rvt.tcl \
 		--outputs $(VIEW_FOLDER)/warp_issue_$*.lib $(VIEW_FOLDER)/warp_issue_$*.spef $(VIEW_FOLDER)/logs/clock_to_output_$*.txt -- \
 		$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_FUNC_SDC) $(OPENROAD) flow/scripts/view_timing.tcl
 
@@ -93,7 +93,7 @@ check-views-bad: handoff-base
 # the last flow target
 FLOW_FINAL ?= final
 SIGNOFF_CONFIGURATIONS ?= warp_issue
-SIGNOFF_SCRIPTS ?= scan-shift xprop targets check-scripts-bad
+SIGNOFF_SCRIPTS ?= scan-shift xprop xprop-gate targets check-scripts-bad
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
 
 .PHONY: signoff $(SIGNOFF_RUNS)

@@ -14,6 +14,8 @@ read_db $::env(TARGET_DATABASE)
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib*]] {
   read_liberty $library
 }
+source flow/scripts/rvt.tcl
+read_rvt_liberty "" SS
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 apply_settings
 set ::clock_tree_built 1

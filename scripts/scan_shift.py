@@ -76,7 +76,7 @@ def cell_models(folder):
     platform = Path(setting("FLOW_HOME")) / "platforms/asap7/lib/NLDM"
     libraries = []
     for group in ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]:
-        for flavour in ["LVT", "SLVT"]:
+        for flavour in ["LVT", "SLVT", "RVT"]:
             found = sorted(glob.glob(str(platform / f"asap7sc7p5t_{group}_{flavour}_SS_nldm_*.lib*")))
             if not found:
                 raise CannotRun(f"no {group} {flavour} library in {platform}")

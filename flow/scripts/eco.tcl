@@ -150,17 +150,23 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# hold: flavour swaps on the capture clock's path, and on the data path where it holds cells of the
-# faster flavour. After fill in run eco_stage the misses were from the load-return inputs into
-# writeback entries whose gated branch the balancing step had delayed (-10.1 ps at FF), and from
-# scan inputs at SS; their data paths are of the slower of the two flavours loaded already, and a
-# delay cell would need a route. The stage climbs the capture clock's path from the register,
-# through buffers and clock gates, up to twelve cells, and tries the faster flavour on each. The
-# stage aims above zero, since sign-off times each corner in a session of its own.
+# hold: flavour swaps on the data path, on the capture register and on the capture clock's path.
+# After fill in run eco_stage the misses were from the load-return inputs into writeback entries
+# whose gated branch the balancing step had delayed (-10.1 ps at FF), and from scan inputs at SS;
+# their data paths were all LVT, the slowest flavour that the stages before had loaded, and a
+# delay cell would need a route. The data path's cells now step down one flavour at a time, from
+# SLVT to LVT to RVT, whose cells keep the LVT outlines and pins. The stage then climbs the capture
+# clock's path from the register, through buffers and clock gates, up to twelve cells, and tries
+# the faster flavour on each. It aims above zero, since sign-off times each corner in a session of
+# its own.
+source flow/scripts/rvt.tcl
+read_rvt_lef
+read_rvt_liberty slow SS
+read_rvt_liberty fast FF
 set hold_target 5
 # a swap stays only if the endpoint's hold improves, the summed shortfall below the target over all
-# endpoints shrinks (an earlier clock also launches other registers' paths earlier), and setup's
-# worst and total negative slack get no worse
+# endpoints shrinks (an earlier clock also launches other registers' paths earlier), setup's
+# worst and total negative slack get no worse, and no slew or capacitance limit is newly broken
 proc endpoint_slack {pin kind} {
   set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
   if {$paths eq ""} {
@@ -188,19 +194,24 @@ proc clock_driver {pin} {
   }
   return ""
 }
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 # tries one swap and keeps it if the rules above allow; returns the endpoint's slack
 proc try_swap {inst endpoint slack swap} {
   set master [[$inst getMaster] getName]
   set setup_before [worst_slack -max]
   set setup_tns_before [total_negative_slack -max]
   set shortfall_before [hold_shortfall]
+  set electrical_before [electrical_violations]
   if {![$swap $inst]} {
     return $slack
   }
   set after_swap [endpoint_slack $endpoint min]
   if {$after_swap > $slack && [hold_shortfall] > $shortfall_before
       && [worst_slack -max] >= min($::setup_margin, $setup_before)
-      && [total_negative_slack -max] >= $setup_tns_before} {
+      && [total_negative_slack -max] >= $setup_tns_before
+      && [electrical_violations] <= $electrical_before} {
     puts [format "hold: %s from %s to %s for %s, %.1f to %.1f ps" [$inst getName] $master \
       [[$inst getMaster] getName] [get_full_name $endpoint] $slack $after_swap]
     incr ::hold_swaps
@@ -210,10 +221,14 @@ proc try_swap {inst endpoint slack swap} {
   swap_master $inst $master
   return $slack
 }
-# the slower flavour of a cell, for data paths
+# the next slower flavour of a cell, for data paths
 proc slower_flavour {inst} {
   set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
+  if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]
+      && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+    return 0
+  }
+  if {[get_lib_cells -quiet */$slower] eq ""} {
     return 0
   }
   swap_master $inst $slower
@@ -240,7 +255,7 @@ foreach name $hold_ends {
     error "hold: no pin named $name"
   }
   set slack [endpoint_slack $endpoint min]
-  # data path: cells of the faster flavour take the slower one
+  # data path: each cell steps down while that helps
   set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
   set cells {}
   foreach point [get_property $path points] {
@@ -250,10 +265,12 @@ foreach name $hold_ends {
     }
   }
   foreach cell $cells {
-    if {$slack >= $hold_target} break
     set inst [$block findInst $cell]
-    if {$inst ne "NULL"} {
+    if {$inst eq "NULL"} continue
+    while {$slack < $hold_target} {
+      set master [[$inst getMaster] getName]
       set slack [try_swap $inst $endpoint $slack slower_flavour]
+      if {[[$inst getMaster] getName] eq $master} break
     }
   }
   # capture clock: the register's own flavour (its hold time and clock pin change with it), then
@@ -293,6 +310,7 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set slvt 0
+set rvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -300,10 +318,12 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL $master]} {
     incr slvt
+  } elseif {[string match *_ASAP7_75t_R $master]} {
+    incr rvt
   }
 }
-puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations, %d slew swaps, %d hold swaps, SLVT %d of %d cells" \
-  $setup $hold $electrical $swapped $hold_swaps $slvt $cells]
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations, %d slew swaps, %d hold swaps, SLVT %d and RVT %d of %d cells" \
+  $setup $hold $electrical $swapped $hold_swaps $slvt $rvt $cells]
 report_tns
 
 # the swaps, for eco_apply.tcl

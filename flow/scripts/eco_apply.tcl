@@ -2,6 +2,11 @@
 # router or the resizer, whose callbacks took out the wires of the swapped cells' nets
 source flow/scripts/setup.tcl
 load_design $results/5_3_fill.odb
+# the timer's callback on a swap needs a timing view of the new master, or it crashes
+source flow/scripts/rvt.tcl
+read_rvt_lef
+read_rvt_liberty slow SS
+read_rvt_liberty fast FF
 set block [ord::get_db_block]
 
 # nets with wires before

@@ -1,5 +1,8 @@
 source flow/scripts/setup.tcl
 load_design $results/6_1_eco.odb
+source flow/scripts/rvt.tcl
+read_rvt_liberty slow SS
+read_rvt_liberty fast FF
 
 # final views
 global_connect
@@ -31,11 +34,12 @@ file mkdir $objects
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt --output $objects/klayout.lyt \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/fakeram_256x128.lef \
   --reference-dir $results
 set ::env(GDS_ALLOW_EMPTY) {fakeram_256x128}
 exec klayout -zz -rd design_name=warp_issue -rd in_def=$results/final.def \
-  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
   -rd seal_file= -rd out_file=$results/final.gds -rd tech_file=$objects/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 

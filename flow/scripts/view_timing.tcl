@@ -8,6 +8,8 @@ source $platform/liberty_suppressions.tcl
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_${corner}_nldm_*.lib*]] {
   read_liberty $library
 }
+source flow/scripts/rvt.tcl
+read_rvt_liberty "" $corner
 # the macro has one typical view, which serves every corner
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(VIEW_DATABASE)

@@ -150,12 +150,20 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   because a fence broke the issue loop's timing (`runs/load_return_fence.rst`).
 - The ECO revision is not built, so `make handoff` fails on its second
   revision.
-- The rules added after the design review have had no independent review
-  (listed in `doc/design_review.rst`).
-- The four-state check runs on the RTL, where Icarus takes the else branch of
-  an unknown condition, so it can miss an unknown. It failed to catch a
-  missing reset of `alu_disp_valid` and is seen to fail on a missing reset of
-  `second_valid`.
+- The rules added to the specification after the design review were worked
+  through against the RTL and the testbench (`doc/design_review.rst`,
+  section "Rules added after the review"). All eight are sound and
+  implemented as stated, but four findings are open: a refused load/store
+  port can hold all issue through the starvation guard (R16, medium), the
+  interface states the latency bound too narrowly (R17), the narrowed
+  write-after-read wait has no test that fails when it is widened again
+  (R18), and two sentences of the specification and interface are wrong
+  (R19).
+- The four-state check on the RTL is optimistic, because Icarus takes the
+  else branch of an unknown condition: it failed to catch a missing reset of
+  `alu_disp_valid`. A second run on the netlist (`make xprop-gate`) catches
+  that fault, but still lets a flop behind a clock gate with an unknown
+  enable take its input, since Icarus counts 0 to x as a rising edge.
 - Two mutants survive the default draw. One was proved equivalent outside the
   command, and the other (`config_valid` in a warp's head readiness) can no
   longer change any output since the reset fix; the command's own proofs of
@@ -191,7 +199,7 @@ pytest. `build/` holds every result and is not committed.
 | `make final` | the rest of the flow: scan chains, clock tree, repair, leaf buffers, global and detailed route, fill, the ECO stage, and `final.odb`, `final.v`, `final.def` and `final.gds` |
 | `make signoff` | every stage from a clean checkout, the full `signoff run` into `build/signoff/warp_issue`, the own checks and the hand-off views |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/base` and `build/handoff/eco`, from the final databases |
-| `make scan-shift`, `make xprop`, `make targets` | the own checks: a pattern shifted through every chain of the final netlist, the four-state reset simulation, and the measured targets |
+| `make scan-shift`, `make xprop`, `make xprop-gate`, `make targets` | the own checks: a pattern shifted through every chain of the final netlist, the four-state reset simulation on the RTL and on the netlist of `final.odb` (or `XPROP_DATABASE`), and the measured targets |
 | `make bench` | the testbench's twelve runs through `signoff run --only lock,design,bench` |
 | `make model-check` | the model's tests and the check that the committed cases are current |
 
