@@ -9,7 +9,8 @@ fill and ECO rows up to ``ECO stage, swaps``, the constraints are read before th
 the ports' budgets count from a register chosen on arrivals without wires; from ``ECO stage,
 reread`` on, the fill, ECO and final stages read them after the parasitics, as sign-off does
 (`eco_stage`_). In run ``port_reference`` every stage after the tree estimates the wires before it
-reads the constraints (`port_reference`_). The ``fill``
+reads the constraints (`port_reference`_), and run ``hold_flavour`` repeats it with RVT twins in
+the ECO stage (`hold_flavour`_). The ``fill``
 and ``eco`` rows are on parasitics extracted from the routed database (the ECO stage swaps
 flavours only, so its wires are the fill stage's), the ``final`` row on the final database's own
 extraction, and the DRC count is the router's markers at
@@ -55,6 +56,9 @@ reference, global      96,276       global route     -7.4      -0.034      +6.2 
 reference, fill        96,276       fill             -50.4     -1.728      -24.5    0         0      37,870 (51%)      `port_reference`_
 reference, eco         96,276       eco              +0.1      0           -0.8     0         0      37,870 (51%)      `port_reference`_
 reference, final       96,276       final            +3.0      0           -0.8     0         0      37,870 (51%)      `port_reference`_
+RVT hold, global       96,276       global route     -7.4      -0.034      +6.2     0         n/a    37,870 (51%)      `hold_flavour`_
+RVT hold, eco          96,276       eco              +0.9      0           +5.0     0         0      37,870 (51%)      `hold_flavour`_
+RVT hold, final        96,276       final            +0.9      0           +5.1     0         0      37,870 (51%)      `hold_flavour`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
@@ -82,3 +86,4 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _clock_balance: clock_balance.rst
 .. _eco_stage: eco_stage.rst
 .. _port_reference: port_reference.rst
+.. _hold_flavour: hold_flavour.rst
