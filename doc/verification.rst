@@ -672,6 +672,7 @@ Database               Instances               Result
 ``3_4_chains.odb``     87,519                  pass
 ``4_1_cts.odb``        91,300                  pass
 ``4_3_leaves.odb``     94,701                  pass
+``final.odb``          96,292                  pass (run ``hold_flavour``)
 =====================  ======================  =================================
 
 Every run judged 701 core and 86 ring cycles, in which 12 instructions were
@@ -796,4 +797,4 @@ Not checked
   above, except where the netlist run sees them, and a reset of one domain
   alone, which the testbench covers in two-state simulation.
 - In the netlist run, flops behind a clock gate with an unknown enable, and
-  any effect of delays. The run has not been made on ``final.odb``.
+  any effect of delays.

@@ -62,8 +62,8 @@ RVT hold, final        96,276       final            +0.9      0           +5.1 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``eco_stage``, on the final database after its second ECO
-stage (the run's verdict was never read; see `eco_stage`_).
+--record`` writes them. It is from run ``hold_flavour``, on its final database (see
+`hold_flavour`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of

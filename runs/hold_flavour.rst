@@ -79,3 +79,67 @@ final, setup               +3.0 ps           +0.93 ps
 final, hold                -0.83 ps          +5.09 ps
 swaps                      47                61
 =========================  ================  ================
+
+Views and own checks
+--------------------
+
+Beside the sign-off run, on the final database: ``make handoff-base`` built the views, and the
+abstract (232.848 by 326.160 um) matched the pin order. Each corner's model gave the dispatch
+buses' clock-to-output within 0.6 ps of the block's own timing (alu_disp 773.5 ps at SS, 464.0 ps
+at FF). ``make scan-shift`` passed on all nine chains, ``make xprop`` and ``make xprop-gate``
+(the final netlist, 96,276 cells) passed, and ``make check-scripts-bad`` saw every script fail
+on its bad input. ``make targets`` failed only on ``clk`` skew: 137.0 ps over its 17,589
+registers and 109.7 ps over its 4,531 port registers, against 40 ps (``targets_clk_skew`` in
+``signoff/pending``). SLVT is 0.2% of the cells, and signal routing stays on M1 to M7.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/warp_issue.toml -D flow=build/flow --out build/signoff/warp_issue -j 12
+--record`` started at the final database and ended after 1 hour 49 minutes. In the tool's own
+lines, with the early checks grouped under the latest of their times::
+
+    PASS  lock, size, design, structure, coverage, bench          (59 s at most)
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv, crossings, rtl, mutants, gatesim                  (288 s at most)
+    PASS  lvs          7 of 7 items passed, 519 s
+    PASS  drc          3 of 3 items passed, 814 s
+            note: the deck ran on 159 of the die's 792 windows; --seed draws others
+            note: 57123 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  power        4 of 4 items passed, 1082 s
+    PASS  parasitics   3 of 3 items passed, 2068 s
+    PASS  electrical   13 of 13 items passed, 2068 s
+    PASS  slack        36 of 36 items passed, 2071 s
+    PASS  placement    4 of 4 items passed, 2072 s
+    PASS  corners      11 of 11 items passed, 2072 s
+    PASS  grid         7 of 7 items passed, 2217 s
+    PASS  macros       7 of 7 items passed, 4001 s
+    PASS  exceptions   3 of 3 items passed, 6036 s
+    FAIL  clocks       16 of 17 items passed, 6036 s
+            fail pending/port_skew/func/SS/clk: nothing fails under the pending row
+                 warp_issue:clocks:port_skew/func/SS/clk: remove the row
+    PASS  constrained  19 of 19 items passed, 6036 s
+    PASS  sdc          23 of 23 items passed, 6038 s
+    OPEN  ir           1 of 2 items passed, 6179 s
+            fail drop/VSS: 3.1116 % (at most 3), 21.8 mV at ring.count_snapshot[255]$_DFFE_PP_
+                 (69.147, 276.48) [open: ...]
+    PASS  routing      6 of 6 items passed, 6536 s
+    OPEN  goals        0 of 1 items passed, 0 s
+            fail bench_warp_instructions_per_kilocycle: 419 (at least 500) [open: ...]
+    SIGNOFF FAIL warp_issue (not signed off): 25 passed; failed: clocks; open: ir, goals;
+                 not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold pass in both modes at every corner. The worst setup slack is +0.9 ps at SS
+(``writeback.count[1]`` to ``scheduler.buffer.warps[3].head_entry[76]``), and hold is +9.5 ps at
+SS, +11.4 ps at TT and +4.2 ps at FF, the worst from the ``alu_wb_reg`` and ``ld_ret_data``
+inputs. No pin breaks a slew or capacitance limit. The clocks check's port skew, which missed in
+run ``full_pass`` (68.0 ps against 62.5 ps), is now 31.3 ps at SS over 4,546 port registers, and
+the worst clock pin slew is 46.6 ps at TT against 60 ps. Its pending row was stale, which the
+tool fails as it should, and that is the whole of the FAIL. The row is removed. The static drop
+passes on VDD (2.83%, 19.8 mV) and misses on VSS by 0.11 points (3.11%, 21.8 mV), both worst at
+(69, 277 um), east of the keep-out and below the ring pins, not at the north-east corner where
+run ``full_pass`` had it. VSS is fed at 72 points and VDD at 96 (``power.sources``). The ir row
+now carries these figures. ``runs/signoff.csv`` holds this run's figures.
+
+A second whole run with the pending list corrected was started at once, into
+``build/signoff/warp_issue_second``; its result is given below when it has ended.
