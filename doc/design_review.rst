@@ -362,8 +362,9 @@ figure.
        lacks ``write`` fails all twelve runs, and one whose first load-return
        entry lacks ``count == 2`` fails eight.
 
-Findings R16 to R19 are open. The RTL and the testbench have not been
-changed for them.
+Findings R16 and R18 are open, and the RTL and the testbench have not been
+changed for them. The wording of R17 and R19 is corrected in Interface of
+warp_issue and Specification of warp_issue.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +407,7 @@ changed for them.
        cycle 212, seven cycles after its select. With arithmetic writebacks
        to bank 0 of warp 1 for 12 cycles it takes 19.
      - low
-     - Open. Interface, Dispatch should take the condition of
+     - Corrected. Interface, Dispatch now takes the condition of
        Specification, Dispatch order ("no bank conflict delays the
        instruction, an older instruction on its port or an older
        instruction of its warp"), which covers the case. The requirement's
@@ -435,7 +436,7 @@ changed for them.
        the next cycle, so it never waits for ``lsu_disp_ready``, which is
        what the deadlock argument needs.
      - low
-     - Open. Both sentences are to be corrected.
+     - Corrected in both documents.
      - None needed.
 
 Not checked: no property check or model check was run on these rules, and

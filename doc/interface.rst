@@ -179,8 +179,8 @@ Dispatch
 An instruction selected in cycle s and meeting no bank conflict and a free
 dispatch port leaves as half 0 in cycle s+5 and as half 1 in cycle s+6 on the
 port of its pipe. Select to the first half at a pipe takes at most six cycles
-whenever neither the instruction nor an older instruction of its port or of
-its warp meets a bank conflict, and ``lsu_disp_ready`` stays high. Its
+when no bank conflict delays the instruction, an older instruction on its
+port or an older instruction of its warp, and ``lsu_disp_ready`` stays high. Its
 collector is free for selection again from cycle s+5, the cycle in which its
 half 1 moves into the dispatch output register.
 
@@ -279,8 +279,10 @@ every cycle in which a load return is written ahead of a collector read that
 has already waited more than T cycles, ``ld_ret_ready`` is low in the next
 cycle. Returns that were taken before are still written ahead of the read. A
 read that loses only to arithmetic writebacks or to other collectors' reads
-does not affect ``ld_ret_ready``, so ``ld_ret_ready`` never depends on
-``lsu_disp_ready``.
+does not affect ``ld_ret_ready``. While the load/store port is refused,
+``ld_ret_ready`` can still fall for a cycle when a starved read waits behind
+half-1 reads that the refused port makes repeat, but it never waits for
+``lsu_disp_ready`` to rise.
 
 With L the arithmetic pipe's latency (from a half leaving ``alu_disp`` to its
 writeback at the pins, at most 16 cycles) and C collectors:

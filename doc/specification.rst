@@ -309,8 +309,9 @@ Each bank serves one access a cycle, in this order:
 A collector requests its half-1 reads from the cycle after all its half-0
 reads were granted. Because the slots hold one half at a time, half-1 data
 that lands while half 0 is still in the slots is discarded and the read is
-requested again. This happens only when half 0 cannot leave its slots, which
-needs port contention.
+requested again. This happens only when half 0 cannot leave its slots, either
+because its port is refused or holds an older instruction, or because the
+instruction waits for an older reader of its destination.
 
 Dispatch order
 ~~~~~~~~~~~~~~
