@@ -138,7 +138,7 @@ the worst clock pin slew is 46.6 ps at TT against 60 ps. Its pending row was sta
 tool fails as it should, and that is the whole of the FAIL. The row is removed. The static drop
 passes on VDD (2.83%, 19.8 mV) and misses on VSS by 0.11 points (3.11%, 21.8 mV), both worst at
 (69, 277 um), east of the keep-out and below the ring pins, not at the north-east corner where
-run ``full_pass`` had it. VSS is fed at 72 points and VDD at 96 (``power.sources``). The ir row
+run ``full_pass`` had it. VSS is fed at 72 points and VDD at 96 (``power.sources``): in the bump model the VSS bumps stand in four columns across the core (x = 50 to 200 um) against five for VDD, and the VSS bump at x = 100 um reaches one M9 strap, since the strap at 92.08 um lies within 0.8 um of its pad's edge. Any change there needs the flow again from the power grid, and none was made in this run. The ir row
 now carries these figures. ``runs/signoff.csv`` holds this run's figures.
 
 A second whole run with the pending list corrected was started at once, into
