@@ -362,9 +362,9 @@ figure.
        lacks ``write`` fails all twelve runs, and one whose first load-return
        entry lacks ``count == 2`` fails eight.
 
-Findings R16 and R18 are open, and the RTL and the testbench have not been
-changed for them. The wording of R17 and R19 is corrected in Interface of
-warp_issue and Specification of warp_issue.
+Finding R16 is open, and the RTL has not been changed for it. R18 is closed
+by a directed case in the testbench, and the wording of R17 and R19 is
+corrected in Interface of warp_issue and Specification of warp_issue.
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +420,11 @@ warp_issue and Specification of warp_issue.
        judge it. The rule that older instructions that do not read the
        destination do not hold it back has no check.
      - low
-     - Open. A directed case is needed in which an older load/store
-       instruction of the warp that does not read the destination is held
-       at the port and the arithmetic writer must leave in s+5.
-     - None.
+     - Closed by a directed case in ``backpressure``: an older load or
+       store of the warp that does not read the destination is held at the
+       refused port, and the arithmetic writer must leave in s+5. The copy
+       with the earlier rule fails it ("R18: ... still waiting").
+     - ``backpressure`` (message "R18:").
    * - R19
      - Specification, Bank arbitration says that half-1 data is dropped only
        under port contention. In R17's case with writebacks, A is the only

@@ -182,7 +182,7 @@ Run                           Finding      Checks
                                            head was selected in c-1. Select to half 0 must
                                            be at most 6 cycles, and exactly 5 and 6 for the
                                            two halves. ``bank conflicts`` must stay 0.
-``+test=backpressure``                     The mix with long low stretches of
+``+test=backpressure``        R18          The mix with long low stretches of
                                            ``lsu_disp_ready``, load halves returned apart,
                                            and stores followed by an arithmetic write of
                                            the register they read. Then 12
@@ -194,7 +194,15 @@ Run                           Finding      Checks
                                            read nothing place the two in the chosen
                                            collectors. A writer that left early would give
                                            the reader's half 1 the new value of r. Then
-                                           the store and load order cases described below.
+                                           two cases, one with a store and one with a
+                                           load, in which the older instruction reads
+                                           neither r nor the writer's banks and waits in
+                                           its collector behind a refused port. The
+                                           writer also reads a held load's register, whose
+                                           last half is at the pins in cycle n, and must
+                                           leave as half 0 in n+6 while the port is still
+                                           refused. Then the store and load order cases
+                                           described below.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
                                            stores reading bank 0, with the select inferred
@@ -270,6 +278,21 @@ Run                           Finding      Checks
                                            which half 0 leaves (the arithmetic port first
                                            within a cycle) must match the expected file.
 ============================  ===========  ===============================================
+
+The two R18 cases were run against a copy of the RTL with the earlier in-order
+read rule, in which ``operand_collector`` takes every busy collector of the
+warp that has not read both halves as a blocker, whether or not it reads the
+destination. The copy was built with Verilator, a plain model of the macro and
+``scripts/clock_gate_cell.v``, and is not kept. It passes the other eleven
+runs and fails ``backpressure`` at the first case, and at the load case when
+that runs alone. The same build of the committed RTL passes both runs.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 8378 (backpressure): R18: warp 2 00ff67eea7265826 writes r38 and waited for the older 00fe1914963a3894 refused at the port, which does not read r38: half 0 still waiting in cycle 8378, expected in cycle 8373
+
+With the two cases, the bench check (``make bench THREADS=2``) passes all
+twelve runs on the committed RTL at 419 warp instructions a kilocycle.
 
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.
@@ -496,8 +519,10 @@ Not checked
 - The select cycle of an instruction, except where ``inst_ready`` shows it.
   The order check across warps is only as tight as those bounds, so it sees a
   swap only where the earlier select is certain from the ports. The rule that
-  half 0 waits until every older instruction of its warp has read its
-  operands is checked only through the operand values.
+  half 0 waits for every older reader of its destination is checked only
+  through the operand values. That other older instructions do not hold it
+  back is checked only by the two R18 cases, with the older instruction in a
+  collector behind a refused port.
 - That each write-after-read case of the backpressure run reaches its pair
   of collectors, because collectors are not seen at the ports. The cases
   rely on the lowest-numbered free collector being taken. Each case was seen

@@ -2240,6 +2240,10 @@ module warp_issue_tb;
         end
     $display("write-after-read: %0d collector pairs passed", round);
 
+    // a writer passes an older load or store that does not read its destination
+    war_pass_round(2, 0);
+    war_pass_round(9, 1);
+
     // store then load to the same addresses, with the port refused after the store's half 0
     order_round(5, 1, 0);
     order_round(6, 2, 0);
@@ -2375,6 +2379,58 @@ module warp_issue_tb;
     wait_cycles(40);
     lsu_ready_mode = 0;
     wait_quiet();
+  endtask
+
+  // The older load or store of the warp reads banks 0 and 1 and not r, and waits in its
+  // collector behind a filler store that holds the output and skid registers. The writer of r
+  // reads banks 2 and 3 and waits only on a held load, so it is selected in n+1 after the
+  // load's last half at the pins in n and must leave as half 0 in n+6 with the port refused.
+  task automatic war_pass_round(input int warp, input bit older_loads);
+    int destination = bank_register(warp, 0, 9);
+    int gated = bank_register(warp, 2, 8);
+    logic [63:0] gate = load1(gated, bank_register(warp, 3, 8));
+    logic [63:0] older = older_loads ?
+        load(bank_register(warp, 1, 9), bank_register(warp, 0, 8), bank_register(warp, 1, 8)) :
+        store(bank_register(warp, 0, 8), bank_register(warp, 1, 8));
+    logic [63:0] writer = arithmetic(destination, gated, bank_register(warp, 3, 9));
+    logic [63:0] unused;
+    int written;
+    int writer_h0;
+    wait_quiet();
+    hold_by_serial[serial_of(gate)] = 1;
+    warp_program[4'(warp)].push_back(gate);
+    wait_left(gate);
+
+    lsu_ready_mode = 3;
+    place_store((warp + 1) % WARPS, unused);
+    wait_cycles(8);
+    warp_program[4'(warp)].push_back(older);
+    warp_program[4'(warp)].push_back(writer);
+    wait_taken(writer);
+    wait_cycles(12);
+
+    release_load(gate, -1);
+    wait_written(gate);
+    written = table_sent_cycle[id_of(gate)];
+    table_expect_h0[id_of(writer)] = written + 6;
+    wait_cycles(10);
+    writer_h0 = table_h0[id_of(writer)];
+    if (table_h0[id_of(older)] >= 0)
+      fail("bench error: the older load or store left while the port was refused");
+    if (writer_h0 != written + 6)
+      fail($sformatf("R18: warp %0d %h writes r%0d and waited for the older %h refused at the port, which does not read r%0d: half 0 %s, expected in cycle %0d",
+                     warp, writer, destination, older, destination,
+                     writer_h0 < 0 ? $sformatf("still waiting in cycle %0d", cycle) :
+                                     $sformatf("left in cycle %0d", writer_h0),
+                     written + 6));
+    lsu_ready_mode = 0;
+    wait_quiet();
+    if (older_loads)
+      $display("write-after-read pass: warp %0d writer left in cycle %0d past an older load held at the port",
+               warp, writer_h0);
+    else
+      $display("write-after-read pass: warp %0d writer left in cycle %0d past an older store held at the port",
+               warp, writer_h0);
   endtask
 
   task automatic starvation_round(input int warp);

@@ -97,11 +97,12 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The rules added to the specification after the design review were worked
   through against the RTL and the testbench (`doc/design_review.rst`,
   section "Rules added after the review"). All eight are sound and
-  implemented as stated. Two findings are open: a refused load/store port
-  can hold all issue through the starvation guard (R16, medium), and the
-  narrowed write-after-read wait has no test that fails when it is widened
-  again (R18). The latency bound's wording in the interface (R17) and two
-  wrong sentences (R19) are corrected in the documents.
+  implemented as stated. One finding is open: a refused load/store port
+  can hold all issue through the starvation guard (R16, medium). The
+  narrowed write-after-read wait had no test that failed when it was
+  widened again (R18) and now has one in `backpressure`, and the latency
+  bound's wording in the interface (R17) and two wrong sentences (R19) are
+  corrected in the documents.
 - The four-state check on the RTL is optimistic, because Icarus takes the
   else branch of an unknown condition: it failed to catch a missing reset of
   `alu_disp_valid`. The run on the final netlist (`make xprop-gate`) passes
