@@ -141,5 +141,18 @@ passes on VDD (2.83%, 19.8 mV) and misses on VSS by 0.11 points (3.11%, 21.8 mV)
 run ``full_pass`` had it. VSS is fed at 72 points and VDD at 96 (``power.sources``): in the bump model the VSS bumps stand in four columns across the core (x = 50 to 200 um) against five for VDD, and the VSS bump at x = 100 um reaches one M9 strap, since the strap at 92.08 um lies within 0.8 um of its pad's edge. Any change there needs the flow again from the power grid, and none was made in this run. The ir row
 now carries these figures. ``runs/signoff.csv`` holds this run's figures.
 
-A second whole run with the pending list corrected was started at once, into
-``build/signoff/warp_issue_second``; its result is given below when it has ended.
+A second whole run with the pending list corrected, into ``build/signoff/warp_issue_second``
+at 10 jobs, ended after 1 hour 51 minutes with the same figures (``runs/signoff.csv`` did not
+change)::
+
+    PASS  clocks       16 of 16 items passed, 6121 s
+    OPEN  ir           1 of 2 items passed, 2213 s
+            fail drop/VSS: 3.1116 % (at most 3), 21.8 mV at ring.count_snapshot[255]$_DFFE_PP_
+                 (69.147, 276.48) [open: ...]
+    OPEN  goals        0 of 1 items passed, 0 s
+    SIGNOFF OPEN warp_issue (not signed off): 26 passed; open: ir, goals;
+                 not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failure is now on the pending list. That run read the testbench before its
+write-after-read case of commit 5565779 was added; the bench passed its twelve runs again after
+that commit (``make bench``), but no whole run has judged it.

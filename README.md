@@ -71,8 +71,9 @@ the function, logic, lvs, drc, routing, electrical, power, grid, macros and
 clocks checks. It ended SIGNOFF FAIL on the clocks check's pending row for
 port skew, which no longer fails (31.3 ps against 62.5 ps) and so was stale;
 the row is removed. The ir and goals checks are open. Its figures are in
-`runs/signoff.csv`. A second whole run with the corrected list had not ended
-when this state was committed.
+`runs/signoff.csv`. A second whole run with the corrected list ended SIGNOFF
+OPEN (26 passed, ir and goals open), with the same figures. It read the
+testbench before its last directed case (commit 5565779) was added.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
