@@ -265,8 +265,9 @@ figure.
        half 0 moves or later, never overwrites half 0, and a dropped read is
        requested again.
      - Sound for hazards, and the RTL implements it as stated. The
-       repeated reads tie all issue to ``lsu_disp_ready`` through the guard
-       (R16), and the specification names only one of their causes (R19).
+       repeated reads tied all issue to ``lsu_disp_ready`` through the guard
+       (R16, since closed), and the specification named only one of their
+       causes (R19).
      - medium (R16)
      - Operand check (message "carries the wrong data") in every run with a
        refused load/store port. A copy that takes half-1 data at once fails
@@ -278,9 +279,10 @@ figure.
        ``lost_to_load``, registered, and ``pipe_open`` of both pipes in
        ``warp_scheduler``, which also stops pairs. It falls in the cycle after
        the read is granted, and the work it waits for needs no selection.
-     - Sound, and the RTL implements it as stated. It also stops all
-       selection for as long as the port is refused when the read loses to
-       repeated half-1 reads (R16).
+     - Sound, and the RTL implements it as stated. It also stopped all
+       selection for as long as the port was refused when the read lost to
+       repeated half-1 reads (R16). The guard now counts only losses to
+       writebacks.
      - medium (R16)
      - Hold rounds of ``starve`` (message "hold all: warp 4 selected").
        Only that check fails on a copy without ``hold_all`` and on a copy
@@ -362,9 +364,11 @@ figure.
        lacks ``write`` fails all twelve runs, and one whose first load-return
        entry lacks ``count == 2`` fails eight.
 
-Finding R16 is open, and the RTL has not been changed for it. R18 is closed
-by a directed case in the testbench, and the wording of R17 and R19 is
-corrected in Interface of warp_issue and Specification of warp_issue.
+Finding R16 is closed by a change to the guard's counting in
+``bank_arbiter``, made after the RTL freeze with this finding as its reason,
+and by a directed case in the testbench. R18 is closed by a directed case in
+the testbench, and the wording of R17 and R19 is corrected in Interface of
+warp_issue and Specification of warp_issue.
 
 .. list-table::
    :header-rows: 1
@@ -392,11 +396,15 @@ corrected in Interface of warp_issue and Specification of warp_issue.
        ``lsu_disp_ready``, and Interface names only younger instructions of
        the stalled warp.
      - medium
-     - Open. A collector that cannot move its half 0 should not repeat its
-       half-1 reads until it can (the parked half-1 read of the rate study),
-       or the guard should count only losses to writebacks, which is all
-       that its hold can relieve. Interface must state the outcome.
-     - None. The case should become a testbench case.
+     - Fixed. The guard counts only the cycles in which a writeback takes
+       the read's bank, which is all that its hold can relieve, so a read
+       behind repeated half-1 reads raises no hold. Interface, sections
+       Bank priority and starvation and Dispatch, states the outcome: the
+       waiting read, its instruction and later instructions on its port
+       still wait for the port, and other instructions issue.
+     - ``backpressure``, R16 case (warp 7 must leave as half 0 in n+6 while
+       the port is refused). It fails on a copy with the old counting.
+       Model test of the same case.
    * - R17
      - Store D of warp 1 has both sources in bank 0, so its own second read
        loses twice. Store B of warp 0 reads r1 and is selected two cycles

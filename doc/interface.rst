@@ -204,7 +204,13 @@ which ``lsu_disp_valid`` and ``lsu_disp_ready`` are both high. Once
 ``lsu_disp_valid`` is high it stays high, with every bit of the bus unchanged,
 until the half is taken. ``lsu_disp_ready`` may be low for any number of
 cycles. A stalled load/store instruction can delay a younger instruction of
-its warp on the arithmetic port, through the third rule above.
+its warp on the arithmetic port, through the third rule above. While the port
+is refused, the collectors that wait for it also repeat their half-1 reads, so
+a younger collector's read of the same bank waits until the port opens. Its
+instruction, and every later instruction on the same port, then waits too,
+because each port keeps select order. Other instructions are still selected
+and leave, since these waits raise no hold (see Bank priority and
+starvation).
 
 Writebacks
 ----------
@@ -271,17 +277,21 @@ Each bank serves one access a cycle, in this order: the arithmetic writeback,
 then the oldest waiting load return, then collector reads, the oldest
 collector first. A stream of arithmetic results aimed at one bank could starve
 both of the others. The bank priority register holds a limit T (default 16).
-When a load return or a collector read has waited more than T cycles for its
-bank, selection of arithmetic instructions is held until it is served. When a
-collector read has waited more than T cycles while a load return was served
-ahead of it, selection of every instruction is held until it is served. In
-every cycle in which a load return is written ahead of a collector read that
-has already waited more than T cycles, ``ld_ret_ready`` is low in the next
-cycle. Returns that were taken before are still written ahead of the read. A
-read that loses only to arithmetic writebacks or to other collectors' reads
-does not affect ``ld_ret_ready``. While the load/store port is refused,
-``ld_ret_ready`` can still fall for a cycle when a starved read waits behind
-half-1 reads that the refused port makes repeat, but it never waits for
+A collector read is starved in a cycle in which a writeback takes its bank
+after writebacks have already taken it in T earlier cycles since the read was
+last granted. When a load
+return has waited more than T cycles for its bank, or a collector read is
+starved, selection of arithmetic instructions is held until it is served.
+When a starved collector read has lost its bank to a load return since it was
+last granted, selection of every instruction is held until it is served. In
+every cycle in which a load return is written ahead of a starved collector
+read, ``ld_ret_ready`` is low in the next cycle. Returns that were taken
+before are still written ahead of the read. A read that loses only to
+arithmetic writebacks or to other collectors' reads does not affect
+``ld_ret_ready``. Cycles in which a read loses its bank to another
+collector's read, such as the repeated half-1 reads of collectors that wait
+for a refused load/store port, do not count towards T. A refused load/store
+port therefore raises neither hold, and ``ld_ret_ready`` never waits for
 ``lsu_disp_ready`` to rise.
 
 With L the arithmetic pipe's latency (from a half leaving ``alu_disp`` to its

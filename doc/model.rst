@@ -76,7 +76,7 @@ detail free, the model takes the following reading:
 
 - A discarded half-1 read requests its bank again two cycles after its grant.
 - The starvation guard acts through one register stage, so issue is held
-  from the cycle after a wait exceeds T.
+  from the cycle after a read or load return is starved.
 - An instruction without counted sources follows the unconflicted timing
   (half 0 at s+5).
 - Two sources that name the same register are read separately.
@@ -216,6 +216,9 @@ selected in the cycle of the second write, and the program-order check fails
 when half 1 alone clears the pending bit),
 the starvation bounds with the guard and without it, a read behind 110 load
 returns to its bank (within T + L + 2C + 10 cycles, and far beyond it when
-``ld_ret_ready`` follows the queue alone), the answered ring frame,
+``ld_ret_ready`` follows the queue alone), a refused load/store port behind
+which waiting collectors repeat their half-1 reads (no hold, and another
+warp's arithmetic instruction is selected while the port is refused), the
+answered ring frame,
 the program-order check with the read-before-write rule removed, and the
 committed case files against the model.

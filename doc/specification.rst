@@ -456,17 +456,18 @@ aimed at one bank can therefore starve both a load return and a collector read
 of that bank. The bank priority register holds the limit T
 (``config_starve_limit``, default 16). The guard in ``bank_arbiter`` keeps a
 wait counter for the load return at the head of the queue and for the reads of
-every bank, and registers its decision:
+every bank. A read's counter counts only the cycles in which a writeback takes
+its bank. A read is starved in a cycle in which a writeback takes its bank
+after more than T such cycles. The guard registers its decision:
 
-- ``hold_arith`` is raised when a load return or a collector read has waited
-  more than T cycles, and stops selection of arithmetic instructions until it
-  is served.
-- ``hold_all`` is raised when a collector read has waited more than T cycles
-  while a load return was served ahead of it, and stops all selection until
-  the read is served.
+- ``hold_arith`` is raised when a load return has waited more than T cycles or
+  a collector read is starved, and stops selection of arithmetic instructions
+  until it is served.
+- ``hold_all`` is raised when a starved collector read has lost its bank to a
+  load return since it was last granted, and stops all selection until the
+  read is served.
 - ``ld_ret_ready`` is cleared for one cycle whenever a load return is written
-  ahead of a read that has waited more than T cycles
-  (``starved_read_lost_to_load``).
+  ahead of a starved read (``starved_read_lost_to_load``).
 
 ``hold_all`` is needed because load returns come before collector reads.
 With only arithmetic issue held, load/store instructions keep issuing, and
@@ -478,12 +479,15 @@ load latency of 200 cycles kept a bank-0 read waiting 204 cycles under
 only the at most two returns already in the queue are still written ahead of
 the read.
 
-The ``ld_ret_ready`` hold is tied to a loss against a load return, not to the
-wait alone. A read can also wait for an older collector whose half-1 reads
-are discarded and repeated while ``lsu_disp_ready`` is low. Holding
-``ld_ret_ready`` for such a read would make load returns wait for
-``lsu_disp_ready``, and a load/store unit that stops dispatch until its
-returns are taken would then deadlock.
+A read can also wait for an older collector whose half-1 reads are
+discarded and repeated while ``lsu_disp_ready`` is low. Holding issue does
+nothing for such a read, so its losses to older reads are not counted. If
+they were, a refused load/store port would raise ``hold_all`` through a
+younger read of the same bank and stop the selection of every warp until the
+port opened. Holding ``ld_ret_ready`` for such a read would also make load
+returns wait for ``lsu_disp_ready``, and a load/store unit that stops dispatch
+until its returns are taken would then deadlock. A refused load/store port
+therefore raises neither hold and never holds ``ld_ret_ready``.
 
 Work already selected still drains after the hold. The bound therefore adds
 the arithmetic pipe's latency L (at most 16 cycles, from a half leaving
@@ -520,7 +524,7 @@ same cycle, and ``ld_ret_ready`` is the only register stage after them.
 ====================  ==========================================================
 Cycle                 Event
 ====================  ==========================================================
-1 to T                the read loses its bank in every cycle
+1 to T                a writeback takes the read's bank in every cycle
 T+1                   the read loses again with the counter at T, and the last
                       arithmetic select can happen. If a load return beat the
                       read, ``ld_ret_ready`` is cleared at the end of the
@@ -745,11 +749,12 @@ Power
 Cells use rails on M1 and M2. Thin straps on M5 and M6 connect the rails and
 the macros' M4 supply pins to straps on M7, and an M8 and M9 mesh carries
 power only. The block's supply pins are on M9. Signals stay on M1 to M7. The
-mesh is densest over the macro band, where the current density is highest.
-The last M9 pair lies under the east column of ``VDD`` bumps (x = 225 um),
-and the last M8 pair crosses the north strip (y = 312 to 317 um). Without
-them the north-east corner was fed through M7 alone, and the first routed
-database dropped 3.26% on ``VDD`` and 3.38% on ``VSS`` there.
+M8 is densest over the macro band, where the current density is highest,
+and its last pair crosses the north strip (y = 312 to 317 um). Without it the
+north-east corner was fed through M7 alone, and the first routed database
+dropped 3.26% on ``VDD`` and 3.38% on ``VSS`` there. The M9 pairs stand at a
+6.4 um pitch over the whole width, so every bump pad covers two or three
+straps of its rail.
 
 The static drop check adds the specification's 3 mW to each macro view's own
 power.
@@ -774,11 +779,12 @@ give about 3.6% over the block and 4.6% over the macro band.
 For the static drop check the ``VDD`` bumps stand at x = 25 + 50i and
 y = 25 + 50j um, and the ``VSS`` bumps at x = 50 + 50i and y = 50 + 50j um, so
 that the two grids are offset by 25 um both ways. A bump pad is 16 um wide.
-Each rail strap on M9 that passes under a pad is fed at two points, 4 um
+Each rail strap on M9 that lies wholly under a pad is fed at two points, 4 um
 above and below the pad's centre. Bumps whose pad does not lie wholly over the
-core, and bumps with no strap of their rail under the pad, are left out. This
-gives 96 points on ``VDD`` and 72 on ``VSS``. The points are written by
-``scripts/power_sources.py``.
+core are left out. This gives 120 points on ``VDD`` and 108 on ``VSS``. The
+points are written by ``scripts/power_sources.py``. With M9 pairs at 8 um,
+some ``VSS`` pads covered only one strap, and ``VSS`` dropped 3.11% against
+2.83% on ``VDD`` (run ``hold_flavour``).
 
 Drops at successive levels of a hierarchy add, and the chip's drop budget
 must be divided between the levels. This partition takes the full 3% (21 mV) from

@@ -182,7 +182,7 @@ Run                           Finding      Checks
                                            head was selected in c-1. Select to half 0 must
                                            be at most 6 cycles, and exactly 5 and 6 for the
                                            two halves. ``bank conflicts`` must stay 0.
-``+test=backpressure``        R18          The mix with long low stretches of
+``+test=backpressure``        R16, R18     The mix with long low stretches of
                                            ``lsu_disp_ready``, load halves returned apart,
                                            and stores followed by an arithmetic write of
                                            the register they read. Then 12
@@ -201,8 +201,16 @@ Run                           Finding      Checks
                                            writer also reads a held load's register, whose
                                            last half is at the pins in cycle n, and must
                                            leave as half 0 in n+6 while the port is still
-                                           refused. Then the store and load order cases
-                                           described below.
+                                           refused. Then the R16 case, with the port
+                                           refused for 200 cycles. Stores of warps 3 and 5
+                                           wait behind a store of warp 2 and repeat their
+                                           half-1 reads of bank 0, so the store of warp 4
+                                           loses bank 0 in every cycle, and six load
+                                           returns to bank 0 beat it too. An arithmetic
+                                           instruction of warp 7 that reads banks 1 and 2
+                                           and waits on a held load written in cycle n
+                                           must leave as half 0 in n+6. Then the store and
+                                           load order cases described below.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
                                            stores reading bank 0, with the select inferred
@@ -291,8 +299,19 @@ that runs alone. The same build of the committed RTL passes both runs.
 
    BENCH FAIL cycle 8378 (backpressure): R18: warp 2 00ff67eea7265826 writes r38 and waited for the older 00fe1914963a3894 refused at the port, which does not read r38: half 0 still waiting in cycle 8378, expected in cycle 8373
 
-With the two cases, the bench check (``make bench THREADS=2``) passes all
-twelve runs on the committed RTL at 419 warp instructions a kilocycle.
+A copy of the RTL whose ``bank_arbiter`` counts every cycle in which a read
+loses its bank, as the guard did before its counting rule changed, passes the
+other eleven runs and fails ``backpressure`` at the R16 case. A monitor in
+that build saw ``hold_arith`` and then ``hold_all`` high while the port was
+refused, and neither hold in the same run on the present RTL. Both were built
+with the bench check's Verilator command line and models, and are not kept.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 8920 (backpressure): R16: warp 7 01148d5fa71e78a4 reads banks 1 and 2 and waits only on the load written in cycle 8909, with lsu_disp_ready low since cycle 8787 and the store of warp 4 behind repeated reads of bank 0: half 0 still waiting in cycle 8920, expected in cycle 8915
+
+With the R16 and R18 cases, the bench check (``make bench THREADS=2``) passes
+all twelve runs on the present RTL at 419 warp instructions a kilocycle.
 
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.

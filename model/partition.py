@@ -123,6 +123,7 @@ class Partition:
         self.hold_arithmetic = False
         self.hold_all = False
         self.starved_read_lost_to_load = False
+        self.starved_reads = []
         self.order = 0
 
         # operand side
@@ -238,6 +239,7 @@ class Partition:
         conflict = False
         limit = self.options.bank_priority & 0xFF
         self.starved_read_lost_to_load = False
+        self.starved_reads = []
         busy = sorted((c for c in self.collectors if c.busy(cycle) and c.record is not None),
                       key=lambda c: c.order)
         for collector in busy:
@@ -260,11 +262,17 @@ class Partition:
                                          f"#{collector.instruction.tag} s{slot}.{half}")
                     else:
                         conflict = True
-                        collector.wait[half][index] += 1
                         collector.record.reads_lost += 1
+                        if claimed[bank] not in ("alu", "load"):
+                            continue
+
+                        # only a loss to a writeback counts towards the guard
+                        collector.wait[half][index] += 1
                         if claimed[bank] == "load":
                             collector.lost_to_load[half][index] = True
-                            if collector.wait[half][index] > limit:
+                        if collector.wait[half][index] > limit:
+                            self.starved_reads.append(collector.lost_to_load[half][index])
+                            if claimed[bank] == "load":
                                 self.starved_read_lost_to_load = True
 
             # half-1 reads start in the cycle after the last half-0 grant
@@ -494,17 +502,8 @@ class Partition:
 
         # starvation guard, one register stage
         limit = self.options.bank_priority & 0xFF
-        starved_read = False
-        starved_by_load = False
-        for collector in self.collectors:
-            if not collector.busy(cycle + 1) or collector.record is None:
-                continue
-            for half in (0, 1):
-                for index, wait in enumerate(collector.wait[half]):
-                    if collector.granted[half][index] is None and wait > limit:
-                        starved_read = True
-                        if collector.lost_to_load[half][index]:
-                            starved_by_load = True
+        starved_read = bool(self.starved_reads)
+        starved_by_load = any(self.starved_reads)
         starved_load = any(entry.wait > limit for entry in self.load_queue)
         self.hold_arithmetic = starved_read or starved_load
         self.hold_all = starved_by_load

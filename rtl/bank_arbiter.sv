@@ -83,8 +83,11 @@ module bank_arbiter #(
   end
 
   // starvation guard
-  // every read counts the cycles it has lost since it was last granted, and notes whether a load return beat it
+  // a read counts only the cycles in which a writeback takes its bank, since holding issue can relieve
+  // nothing else. Losses to older reads, such as half-1 reads repeated behind a refused lsu_disp_ready,
+  // never raise a hold, so a refused load/store port raises none.
   logic [NUM_SLOTS-1:0] read_lost;
+  logic [NUM_SLOTS-1:0] read_lost_to_write;
   logic [NUM_SLOTS-1:0] read_lost_to_load;
   logic [NUM_SLOTS-1:0] read_starved;
   logic [NUM_SLOTS-1:0] lost_to_load;
@@ -95,13 +98,13 @@ module bank_arbiter #(
 
   always_comb begin
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      read_lost_to_write[slot] = read_lost[slot] & (|(read_bank[4*slot +: 4] & bank_written));
       read_lost_to_load[slot] = read_lost[slot] & (|(read_bank[4*slot +: 4] & bank_write_load));
-      read_starved[slot] = read_lost[slot] & (read_wait[slot] >= config_starve_limit);
+      read_starved[slot] = read_lost_to_write[slot] & (read_wait[slot] >= config_starve_limit);
     end
   end
 
-  // a load return that beats a starved read closes ld_ret_ready for a cycle. Reads starved by older
-  // reads leave it open, so ld_ret_ready never waits for lsu_disp_ready.
+  // a load return that beats a starved read closes ld_ret_ready for a cycle
   assign starved_read_lost_to_load = |(read_starved & read_lost_to_load);
 
   always_ff @(posedge clk) begin
@@ -115,7 +118,7 @@ module bank_arbiter #(
         if (read_grant[slot]) begin
           read_wait[slot] <= 8'd0;
           lost_to_load[slot] <= 1'b0;
-        end else if (read_lost[slot]) begin
+        end else if (read_lost_to_write[slot]) begin
           read_wait[slot] <= read_wait[slot] + 8'(~&read_wait[slot]);
           lost_to_load[slot] <= lost_to_load[slot] | read_lost_to_load[slot];
         end

@@ -2244,6 +2244,9 @@ module warp_issue_tb;
     war_pass_round(2, 0);
     war_pass_round(9, 1);
 
+    // older reads that repeat behind the refused port hold neither arithmetic nor all issue
+    refused_port_round();
+
     // store then load to the same addresses, with the port refused after the store's half 0
     order_round(5, 1, 0);
     order_round(6, 2, 0);
@@ -2314,8 +2317,8 @@ module warp_issue_tb;
   // before its half-1 reads land. A younger arithmetic instruction in collector younger writes
   // r, and if it left early its writeback would reach r before the reader's half 1 is read.
   // The steering stores read nothing and the pair reads four different banks, because a
-  // refused instruction keeps reading half 1 again, and a read that keeps losing its bank to
-  // an older collector holds arithmetic issue.
+  // refused instruction keeps reading half 1 again. A writer whose reads waited behind those
+  // repeats would be held back by the bank and not by the write-after-read rule.
   task automatic war_round(input int older, input int younger, input int round);
     int warp = round % WARPS;
     int number = 20 + round;
@@ -2431,6 +2434,81 @@ module warp_issue_tb;
     else
       $display("write-after-read pass: warp %0d writer left in cycle %0d past an older store held at the port",
                warp, writer_h0);
+  endtask
+
+  // Stores of warps 2, 3 and 5 read bank 0 while the port is refused. The first fills the
+  // output and skid registers, and the other two repeat their half-1 reads of bank 0 in turn,
+  // so the store of warp 4 loses bank 0 in every cycle. Load returns to bank 0 beat it too,
+  // six times against T = 16. The arithmetic instruction of warp 7 reads banks 1 and 2 and
+  // waits only on a held load, so it is selected in n+1 after the load's last half at the pins
+  // in n and must leave as half 0 in n+6, long before the port opens.
+  task automatic refused_port_round();
+    int refused_for = 200;
+    int stalled_warps [4] = '{2, 3, 5, 4};
+    int return_warps [3] = '{6, 10, 11};
+    int gated = bank_register(7, 1, 8);
+    logic [63:0] gate = load1(gated, bank_register(7, 3, 8));
+    logic [63:0] probe = arithmetic(bank_register(7, 3, 9), gated, bank_register(7, 2, 9));
+    logic [63:0] returns [3];
+    logic [63:0] stalled [4];
+    int refused;
+    int written;
+    int probe_h0;
+    wait_quiet();
+
+    // loads into bank 0 and the gate leave while the port is open, their returns held
+    /* verilator unroll_disable */ for (int index = 0; index < 3; index++) begin
+      int warp = return_warps[index];
+      returns[index] = load1(bank_register(warp, 0, 9), bank_register(warp, 1, 9));
+      hold_by_serial[serial_of(returns[index])] = 1;
+      warp_program[4'(warp)].push_back(returns[index]);
+    end
+    hold_by_serial[serial_of(gate)] = 1;
+    warp_program[4'(7)].push_back(gate);
+    warp_program[4'(7)].push_back(probe);
+    foreach (returns[index]) wait_left(returns[index]);
+    wait_left(gate);
+    wait_taken(probe);
+
+    // the stores in select order, the first into the output and skid registers
+    lsu_ready_mode = 3;
+    @(negedge clk);
+    refused = cycle;
+    /* verilator unroll_disable */ for (int index = 0; index < 4; index++) begin
+      int warp = stalled_warps[index];
+      stalled[index] = store1(bank_register(warp, 0, 5));
+      warp_program[4'(warp)].push_back(stalled[index]);
+      wait_taken(stalled[index]);
+      wait_cycles(index == 0 ? 14 : 6);
+    end
+
+    // the store of warp 4 has waited past T + L + 2C + 10 cycles when the returns arrive
+    wait_cycles(60);
+    foreach (returns[index]) release_load(returns[index], -1);
+    foreach (returns[index]) wait_written(returns[index]);
+    wait_cycles(10);
+
+    release_load(gate, -1);
+    wait_written(gate);
+    written = table_sent_cycle[id_of(gate)];
+    table_expect_h0[id_of(probe)] = written + 6;
+    wait_cycles(10);
+    probe_h0 = table_h0[id_of(probe)];
+    foreach (stalled[index])
+      if (table_h0[id_of(stalled[index])] >= 0)
+        fail("bench error: a store left while the port was refused");
+    if (probe_h0 != written + 6)
+      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and the store of warp 4 behind repeated reads of bank 0: half 0 %s, expected in cycle %0d",
+                     probe, written, refused,
+                     probe_h0 < 0 ? $sformatf("still waiting in cycle %0d", cycle) :
+                                    $sformatf("left in cycle %0d", probe_h0),
+                     written + 6));
+
+    while (cycle < refused + refused_for) @(posedge clk);
+    lsu_ready_mode = 0;
+    wait_quiet();
+    $display("refused port: warp 7 left in cycle %0d with the port refused from cycle %0d to %0d",
+             probe_h0, refused, refused + refused_for);
   endtask
 
   task automatic starvation_round(input int warp);

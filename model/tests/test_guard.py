@@ -1,4 +1,4 @@
-from model_harness import arithmetic, load, simulate, store
+from model_harness import arithmetic, by_line, load, simulate, store
 from partition import Partition
 
 ALU_LATENCY = 6
@@ -104,3 +104,46 @@ def test_read_guard_stops_load_returns(monkeypatch):
     monkeypatch.setattr(Partition, "_update_registers", queue_alone)
     partition, waits = read_behind_load_returns()
     assert max(waits) > READ_BOUND
+
+
+def bank_register(warp, bank, index):
+    return (bank - warp) % 4 + 4 * index
+
+
+def refused_port_case(opens=300):
+    # loads into bank 0 and the gate of warp 7 leave before the port is refused in cycle 15
+    lines = [load(warp, bank_register(warp, 0, 9), bank_register(warp, 1, 9))
+             for warp in (10, 11, 6)]
+    gated = bank_register(7, 1, 8)
+    lines.append(load(7, gated, bank_register(7, 3, 8)))
+    lines.append(arithmetic(7, bank_register(7, 3, 9), gated, bank_register(7, 2, 9)))
+
+    # stores of warps 2, 3, 5 and 4 read bank 0, the last behind the others' repeated half-1 reads
+    lines += [store(warp, bank_register(warp, 0, 5)) for warp in (2, 3, 5, 4)]
+
+    partition = simulate(lines, collectors=COLLECTORS, alu_latency=ALU_LATENCY, load_latency=40,
+                         lsu_ready=lambda cycle: not 15 <= cycle < opens)
+    return partition, by_line(partition), gated
+
+
+def test_refused_port_raises_no_hold():
+    opens = 300
+    partition, records, gated = refused_port_case(opens)
+    loads = [records[line] for line in range(4)]
+    probe = records[4]
+    stores = [records[line] for line in range(5, 9)]
+
+    assert all(record.half_out[1] < 15 for record in loads)
+    assert all(record.half_out[0] >= opens for record in stores)
+    assert partition.discards > 2 * GUARD_LIMIT
+    assert not [cycle for cycle, _ in partition.holds if cycle < opens]
+
+    # selected in the cycle its source clears, and out five cycles later with the port refused
+    cleared = [cycle for cycle, warp, register in partition.clears
+               if (warp, register) == (7, gated)]
+    assert probe.select == cleared[0]
+    assert probe.half_out[0] == probe.select + 5 < opens
+
+    # the returns beat the last store's read fewer than T times, and the repeats do not count
+    waits = [wait for _, tag, _, half, wait in partition.read_log if tag == 8 and half == 0]
+    assert 0 < waits[0] <= GUARD_LIMIT
