@@ -28,6 +28,9 @@ c6090bd    ``inst_ready`` and ``configured`` held low      failing testbench che
            while ``reset`` is high                         single-cycle core reset
                                                            ``inst_ready`` was high in B+1,
                                                            before the configuration was taken
+8038b50    starvation guard counts only cycles in which a  review finding R16: a refused
+           writeback takes a read's bank                   load/store port held all selection
+                                                           through ``hold_all``
 =========  ==============================================  =====================================
 
 Names

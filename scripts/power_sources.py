@@ -11,12 +11,12 @@ import sys
 CORE = (1.08, 1.08, 229.176, 320.76)
 PITCH = 50.0
 PAD = 16.0
-STRAP_PITCH = 8.0
-STRAP_COUNT = 24
+STRAP_PITCH = 6.4
+STRAP_COUNT = 35
 # centre lines of the M9 straps, as the power grid script draws them
 STRAPS = {
-    "VDD": [7.28 + STRAP_PITCH * index for index in range(STRAP_COUNT)] + [208.28, 225.28],
-    "VSS": [4.08 + STRAP_PITCH * index for index in range(STRAP_COUNT)] + [205.08, 222.08],
+    "VDD": [7.28 + STRAP_PITCH * index for index in range(STRAP_COUNT)],
+    "VSS": [4.08 + STRAP_PITCH * index for index in range(STRAP_COUNT)],
 }
 FIRST_BUMP = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 

@@ -17,15 +17,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
 
-# the band carries most of the current, so the M8 and M9 mesh is three times as dense over it
-# the last M9 pair sits under the east column of VDD bumps (x = 225 um) and the last M8 pair
-# crosses the north strip: without them the north-east corner, fed only through M7, dropped
+# the band carries most of the current, so the M8 mesh is three times as dense over it. The last M8
+# pair crosses the north strip: without it the north-east corner, fed only through M7, dropped
 # 3.26% on VDD and 3.38% on VSS
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 8.0 -number_of_straps 4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 112.0 -number_of_straps 21
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 288.0 -number_of_straps 2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 3.0 -number_of_straps 24
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 17.0 -offset 204.0 -number_of_straps 2
+
+# M9 pairs at 6.4 um, under 16 um bump pads on a 50 um pitch, put at least two straps of each rail
+# fully under every pad. At 8 um some VSS pads covered one, and VSS dropped 3.11%
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0 -number_of_straps 35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
