@@ -205,10 +205,11 @@ which ``lsu_disp_valid`` and ``lsu_disp_ready`` are both high. Once
 until the half is taken. ``lsu_disp_ready`` may be low for any number of
 cycles. A stalled load/store instruction can delay a younger instruction of
 its warp on the arithmetic port, through the third rule above. While the port
-is refused, the collectors that wait for it also repeat their half-1 reads, so
-a younger collector's read of the same bank waits until the port opens. Its
-instruction, and every later instruction on the same port, then waits too,
-because each port keeps select order. Other instructions are still selected
+is refused, the collectors that wait for it also repeat their half-1 reads,
+each in every second cycle. A younger collector's read of the same bank can
+then lose it in every cycle until the port opens (two waiting collectors are
+enough). Its instruction, and every later instruction on the same port, then
+waits too, because each port keeps select order. Other instructions are still selected
 and leave, since these waits raise no hold (see Bank priority and
 starvation).
 

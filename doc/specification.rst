@@ -457,11 +457,12 @@ Starvation guard
 Arithmetic writebacks always win their bank. A stream of arithmetic results
 aimed at one bank can therefore starve both a load return and a collector read
 of that bank. The bank priority register holds the limit T
-(``config_starve_limit``, default 16). The guard in ``bank_arbiter`` keeps a
-wait counter for the load return at the head of the queue and for the reads of
-every bank. A read's counter counts only the cycles in which a writeback takes
-its bank. A read is starved in a cycle in which a writeback takes its bank
-after more than T such cycles. The guard registers its decision:
+(``config_starve_limit``, default 16). ``writeback_input`` keeps a wait
+counter for the load return at the head of the queue, and ``bank_arbiter``
+keeps one for each of the 3C collector read slots. A read's counter counts
+only the cycles in which a writeback takes its bank. A read is starved in a
+cycle in which a writeback takes its bank after T such earlier cycles since
+the read was last granted. The guard registers its decision:
 
 - ``hold_arith`` is raised when a load return has waited more than T cycles or
   a collector read is starved, and stops selection of arithmetic instructions

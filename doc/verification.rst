@@ -201,15 +201,20 @@ Run                           Finding      Checks
                                            writer also reads a held load's register, whose
                                            last half is at the pins in cycle n, and must
                                            leave as half 0 in n+6 while the port is still
-                                           refused. Then the R16 case, with the port
-                                           refused for 200 cycles. Stores of warps 3 and 5
-                                           wait behind a store of warp 2 and repeat their
-                                           half-1 reads of bank 0, so the store of warp 4
-                                           loses bank 0 in every cycle, and six load
-                                           returns to bank 0 beat it too. An arithmetic
-                                           instruction of warp 7 that reads banks 1 and 2
-                                           and waits on a held load written in cycle n
-                                           must leave as half 0 in n+6. Then the store and
+                                           refused. Then 12 R16 cases, each with the port
+                                           refused for 200 cycles. Two stores wait behind
+                                           a third and repeat their half-1 reads of bank
+                                           0, so a younger read of bank 0 loses the bank
+                                           in every cycle, and six load returns to bank 0
+                                           beat it too. The waiting read sits in each
+                                           source slot of each collector in turn, in a
+                                           store for slots 0 and 1 and in an arithmetic
+                                           instruction for slot 2. Warp 7 holds an
+                                           arithmetic head that reads banks 1 and 2 and
+                                           waits on a held load written in cycle n, and a
+                                           second entry. ``inst_ready[7]`` must rise in
+                                           n+2, and behind a waiting store the head must
+                                           also leave as half 0 in n+6. Then the store and
                                            load order cases described below.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
@@ -301,14 +306,35 @@ that runs alone. The same build of the committed RTL passes both runs.
 
 A copy of the RTL whose ``bank_arbiter`` counts every cycle in which a read
 loses its bank, as the guard did before its counting rule changed, passes the
-other eleven runs and fails ``backpressure`` at the R16 case. A monitor in
-that build saw ``hold_arith`` and then ``hold_all`` high while the port was
-refused, and neither hold in the same run on the present RTL. Both were built
-with the bench check's Verilator command line and models, and are not kept.
+other eleven runs and fails ``backpressure`` at the first R16 case.
 
 .. code-block:: text
 
-   BENCH FAIL cycle 8920 (backpressure): R16: warp 7 01148d5fa71e78a4 reads banks 1 and 2 and waits only on the load written in cycle 8909, with lsu_disp_ready low since cycle 8787 and the store of warp 4 behind repeated reads of bank 0: half 0 still waiting in cycle 8920, expected in cycle 8915
+   BENCH FAIL cycle 8917 (backpressure): R16: warp 7 01148d5fa71e78a4 reads banks 1 and 2 and waits only on the load written in cycle 8906, with lsu_disp_ready low since cycle 8787 and the store of warp 4 behind repeated reads of bank 0 in collector 0, source slot 0: half 0 still waiting in cycle 8917, expected in cycle 8912
+
+Collectors are not seen at the ports, so each R16 case was also run against a
+copy in which only one read slot (3c + k for collector c and source slot k)
+counts every lost cycle. Each of the twelve copies passes the cases before its
+own and fails ``backpressure`` at its own case, on half 0 for source slots 0
+and 1 and on ``inst_ready[7]`` for slot 2. A monitor in the copy for slot 8
+saw the waiting read lose bank 0 in every cycle, ``hold_arith`` rise once it
+had lost more than T cycles and ``hold_all`` rise in the cycle after the first
+load return beat it. The same monitor saw neither hold in the whole run on the
+present RTL. All copies were built with the bench check's Verilator options
+and models, and are not kept.
+
+The mutant check draws that fault for slot 8 as a control mutant. It survived
+while the R16 case had its read in source slot 0 only, and is now caught:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 11444 (backpressure): R16: warp 7 016c11fd27da78a4 reads banks 1 and 2 and waits only on the load written in cycle 11433, with lsu_disp_ready low since cycle 11311 and warp 4 0172b1fa6f71e75f behind repeated reads of bank 0 in collector 2, source slot 2: inst_ready[7] still low in cycle 11444, expected to rise in cycle 11435
+
+``make mutants THREADS=2`` on the RTL of commit 8038b50 with this testbench
+passed all twelve runs, caught 28 of 30 drawn mutants (one more was proved
+equivalent and replaced) and 20 of 20 control mutants, and measured 100% of
+lines (434 of 434) and branches (128 of 128), in 6 minutes. The R16 cases
+take ``backpressure`` from 10,577 to 13,209 cycles.
 
 With the R16 and R18 cases, the bench check (``make bench THREADS=2``) passes
 all twelve runs on the present RTL at 419 warp instructions a kilocycle.
@@ -434,23 +460,25 @@ The reference model gives 424 for four collectors on the same mix
 (``python3 model/warp_issue_model.py rate``, seed 1), so the testbench runs
 about 1% below it.
 
-Coverage of the RTL of commit c6090bd by all twelve runs together is 100% of
-lines (433 of 433) and 100% of branches (128 of 128), against the 90% required, so no
+Coverage of the RTL of commit 8038b50 by all twelve runs together is 100% of
+lines (434 of 434) and 100% of branches (128 of 128), against the 90% required, so no
 exclusion is needed. ``make mutants``, which ``make ci`` runs, now includes
 the coverage check.
 
-The mutant check on the RTL of commit c6090bd, with the strict single-cycle
-reset rounds of the core reset run, took 740 s on two threads
+The mutant check on the RTL of commit 8038b50, with the twelve rounds of the
+R16 case, took 371 s on two threads
 (``--only lock,design,bench,mutants,coverage -j 2``). It catches 28 of the 30
 drawn mutants (26 are required) and 20 of the 20 control mutants. One drawn
-and one control mutant were proved equivalent and replaced. The twelve runs
-together take 1.7 s of simulation.
+mutant was proved equivalent and replaced. Control mutant 102, which gives
+read slot 8 (collector 2, source slot 2) the old counting, survived the first
+check on that RTL, when the R16 case placed its waiting read in one slot
+only. It is now caught by ``backpressure``.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 740 s
+   PASS  mutants      2 of 2 items passed, 371 s
            note: survivor 8 (all): rtl/alu_dispatch.sv:60: alu_port.push stuck at 1 in 'push && remaining == COUNT_BITS'(entry)', in the logic of alu_port.queue
-           note: survivor 21 (all): rtl/warp_scheduler.sv:167: ring.config_valid stuck at 1 in 'config_valid && one_available', in the logic of scheduler.warps[10].head_allowed
+           note: survivor 20 (all): rtl/warp_scheduler.sv:167: ring.config_valid stuck at 1 in 'config_valid && one_available', in the logic of scheduler.warps[10].head_allowed
 
 ======  ==============================================  ============================
 Mutant  Change                                          Outcome
@@ -460,7 +488,7 @@ Mutant  Change                                          Outcome
         255
 8       an arithmetic port queue entry loaded without   equivalent, by a property
         a push                                          check outside the command
-21      head of warp 10 allowed before the              survivor, cannot show at the
+20      head of warp 10 allowed before the              survivor, cannot show at the
         configuration is taken                          ports since commit c6090bd
 ======  ==============================================  ============================
 
@@ -483,7 +511,8 @@ on a move, which follows from ``head``. The check is not kept in the
 repository. The command's own proof does not finish within its time limit,
 so the mutant stays a survivor of the default draw.
 
-Mutant 21 lets warp 10's head be selected without the configuration. The
+Mutant 20 (numbered 21 in the draw on commit c6090bd) lets warp 10's head be
+selected without the configuration. The
 core reset run caught it while the RTL raised ``inst_ready`` in B+1 after a
 single-cycle reset, because an instruction taken there became the head before
 the take-up. Since commit c6090bd no head can exist before the take-up after
@@ -560,7 +589,7 @@ Not checked
   that must wait needs a free collector of its own.
 - Scan ports, which stay at zero.
 - The ``config_valid`` term of each warp's head readiness, which no input can
-  reach since commit c6090bd (mutant 21).
+  reach since commit c6090bd (mutant 20).
 - The take-up itself, which the ports show only as the first rise of
   ``inst_ready``. A design that raised ``inst_ready`` early, at B+2 or later,
   and kept it high would pass unless an instruction broke the configuration,

@@ -2244,8 +2244,11 @@ module warp_issue_tb;
     war_pass_round(2, 0);
     war_pass_round(9, 1);
 
-    // older reads that repeat behind the refused port hold neither arithmetic nor all issue
-    refused_port_round();
+    // older reads that repeat behind the refused port hold neither arithmetic nor all issue,
+    // with the younger read of bank 0 in every collector and source slot
+    /* verilator unroll_disable */ for (int collector = 0; collector < COLLECTORS; collector++)
+      for (int slot = 0; slot < 3; slot++)
+        refused_port_round(collector, slot);
 
     // store then load to the same addresses, with the port refused after the store's half 0
     order_round(5, 1, 0);
@@ -2436,25 +2439,54 @@ module warp_issue_tb;
                warp, writer_h0);
   endtask
 
-  // Stores of warps 2, 3 and 5 read bank 0 while the port is refused. The first fills the
-  // output and skid registers, and the other two repeat their half-1 reads of bank 0 in turn,
-  // so the store of warp 4 loses bank 0 in every cycle. Load returns to bank 0 beat it too,
-  // six times against T = 16. The arithmetic instruction of warp 7 reads banks 1 and 2 and
-  // waits only on a held load, so it is selected in n+1 after the load's last half at the pins
-  // in n and must leave as half 0 in n+6, long before the port opens.
-  task automatic refused_port_round();
+  task automatic push_and_wait(input int warp, input logic [63:0] word, input int pause);
+    warp_program[4'(warp)].push_back(word);
+    wait_taken(word);
+    wait_cycles(pause);
+  endtask
+
+  // Three stores read bank 0 while the port is refused. The first fills the output and skid
+  // registers, and the other two repeat their half-1 reads of bank 0 in turn, so a younger read
+  // of bank 0 in the given collector and source slot loses the bank in every cycle. Load
+  // returns to bank 0 beat it too, six times against T = 16. The arithmetic head of warp 7
+  // reads banks 1 and 2 and waits only on a held load, with a second entry behind it, so it is
+  // selected in n+1 after the load's last half at the pins in n, and inst_ready[7] rises in
+  // n+2. When the waiting read belongs to a store, the head must also leave as half 0 in n+6,
+  // long before the port opens. In source slot 2 the read belongs to an arithmetic
+  // instruction, which stays ahead of the head on the arithmetic port, so there only the
+  // select is seen.
+  task automatic refused_port_round(input int collector, input int slot);
     int refused_for = 200;
-    int stalled_warps [4] = '{2, 3, 5, 4};
     int return_warps [3] = '{6, 10, 11};
+    int second_warp = collector == 0 ? 3 : 5;
+    int waiting_warp = collector == 3 ? 5 : 4;
     int gated = bank_register(7, 1, 8);
     logic [63:0] gate = load1(gated, bank_register(7, 3, 8));
     logic [63:0] probe = arithmetic(bank_register(7, 3, 9), gated, bank_register(7, 2, 9));
+    logic [63:0] follower = arithmetic(bank_register(7, 3, 7), bank_register(7, 1, 7),
+                                       bank_register(7, 2, 7));
+    logic [63:0] filler = encode(ALU, 3'b000, 0, spare_number(), spare_number(), spare_number(),
+                                 spare_number());
     logic [63:0] returns [3];
     logic [63:0] stalled [4];
     int refused;
     int written;
     int probe_h0;
+    int rise;
     wait_quiet();
+
+    stalled[0] = store1(bank_register(2, 0, 5));
+    stalled[1] = store1(bank_register(3, 0, 5));
+    stalled[2] = store1(bank_register(second_warp, 0, 6));
+    if (slot == 0)
+      stalled[3] = store1(bank_register(waiting_warp, 0, 7));
+    else if (slot == 1)
+      stalled[3] = store(bank_register(waiting_warp, 1, 7), bank_register(waiting_warp, 0, 7));
+    else
+      stalled[3] = arithmetic3(bank_register(waiting_warp, 3, 7),
+                               bank_register(waiting_warp, 1, 7),
+                               bank_register(waiting_warp, 2, 7),
+                               bank_register(waiting_warp, 0, 7));
 
     // loads into bank 0 and the gate leave while the port is open, their returns held
     /* verilator unroll_disable */ for (int index = 0; index < 3; index++) begin
@@ -2466,49 +2498,94 @@ module warp_issue_tb;
     hold_by_serial[serial_of(gate)] = 1;
     warp_program[4'(7)].push_back(gate);
     warp_program[4'(7)].push_back(probe);
+    warp_program[4'(7)].push_back(follower);
     foreach (returns[index]) wait_left(returns[index]);
     wait_left(gate);
-    wait_taken(probe);
+    wait_taken(follower);
 
-    // the stores in select order, the first into the output and skid registers
+    // the first store moves into the output and skid registers and frees its collector
     lsu_ready_mode = 3;
     @(negedge clk);
     refused = cycle;
-    /* verilator unroll_disable */ for (int index = 0; index < 4; index++) begin
-      int warp = stalled_warps[index];
-      stalled[index] = store1(bank_register(warp, 0, 5));
-      warp_program[4'(warp)].push_back(stalled[index]);
-      wait_taken(stalled[index]);
-      wait_cycles(index == 0 ? 14 : 6);
-    end
+    push_and_wait(2, stalled[0], 14);
 
-    // the store of warp 4 has waited past T + L + 2C + 10 cycles when the returns arrive
+    // Every select takes the lowest free collector. The filler reads nothing and frees its
+    // collector in s+5, while the instructions queued behind it in its warp are selected in
+    // s+1 and s+3 and take the collectors above it. The waiting instruction takes the filler's
+    // collector when it is offered after that, and the one above the second store when it is
+    // queued behind them.
+    case (collector)
+      0: begin
+        warp_program[4'(3)].push_back(filler);
+        warp_program[4'(3)].push_back(stalled[1]);
+        push_and_wait(3, stalled[2], 8);
+        push_and_wait(4, stalled[3], 6);
+      end
+      1: begin
+        push_and_wait(3, stalled[1], 6);
+        warp_program[4'(5)].push_back(filler);
+        push_and_wait(5, stalled[2], 8);
+        push_and_wait(4, stalled[3], 6);
+      end
+      2: begin
+        push_and_wait(3, stalled[1], 6);
+        push_and_wait(5, stalled[2], 6);
+        push_and_wait(4, stalled[3], 6);
+      end
+      3: begin
+        push_and_wait(3, stalled[1], 6);
+        warp_program[4'(5)].push_back(filler);
+        warp_program[4'(5)].push_back(stalled[2]);
+        push_and_wait(5, stalled[3], 6);
+      end
+      default: fail($sformatf("bench error: no way to steer a read into collector %0d", collector));
+    endcase
+
+    // the waiting read has lost bank 0 past T + L + 2C + 10 cycles when the returns arrive
     wait_cycles(60);
     foreach (returns[index]) release_load(returns[index], -1);
     foreach (returns[index]) wait_written(returns[index]);
     wait_cycles(10);
 
+    hold_watch_rise = -1;
+    hold_watch_all = 0;
+    hold_watch_warp = 7;
     release_load(gate, -1);
     wait_written(gate);
     written = table_sent_cycle[id_of(gate)];
-    table_expect_h0[id_of(probe)] = written + 6;
+    if (slot < 2) table_expect_h0[id_of(probe)] = written + 6;
     wait_cycles(10);
+    hold_watch_warp = -1;
+    rise = hold_watch_rise;
     probe_h0 = table_h0[id_of(probe)];
+    if (cycle >= refused + refused_for)
+      fail("bench error: the port opened before the refused port checks");
     foreach (stalled[index])
       if (table_h0[id_of(stalled[index])] >= 0)
-        fail("bench error: a store left while the port was refused");
-    if (probe_h0 != written + 6)
-      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and the store of warp 4 behind repeated reads of bank 0: half 0 %s, expected in cycle %0d",
-                     probe, written, refused,
+        fail($sformatf("bench error: %h of warp %0d left while the port was refused",
+                       stalled[index], table_warp[id_of(stalled[index])]));
+    if (slot < 2 && probe_h0 != written + 6)
+      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and the store of warp %0d behind repeated reads of bank 0 in collector %0d, source slot %0d: half 0 %s, expected in cycle %0d",
+                     probe, written, refused, waiting_warp, collector, slot,
                      probe_h0 < 0 ? $sformatf("still waiting in cycle %0d", cycle) :
                                     $sformatf("left in cycle %0d", probe_h0),
                      written + 6));
+    if (rise != written + 2)
+      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and warp %0d %h behind repeated reads of bank 0 in collector %0d, source slot %0d: inst_ready[7] %s, expected to rise in cycle %0d",
+                     probe, written, refused, waiting_warp, stalled[3], collector, slot,
+                     rise < 0 ? $sformatf("still low in cycle %0d", cycle) :
+                                $sformatf("rose in cycle %0d", rise),
+                     written + 2));
 
     while (cycle < refused + refused_for) @(posedge clk);
     lsu_ready_mode = 0;
     wait_quiet();
-    $display("refused port: warp 7 left in cycle %0d with the port refused from cycle %0d to %0d",
-             probe_h0, refused, refused + refused_for);
+    if (slot < 2)
+      $display("refused port: bank 0 read in collector %0d, source slot %0d, warp 7 selected in cycle %0d and left in cycle %0d with the port refused from cycle %0d to %0d",
+               collector, slot, rise - 1, probe_h0, refused, refused + refused_for);
+    else
+      $display("refused port: bank 0 read in collector %0d, source slot %0d, warp 7 selected in cycle %0d with the port refused from cycle %0d to %0d",
+               collector, slot, rise - 1, refused, refused + refused_for);
   endtask
 
   task automatic starvation_round(input int warp);
