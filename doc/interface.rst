@@ -134,8 +134,9 @@ Issue
 -----
 
 The oldest instruction of a warp is its head, and the next is its second
-entry. An instruction taken in cycle a becomes the head at the end of cycle
-a+1 at the earliest and can be selected in cycle a+2.
+entry. An instruction taken in cycle a becomes the head or the second entry at
+the end of cycle a+1 at the earliest, and can be selected or paired in cycle
+a+2.
 
 A head is ready in a cycle when all of these hold:
 
