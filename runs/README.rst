@@ -59,11 +59,15 @@ reference, final       96,276       final            +3.0      0           -0.8 
 RVT hold, global       96,276       global route     -7.4      -0.034      +6.2     0         n/a    37,870 (51%)      `hold_flavour`_
 RVT hold, eco          96,276       eco              +0.9      0           +5.0     0         0      37,870 (51%)      `hold_flavour`_
 RVT hold, final        96,276       final            +0.9      0           +5.1     0         0      37,870 (51%)      `hold_flavour`_
+guard grid, global     97,709       global route     -5.8      -0.015      -5.9     0         n/a    38,014 (51%)      `guard_grid`_
+guard grid, fill       97,709       fill             -26.9     -0.548      -8.0     0         0      38,014 (51%)      `guard_grid`_
+guard grid, eco        97,709       eco              +0.3      0           +5.0     0         0      38,014 (51%)      `guard_grid`_
+guard grid, final      97,709       final            +0.3      0           +5.0     0         0      38,014 (51%)      `guard_grid`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``hold_flavour``, on its final database (see
-`hold_flavour`_).
+--record`` writes them. It is from run ``guard_grid``, on its final database (see
+`guard_grid`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
@@ -87,3 +91,4 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _eco_stage: eco_stage.rst
 .. _port_reference: port_reference.rst
 .. _hold_flavour: hold_flavour.rst
+.. _guard_grid: guard_grid.rst
