@@ -10,6 +10,8 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FLOW_SCRIPTS := flow/scripts
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/setup.tcl
 LATE_SETTINGS := flow/settings_late.tcl
+# the flow builds to the ECO revision's port budgets, and sign-off reads func.sdc alone
+FLOW_SDC := flow/constraints/func.sdc flow/constraints/flow.sdc
 RESULTS := $(FLOW_BUILD)/results/asap7/warp_issue/base
 STAGE := $(PYTHON) flow/stage.py --dir $(FLOW_BUILD) --setting FLOW_TRIAL
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -46,7 +48,7 @@ macros: floorplan
 		$(OPENROAD) $(FLOW_SCRIPTS)/macros.tcl
 
 pins: macros
-	$(STAGE) 2_3_pins --inputs $(RESULTS)/2_2_macros.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/pins.tcl flow/pin_order.txt \
+	$(STAGE) 2_3_pins --inputs $(RESULTS)/2_2_macros.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/pin_order.tcl flow/pin_order.txt \
 		--outputs $(RESULTS)/2_3_pins.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/pins.tcl
 
@@ -62,44 +64,44 @@ scan: pdn
 
 # placement
 place: scan
-	$(STAGE) 3_1_place --inputs $(RESULTS)/2_5_scan.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/place.tcl flow/constraints/func.sdc \
+	$(STAGE) 3_1_place --inputs $(RESULTS)/2_5_scan.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/3_1_place.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/place.tcl
 
 repair: place
-	$(STAGE) 3_2_repair --inputs $(RESULTS)/3_1_place.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/repair.tcl flow/constraints/func.sdc \
+	$(STAGE) 3_2_repair --inputs $(RESULTS)/3_1_place.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/3_2_repair.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/repair.tcl
 
 detail: repair
-	$(STAGE) 3_3_detail --inputs $(RESULTS)/3_2_repair.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/detail.tcl flow/constraints/func.sdc \
+	$(STAGE) 3_3_detail --inputs $(RESULTS)/3_2_repair.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/detail.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/3_3_detail.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/detail.tcl
 
 # scan chains and clock tree
 chains: detail
-	$(STAGE) 3_4_chains --inputs $(RESULTS)/3_3_detail.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/chains.tcl flow/constraints/func.sdc \
+	$(STAGE) 3_4_chains --inputs $(RESULTS)/3_3_detail.odb $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/chains.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/3_4_chains.odb $(RESULTS)/scan_chains.txt -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/chains.tcl
 
 cts: chains
-	$(STAGE) 4_1_cts --inputs $(RESULTS)/3_4_chains.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/balance.tcl flow/constraints/func.sdc \
+	$(STAGE) 4_1_cts --inputs $(RESULTS)/3_4_chains.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/balance.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/4_1_cts.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl
 
 cts-repair: cts
-	$(STAGE) 4_2_cts_repair --inputs $(RESULTS)/4_1_cts.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/cts_repair.tcl flow/constraints/func.sdc \
+	$(STAGE) 4_2_cts_repair --inputs $(RESULTS)/4_1_cts.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/4_2_cts_repair.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/cts_repair.tcl
 
 leaves: cts-repair
-	$(STAGE) 4_3_leaves --inputs $(RESULTS)/4_2_cts_repair.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/leaves.tcl flow/constraints/func.sdc \
+	$(STAGE) 4_3_leaves --inputs $(RESULTS)/4_2_cts_repair.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/leaves.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/4_3_leaves.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/leaves.tcl
 
 # routing
 groute: leaves
-	$(STAGE) 5_1_groute --inputs $(RESULTS)/4_3_leaves.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/groute.tcl flow/constraints/func.sdc \
+	$(STAGE) 5_1_groute --inputs $(RESULTS)/4_3_leaves.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/5_1_groute.odb -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/groute.tcl
 
@@ -109,19 +111,19 @@ droute: groute
 		openroad -exit -no_init -threads $(DROUTE_THREADS) $(FLOW_SCRIPTS)/droute.tcl
 
 fill: droute
-	$(STAGE) 5_3_fill --inputs $(RESULTS)/5_2_droute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/fill.tcl flow/constraints/func.sdc \
+	$(STAGE) 5_3_fill --inputs $(RESULTS)/5_2_droute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/fill.tcl
 
 # last repairs on the routed database (flavour swaps, which need no route), then the final
 # database, netlist, DEF and GDS
 eco: fill
-	$(STAGE) 6_1_eco --inputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/rvt.tcl flow/constraints/func.sdc \
+	$(STAGE) 6_1_eco --inputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/rvt.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/6_1_eco.swaps $(RESULTS)/6_1_eco.odb -- \
 		sh -c '$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl && $(OPENROAD) $(FLOW_SCRIPTS)/eco_apply.tcl'
 
 final: eco
-	$(STAGE) 6_2_final --inputs $(RESULTS)/6_1_eco.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/rvt.tcl \
+	$(STAGE) 6_2_final --inputs $(RESULTS)/6_1_eco.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/rvt.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl
 
@@ -172,6 +174,7 @@ place-report: detail
 
 # project checks and hand-off views
 -include flow/checks.mk
+-include flow/eco.mk
 -include flow/views.mk
 
 # function checks and the model

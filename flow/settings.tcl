@@ -1,12 +1,13 @@
 # floorplan
+# the outline was derived at the RTL freeze from the synthesized area at 46% utilization and 1.4:1
 set utilization 0.46
-set aspect_ratio 1.4
+set core_width 231.552
+set core_height 324.000
 set core_margin 1.08
 set keepout_size 30.0
 set keepout_layers {M1 M2 M3 M4 M5}
 
-# site, row and track grid of the outline
-set grid_x 0.432
+# row grid of the band
 set grid_y 2.16
 
 # macro band

@@ -8,7 +8,7 @@ both directions. A bump is fed where the rail's M9 straps pass under its
 
 import sys
 
-CORE = (1.08, 1.08, 230.04, 320.76)
+CORE = (1.08, 1.08, 232.632, 325.08)
 PITCH = 50.0
 PAD = 16.0
 STRAP_PITCH = 6.4

@@ -1,6 +1,6 @@
 source flow/scripts/setup.tcl
 load_design $results/3_3_detail.odb
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

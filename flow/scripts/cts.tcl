@@ -1,6 +1,6 @@
 source flow/scripts/setup.tcl
 load_design $results/3_4_chains.odb
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # tree
 # the macros stay on the tree with the flops, since hanging them on leaves afterwards put them up to
@@ -14,7 +14,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
 # balance: delay buffers ahead of early groups and sinks (see balance.tcl), timed with the wire
 # estimate that matched the routed clock nets
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_balance_layer
 estimate_parasitics -placement
@@ -29,7 +29,7 @@ check_placement -verbose
 # register
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency

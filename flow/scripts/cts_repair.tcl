@@ -8,7 +8,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the parasitics before the constraints
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,6 +1,6 @@
 source flow/scripts/setup.tcl
 load_design $results/3_2_repair.odb
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # detailed placement
 detailed_placement

@@ -8,7 +8,7 @@ load_design $results/5_3_fill.odb
 read_spef -corner slow $results/5_3_fill.spef
 read_spef -corner fast $results/5_3_fill.spef
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # what is left
 set setup [worst_slack -max]
@@ -87,8 +87,34 @@ proc literal {name} {
 proc swap_master {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
+# a revision made by ECO on the routed base (ECO_FROZEN_TREE set) keeps the masters of its flops,
+# macros and clock tree cells
+proc frozen {inst} {
+  if {![info exists ::env(ECO_FROZEN_TREE)]} {
+    return 0
+  }
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[info exists ::env(ECO_FROZEN_TREE)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[frozen $inst]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 # the faster flavour of a cell, where the library has it
 proc faster_flavour {inst} {
+  if {[frozen $inst]} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
     return 0
@@ -223,6 +249,9 @@ proc try_swap {inst endpoint slack swap} {
 }
 # the next slower flavour of a cell, for data paths
 proc slower_flavour {inst} {
+  if {[frozen $inst]} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]
       && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {

@@ -17,7 +17,7 @@ write_spef $results/5_3_fill.spef
 read_spef -corner slow $results/5_3_fill.spef
 read_spef -corner fast $results/5_3_fill.spef
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 report_worst_slack -max
 report_worst_slack -min

@@ -51,7 +51,7 @@ write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

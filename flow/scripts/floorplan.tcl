@@ -8,28 +8,19 @@ read_libraries
 read_verilog $results/1_2_yosys.v
 link_design warp_issue
 
-# outline from the synthesized area
+# outline fixed at the RTL freeze, where the synthesized cells and macros over the core came to the
+# starting utilization. A later netlist keeps the outline and reports the utilization it reaches
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
+  set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$grid_y * round(sqrt($core_area * $aspect_ratio) / $grid_y)}]
-set core_width [expr {$grid_x * round($core_area / $core_height / $grid_x)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "synthesized cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "synthesized cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $used_area $core_width $core_height [expr {100 * $used_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

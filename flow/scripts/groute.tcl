@@ -7,7 +7,7 @@ load_design $results/4_3_leaves.odb
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # clock wires at double spacing
 # the width tables of M4 to M7 allow no wire of twice the minimum width, so clock nets keep
@@ -54,7 +54,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grou
 
 # timing on global routes, with the ports' reference register chosen again on them
 estimate_parasitics -global_routing
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -6,7 +6,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the parasitics before the constraints
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # leaf buffers at their sinks
 # the tree builder leaves a leaf buffer at a branch point of its H-tree, which can be a corner of

@@ -17,6 +17,52 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
 
+# pin channels
+# the 10.8 um M5 pitch leaves some ends of the channel rows about 10 um from the nearest pair, which
+# fed those rails from one end and dropped 3.08% on VSS at the west end of lane group 1's channel.
+# Each end of every channel's rows gets its own pair unless a core pair already lies within 1 um
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set strap_offset 2.0
+set strap_pitch 10.8
+set pair_width 0.312
+set edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set edges [lsort -unique -real -index 0 $edges]
+set channels 0
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+  set row_left [expr {[lindex $west 1] + $macro_halo - $core_left}]
+  set row_right [expr {[lindex $east 0] - $macro_halo - $core_left}]
+  if {$row_right <= $row_left || $row_right - $row_left > $pin_channel} continue
+  incr channels
+  set inside {}
+  for {set pair $strap_offset} {$pair < $row_right} {set pair [expr {$pair + $strap_pitch}]} {
+    if {$pair >= $row_left && $pair + $pair_width <= $row_right} {
+      lappend inside $pair
+    }
+  }
+  set ends {}
+  if {[llength $inside] == 0 || [lindex $inside 0] - $row_left > 1.0} {
+    lappend ends [expr {$row_left + 0.1}]
+  }
+  if {[llength $inside] == 0 || $row_right - [lindex $inside end] - $pair_width > 1.0} {
+    lappend ends [expr {$row_right - $pair_width - 0.1}]
+  }
+  foreach offset $ends {
+    set offset [expr {0.012 + 0.048 * round(($offset - 0.012) / 0.048)}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset -number_of_straps 1
+    puts [format "pin channel pair at %.3f um" [expr {$core_left + $offset}]]
+  }
+}
+if {$channels != 4} {
+  error "found $channels pin channels, expected 4"
+}
+
 # the band carries most of the current, so the M8 mesh is three times as dense over it. The last M8
 # pair crosses the north strip: without it the north-east corner, fed only through M7, dropped
 # 3.26% on VDD and 3.38% on VSS

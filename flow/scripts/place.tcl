@@ -1,6 +1,6 @@
 source flow/scripts/setup.tcl
 load_design $results/2_5_scan.odb
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # global placement
 set options [list -density $place_density -pad_left $place_pad -pad_right $place_pad]

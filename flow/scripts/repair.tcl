@@ -1,6 +1,6 @@
 source flow/scripts/setup.tcl
 load_design $results/3_1_place.odb
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 
 # scan enable tree by placement
 # the enable reaches every flop within the cycle in func, so the leaves built before placement are

@@ -1,7 +1,7 @@
 source flow/scripts/setup.tcl
 set database [expr {[info exists ::env(REPORT_DATABASE)] ? $::env(REPORT_DATABASE) : "$results/3_3_detail.odb"}]
 load_design $database
-read_sdc flow/constraints/func.sdc
+read_sdc flow/constraints/flow.sdc
 set stage [file rootname [file tail $database]]
 
 # timing at the slow corner

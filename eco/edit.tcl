@@ -1,0 +1,188 @@
+source flow/scripts/setup.tcl
+load_design $::env(ECO_BASE)
+source flow/scripts/rvt.tcl
+read_rvt_liberty slow SS
+read_rvt_liberty fast FF
+set block [ord::get_db_block]
+
+# the base as it was routed
+proc pin_boxes {term} {
+  set boxes {}
+  foreach bpin [$term getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+set base_pins [dict create]
+foreach term [$block getBTerms] {
+  dict set base_pins [$term getName] [pin_boxes $term]
+}
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# pins of the revision
+# only the load-return pins may move
+source flow/scripts/pin_order.tcl
+place_pin_order $::env(ECO_PIN_ORDER)
+set moved_pins {}
+foreach term [$block getBTerms] {
+  if {[pin_boxes $term] eq [dict get $base_pins [$term getName]]} continue
+  if {![string match ld_ret_* [$term getName]]} {
+    error "the revision's pin order moves [$term getName]"
+  }
+  lappend moved_pins [$term getName]
+}
+puts "[llength $moved_pins] load-return pins moved"
+
+remove_fillers
+
+# flops, macros and the clock tree keep their cells and places, and only cells on paths through the
+# moved pins may change
+set on_paths [dict create]
+set inputs [get_ports -quiet {ld_ret_valid ld_ret_warp* ld_ret_reg* ld_ret_half ld_ret_data*}]
+foreach cell [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to [get_ports ld_ret_ready] -flat -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set on_paths [$inst getName] 1
+  }
+}
+proc in_tree {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[in_tree $inst] || ![dict exists $on_paths [$inst getName]]} {
+    $inst setDoNotTouch 1
+  } else {
+    incr free
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+puts "$free cells on the moved pins' paths may change"
+
+# timing of the revision
+# the resizer has the global router follow each change, which needs its incremental mode open. The
+# wires are estimated after it opens, so that the resizer estimates its changed nets by placement
+# too, and before the constraints, which choose the port budgets' reference register
+global_route -start_incremental
+set_wire_rc -clock -layer $clock_balance_layer
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+proc report_ports {title} {
+  puts "$title"
+  report_checks -from [get_ports {ld_ret_valid ld_ret_warp* ld_ret_reg* ld_ret_half ld_ret_data*}] -path_delay max \
+    -format end -group_path_count 5
+  report_checks -to [get_ports ld_ret_ready] -path_delay max -format end
+  report_checks -to [get_ports alu_disp_*] -path_delay max -format end -group_path_count 3
+  report_checks -from [get_ports {ld_ret_valid ld_ret_warp* ld_ret_reg* ld_ret_half ld_ret_data*}] -path_delay max \
+    -fields {slew cap fanout} -digits 1
+}
+report_ports "load return and arithmetic dispatch before the repair"
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+report_ports "load return and arithmetic dispatch after the repair"
+
+# new and resized cells are legalized around the others, which are locked
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $base_cells $name] 3]
+  }
+}
+check_placement -verbose
+
+# changed cells
+set added 0
+set resized 0
+set moved 0
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    incr added
+  } elseif {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lrange [dict get $base_cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set changed_cells $name 1
+  if {[in_tree $inst] && [dict exists $base_cells $name]} {
+    error "the repair changed $name, which belongs to the clock tree or is a flop or macro"
+  }
+}
+set removed 0
+dict for {name cell} $base_cells {
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $cell 0]]} {
+    incr removed
+    dict set changed_cells $name 1
+  }
+}
+puts "cells: $added added, $resized resized, $moved moved, $removed removed"
+
+# wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getName] in $moved_pins} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "$rerouted routed nets lose their wires, $unrouted nets to route"
+global_route -end_incremental
+
+# the marks of the repair are not kept in the revision
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+write_db $results/5_1_groute.odb
