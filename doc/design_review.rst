@@ -459,3 +459,100 @@ runs do. The gate enables were checked in RTL simulation with a behavioural
 clock gate, not on the netlist, and their timing is left to sign-off. The
 reference model was neither read nor run. The rules do not restore the
 sustained rate, which stays at 419 against 500.
+
+Review of the first full pass
+-----------------------------
+
+The routed database of run ``guard_grid`` and its whole sign-off run were
+reviewed against the requirements, the specification and the ECO revision's
+budgets. Each finding below was shown on that database or its reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - Static drop on ``VSS`` 3.08% (21.6 mV) against 3%, worst at a clock
+       delay buffer at the west end of the rows in the upper pin channel of
+       lane group 1 (x = 68.4 to 79.4 um). Those rails meet an M5 pair only
+       at x = 78.6 um, because the 10.8 um pitch puts the next pair at
+       67.8 um, west of the rows, so the rows are fed from one end through
+       about 10 um of M1 and M2 rail. ``VDD`` reads 17 mV at the same cells.
+       The other three channels have ends 5 to 6 um from a pair.
+     - high
+     - An M5 pair at each end of every pin channel's rows where the core
+       pairs leave that end more than 1 um away (six pairs in the four
+       channels), and no denser grid elsewhere. On the final database of
+       ``guard_grid`` with this grid, the drop was 2.05% on ``VSS`` and
+       1.62% on ``VDD``.
+     - Sign-off's grid and ir checks on the rebuilt base.
+   * - R21
+     - Clock skew of ``clk`` 168.5 ps over all registers and 131.8 ps over
+       the port registers against the specification's 40 ps, with 4,550 hold
+       buffers from the tree stage's repair. The registers of one clock gate
+       spread over 120 um at the median and up to 260 um, so the builder's
+       branch below a gate crosses strips, and the balancing step raises
+       early groups but cannot bring late registers in.
+     - medium
+     - A third attempt at the tree: a gate whose registers lie in several
+       strips is cloned, one gate for each strip. Judged at the tree stage
+       against the present tree on the same placement (see the record of
+       the closure run).
+     - Targets (clock skew) on the final database.
+   * - R22
+     - The load-return queue is placed by timing, and the specification
+       said that its input registers sit in the south-west corner. At the
+       ECO revision's 625 ps, the load-return paths of ``guard_grid`` miss by
+       105 ps on sign-off's parasitics before any pin moves: the worst runs
+       from ``ld_ret_reg`` through the entry select (about 13 cells and a
+       fanout of 86) to an entry register whose gated clock arrives 72 ps
+       before the mean.
+     - high
+     - The base is built to the ECO revision's 625 ps on the load-return
+       inputs and 688 ps on the arithmetic dispatch outputs (the flow's
+       constraints), so that the revision's moved pins need only wires and
+       buffers. Sign-off and the base's views keep 500 and 562 ps. The
+       specification now says that the queue is placed by timing.
+     - ECO trial on ``guard_grid`` and the ECO revision's sign-off.
+   * - R23
+     - No run showed the ``alu_disp_*`` output slack that the specification
+       promises (130 ps at 562 ps for the 688 ps budget).
+     - low
+     - Reported: 296.9 ps at 562 ps at SS with the sign-off constraints and
+       parasitics on the final database of ``guard_grid``, so 170.9 ps at
+       688 ps.
+     - ECO trial on ``guard_grid`` and the closure run.
+   * - R24
+     - The outline was derived from the synthesized area at every run, so
+       the guard change of commit 8038b50 moved the core by 0.864 um.
+     - low
+     - The outline is fixed at the frozen RTL's 231.552 by 324.000 um core
+       (die 233.712 by 326.160 um), and the die area is a goal of the
+       sign-off limits.
+     - Sign-off's goals check.
+   * - R25
+     - The README said that the specification plans about 85,000 placed
+       cells, and the final database of ``guard_grid`` has 97,709.
+     - low
+     - The README and the specification state the synthesized and placed
+       counts with their runs, and the targets script reports the placed
+       cells by the step that made them (synthesis, clock tree, scan
+       enable, port buffers, hold buffers, repair).
+     - Targets on the final database.
+   * - R26
+     - The sustained rate is 419 against 500 warp instructions a kilocycle.
+       Three attempts have been made: the first design (381), early free
+       with the narrowed write-after-read wait (419), and the ranked rule
+       sets of run ``rate_study``, which reach at most 490 in the model while
+       the specification's bank order holds. Every rule set above 500 lets
+       reads pass waiting load returns, and the requirements' arbiter grants
+       writes ahead of reads.
+     - medium
+     - None before release 1.0. The goal stays listed with its best figure
+       and this cause.
+     - Sign-off's goals check (listed).

@@ -638,19 +638,24 @@ Outline
 Quantity                               Value
 =====================================  =========================================
 macro area                             16 x 16.72 x 84 um = 22,472 um\ :sup:`2`
-standard cell area, 4 collectors       about 10,500 um\ :sup:`2` (estimate)
+standard cell area, synthesized        12,048 um\ :sup:`2`
 starting utilization                   46%, cells and macros over the core
-core area                              32,972 / 0.46 = 71,700 um\ :sup:`2`
+core area                              34,520 / 0.46 = 75,043 um\ :sup:`2`
 aspect ratio                           1.4:1, long edges east and west
-core                                   about 226 um wide, 317 um tall
-die                                    core plus 1.08 um on every side
+core                                   231.552 um wide, 324.000 um tall
+die                                    core plus 1.08 um on every side,
+                                       233.712 by 326.160 um (76,228 um\ :sup:`2`)
 =====================================  =========================================
 
 The height is the square root of 1.4 times the core area, rounded to the
 2.16 um row pair, and the width is rounded to the 0.432 um site grid. The
-floorplan step derives the outline in the same way from the synthesized cell
-area, and the figures above will move with synthesis. Since the RTL freeze the
-outline changes only with a reason from a report, like the RTL.
+outline was derived in this way from the synthesized netlist of the frozen RTL
+(commit 8038b50) and is fixed from there on: the floorplan step takes the core
+as fixed numbers and reports the utilization that the present netlist
+reaches, and the die area is a goal of the sign-off limits. An earlier form of
+the step derived the outline again at every run, so the guard change of
+commit 8038b50 moved the core by 0.864 um. A later RTL change must fit this
+outline.
 
 Macro band
 ~~~~~~~~~~
@@ -667,8 +672,8 @@ lane-group strips, one per ``g``. Each strip has two macro columns facing one
 upper row. The west column is placed in MY and the east column in R0, and both
 turn their pins to the channel. Back-to-back macros of neighbouring strips
 abut with no rows between them. Four strips of 2 x 16.72 + 15 um take about
-194 um, which leaves 32 um east of the band. The band top at 280.6 um clears
-the keep-out, which starts at 287 um.
+194 um, which leaves 37 um east of the band. The band top at 280.6 um clears
+the keep-out, which starts at 295 um.
 
 Regions
 ~~~~~~~
@@ -676,21 +681,20 @@ Regions
 =====================  ==============  ==============  ===========================================
 Region                 x (um)          y (um)          Content
 =====================  ==============  ==============  ===========================================
-north-west keep-out    0 to 30         287 to 317      nothing, M1 to M5 blocked, for the core's
+north-west keep-out    0 to 31         295 to 326      nothing, M1 to M5 blocked, for the core's
                                                        process monitor and thermal sensor
-north strip            30 to 226       281 to 317      instruction pins and input registers,
+north strip            31 to 233       281 to 325      instruction pins and input registers,
                                                        instruction buffer, scoreboard, scheduler,
                                                        ring station
 pin channels           in the band     110 to 281      write data select and row address of each
                                                        macro
-east strip             194 to 226      110 to 281      arithmetic writeback pins and input
+east strip             195 to 233      110 to 281      arithmetic writeback pins and input
                                                        registers
-south region           0 to 194        0 to 110        under each strip, that lane group's operand
+south region           0 to 195        0 to 110        under each strip, that lane group's operand
                                                        slots, crossbar and load/store dispatch
                                                        registers, around the south-west corner
-south-east             194 to 226      0 to 110        arithmetic dispatch output registers
-south-west corner      0 to 40         0 to 40         load-return pins and input registers, for
-                                                       both revisions
+south-east             195 to 233      0 to 110        arithmetic dispatch output registers
+south-west corner      0 to 40         0 to 40         load-return control pins of both revisions
 =====================  ==============  ==============  ===========================================
 
 Pins
@@ -706,20 +710,23 @@ repository and read by the pin placement step.
 ============  ============================================  ======  ===========  ======  =====
 Edge          Content                                       Pins    Length (um)  Tracks  Use
 ============  ============================================  ======  ===========  ======  =====
-north         instruction 81, ring 98, scan 19, clocks and  202     196          4,083   5%
+north         instruction 81, ring 98, scan 19, clocks and  202     203          4,221   5%
               resets 4
-east          arithmetic writeback 524, arithmetic          2,130   317          6,604   32%
+east          arithmetic writeback 524, arithmetic          2,130   326          6,795   31%
               dispatch 1,606
-south         load return 525, load/store dispatch 1,095    1,620   226          4,708   34%
-ECO west      load return 525                               525     110          2,291   23%
-ECO south     load/store dispatch 1,095                     1,095   226          4,708   23%
+south         load return 525, load/store dispatch 1,095    1,620   234          4,869   33%
+ECO west      load return 525                               525     104          2,167   24%
+ECO south     load/store dispatch 1,095                     1,095   234          4,869   22%
 ============  ============================================  ======  ===========  ======  =====
 
 The partition has 3,952 signal pins. Every edge also fits with a pin on every
-second track. The load-return group takes about 25 um of edge at one pin per
-track. Its input registers in the south-west corner can therefore lie within
-40 um of both pin sites. The power grid leaves the M4 and M6 tracks of the
-west edge south of the band free for these pins.
+second track. The load-return pins take the south edge from 2 to 72 um in the
+base and the west edge from 2 to 106 um in the ECO revision, in the same
+order, with the valid, ready, warp, register and half pins first, so the
+control pins lie at the south-west corner in both. The power grid leaves the
+M4 and M6 tracks of the west edge south of the band free for these pins. The
+load-return queue's registers are placed by timing and not fenced (see ECO
+revision).
 
 Clocks
 ------

@@ -38,6 +38,16 @@ foreach term [$block getBTerms] {
 }
 puts "[llength $moved_pins] load-return pins moved"
 
+# the moved pins' nets lose their wires and routes first, because the global router would take the
+# old wires for their routes
+foreach name $moved_pins {
+  set net [[$block findBTerm $name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+
 remove_fillers
 
 # flops, macros and the clock tree keep their cells and places, and only cells on paths through the
@@ -78,9 +88,15 @@ foreach net [$block getNets] {
 puts "$free cells on the moved pins' paths may change"
 
 # timing of the revision
-# the resizer has the global router follow each change, which needs its incremental mode open. The
-# wires are estimated after it opens, so that the resizer estimates its changed nets by placement
-# too, and before the constraints, which choose the port budgets' reference register
+# The resizer has the global router follow each change, which crashes (signal 11 in addDirtyNet)
+# unless the router's incremental mode is open. In that mode it builds its trees from the routes
+# that the router read from the database, and stopped on the first net that it had buffered
+# (RSZ-0074, a route to 1 of 31 pins), so the routes are cleared first and the resizer estimates
+# by placement. The router then routes only the nets that change. The wires are estimated before
+# the constraints, which choose the port budgets' reference register.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 global_route -start_incremental
 set_wire_rc -clock -layer $clock_balance_layer
 estimate_parasitics -placement
@@ -169,6 +185,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

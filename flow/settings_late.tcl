@@ -6,6 +6,8 @@ set clock_wire_layer M5
 # leaves of at most 6 sinks within 15 um: 20 within 50 um gave a clock pin slew of 184 ps at SS
 set clock_cluster_size 6
 set clock_cluster_diameter 15
+# a strip's share of a clock gate's registers that takes a gate of its own
+set clock_gate_min_sinks 8
 # balancing after the tree: early sinks are raised to the latency that 90% of the sinks reach, within
 # 10 ps, one buffer of about 15 ps at a time. It is timed with M6's wire values: on the routed clock
 # nets of run band_gap the placement estimate with M6's values gave the routed mean latency within

@@ -2,6 +2,68 @@ source flow/scripts/setup.tcl
 load_design $results/3_4_chains.odb
 read_sdc flow/constraints/flow.sdc
 
+# clock gates by strip
+# the registers of one gate spread over 120 um at the median, so that the builder's branch below a
+# gate crossed strips and its far registers came 50 to 100 ps after the others. A gate whose
+# registers lie in several strips is cloned, one gate for each strip with at least
+# clock_gate_min_sinks of them, and each clone starts at the centre of its registers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [[$block getCoreArea] xMin]
+set macro_width [[[ord::get_db] findMaster fakeram_256x128] getWidth]
+set strip_width [expr {2 * $macro_width + round($pin_channel * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set strips [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    set box [[$iterm getInst] getBBox]
+    set strip [expr {(([$box xMin] + [$box xMax]) / 2 - $core_left) / $strip_width}]
+    dict lappend strips $strip $iterm
+  }
+  if {[dict size $strips] < 2} continue
+  # the largest group keeps the gate
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {strip sinks} $strips {llength $sinks}]] 0]
+  dict for {strip sinks} $strips {
+    if {$strip == $largest || [llength $sinks] < $clock_gate_min_sinks} continue
+    set name "[$gate getName]_strip$strip"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set clock [odb::dbNet_create $block "[$net getName]_strip$strip"]
+    $clock setSigType CLOCK
+    [$clone findITerm GCLK] connect $clock
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $clock
+    }
+    $clone setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock gates: [llength $gates], $clones clones for the strips of their registers"
+detailed_placement
+# the constraints are read again, since the timer does not follow the new gates otherwise
+read_sdc flow/constraints/flow.sdc
+
 # tree
 # the macros stay on the tree with the flops, since hanging them on leaves afterwards put them up to
 # 100 ps behind the flops. Dummy loads are left out because the builder picks an SLVT inverter for
