@@ -111,7 +111,7 @@ droute: groute
 		openroad -exit -no_init -threads $(DROUTE_THREADS) $(FLOW_SCRIPTS)/droute.tcl
 
 fill: droute
-	$(STAGE) 5_3_fill --inputs $(RESULTS)/5_2_droute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SDC) \
+	$(STAGE) 5_3_fill --inputs $(RESULTS)/5_2_droute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/rvt.tcl $(FLOW_SDC) \
 		--outputs $(RESULTS)/5_3_fill.odb $(RESULTS)/5_3_fill.spef -- \
 		$(OPENROAD) $(FLOW_SCRIPTS)/fill.tcl
 

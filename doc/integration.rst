@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``warp_issue`` is delivered as a hardened block of about 228 by 319 um
-(core about 226 by 317 um), with 16 register file macros inside and 3,952
+``warp_issue`` is delivered as a hardened block of 233.712 by 326.160 um
+(core 231.552 by 324.000 um), with 16 register file macros inside and 3,952
 signal pins. The shader core places four identical instances, which have no
 configuration straps. Two revisions are delivered, the base revision and an
 ECO revision that moves the load-return bus to the west edge. The port
@@ -66,6 +66,12 @@ east       arithmetic writeback and arithmetic dispatch           2,130   2,130
 south      load return, load/store dispatch                       1,620   1,095
 west       load return, south of the macro band (y below 110 um)  0       525
 =========  =====================================================  ======  ======
+
+The load-return pins are on the south edge from x = 2 to 72 um in the base
+revision and on the west edge from y = 2 to 106 um in the ECO revision, in
+the same order, from the south-west corner: ``ld_ret_valid``,
+``ld_ret_ready``, ``ld_ret_warp[0:3]``, ``ld_ret_reg[0:5]``,
+``ld_ret_half``, ``ld_ret_data[0:511]``.
 
 East and west pins are on M4, north and south pins on M5. The western 30 um
 of the north edge is a keep-out for the core's process monitor and thermal
@@ -182,10 +188,12 @@ Sign-off run
 ~~~~~~~~~~~~
 
 ``make signoff`` runs every flow stage that is not current, up to the last
-one, and then the sign-off command on each configuration, the project's own
-checks (the scan shift and the four-state simulations among them),
-``make handoff`` and ``make check-views-bad``. The sign-off report of the base
-revision is ``build/signoff/warp_issue/report.json``, and the views are in
+one, the ECO revision's stages on the base's final database, the sign-off
+command on both configurations, the project's own checks on both revisions
+(the scan shift and the four-state simulations among them), ``make handoff``
+and ``make check-views-bad``. The sign-off reports are
+``build/signoff/warp_issue/report.json`` and
+``build/signoff/warp_issue_eco/report.json``, and the views are in
 ``build/handoff/``. With ``make -k signoff``, every part runs and reports
 even after an earlier one has failed.
 
@@ -208,4 +216,11 @@ base revision. It differs in these points:
 
 The ECO revision matches the shader core's next floorplan, which is not yet
 approved. Each revision has its own sign-off configuration, and the shader core
-uses the views of the revision that matches its floorplan.
+uses the views of the revision that matches its floorplan. When the new
+floorplan is approved, the integrator takes the views from
+``build/handoff/eco/`` in place of those from ``build/handoff/base/``: the
+abstract, models, netlist, SPEF, SDC and pin table change together, the
+load-return bus is routed to the west edge, the shader core can then take
+625 ps of the cycle ahead of the load-return inputs and 688 ps after the
+arithmetic dispatch outputs, and the outline, supply pins and every other pin
+stay where they were.

@@ -750,6 +750,18 @@ themselves take no buffer. The step is timed with M6's wire values, which gave t
 routed mean latency of an earlier pass within 8 ps, where M5's were 16 to 22 ps
 late. Run *Clock balancing* records its effect.
 
+The registers behind one clock gate spread over 120 um at the median and up
+to 260 um, because the gates follow the RTL's enables and not the floorplan's
+strips, and the builder's branch below such a gate crosses strips. Before the
+tree is built, a gate whose registers lie in several lane-group strips (the
+east strip counts as a fifth) is therefore cloned, one gate on the same enable
+for each strip that holds at least eight of its registers, and each clone
+starts at the centre of its registers. The largest group keeps the original
+gate. On the placement of the closure run this gave 86 clones of 123 gates,
+and at the tree stage's repair it lowered the mean insertion delay from 507
+to 468 ps, the hold buffers from 3,289 to 2,556 and the clock pin slew from
+154 to 100 ps, against the same tree without clones.
+
 ``ring_clk`` drives only the ring side of ``ring_station`` and its scan chain,
 and its tree is built apart from the ``clk`` tree. The two clocks have no
 phase relation, and every crossing goes through a ``synchronizer``.
@@ -765,7 +777,12 @@ and its last pair crosses the north strip (y = 312 to 317 um). Without it the
 north-east corner was fed through M7 alone, and the first routed database
 dropped 3.26% on ``VDD`` and 3.38% on ``VSS`` there. The M9 pairs stand at a
 6.4 um pitch over the whole width, so every bump pad covers two or three
-straps of its rail.
+straps of its rail. The M5 pairs stand at 10.8 um, which left some ends of
+the rows in the pin channels up to 10 um from a pair, so that those rails
+were fed from one end through M1 and M2 alone (3.08% on ``VSS`` in run
+``guard_grid``). Each end of a channel's rows therefore has a pair of its own
+where the nearest core pair is more than 1 um away, six pairs in the four
+channels.
 
 The static drop check adds the specification's 3 mW to each macro view's own
 power.
@@ -894,10 +911,53 @@ sign-off configuration                 ``warp_issue``       ``warp_issue_eco``, 
                                                             own budgets
 =====================================  ===================  ===================================
 
-The base design is built for the ECO. Arithmetic dispatch outputs keep at
-least 130 ps of slack at 562 ps, so that 688 ps can be met by buffering
-alone. The load-return input registers sit in the south-west corner within
-40 um of both pin sites, where moving the pins disturbs only wires and
-buffers. The frozen RTL and scripts stay as they are, and the base database
-can always be rebuilt. The ECO is a script on that database, and any RTL or test change is
-a patch applied to a copy.
+The base is built for the ECO. Its flow reads the ECO revision's budgets on
+the load-return inputs (625 ps) and the arithmetic dispatch outputs (688 ps)
+in place of the base's, so that the load-return queue and the entry select
+behind it meet 625 ps at the base's pins, and sign-off and the base's views
+read the base's own 500 and 562 ps. The load-return registers are not fenced:
+on the routed database of an earlier pass built at 500 ps, moving the pins
+alone left the control paths from ``ld_ret_reg`` through the entry select to
+the entry registers 128 ps short at 625 ps, and the ECO's buffers and sizes
+recovered only 83 ps of it, because the entry registers' gated clock arrives
+early and the ECO may not change the tree. Arithmetic dispatch outputs keep
+at least 130 ps of slack at 562 ps, so that 688 ps needs no change.
+
+The ECO is a set of stages on the base's final database, in a build folder of
+its own, and never runs a base stage. The frozen RTL and scripts stay as they
+are, so the base database can always be rebuilt. The revision's pin order and
+``func`` constraints are patches in ``eco/`` applied to copies of the base's
+files. The load-return pins go to the west edge from 2 to 106 um in the base's
+order, one pin every 0.2 um on M4.
+
+==============  ==============================================================
+Stage           Work
+==============  ==============================================================
+edit            fillers removed, the global router's routes cleared and its
+                incremental mode opened, pins moved and their nets unrouted,
+                timing repair on placement parasitics in which only cells on
+                paths through the moved pins may change, new and resized
+                cells legalized around the others, which are locked, and
+                every net whose pins changed in name, place or shape unrouted
+                and routed globally
+detailed route  the nets without wires, run again after a pin without an
+                access point (DRT-1231), whose net is then unrouted and routed
+                globally too
+fill, swaps,    the base's fill, flavour and final steps, in which the flavour
+final           swaps keep the flops, macros and clock tree cells
+count           disturbed instances against 5%, and the flops, macros and
+                clock tree cells against the base
+==============  ==============================================================
+
+A swap of threshold-voltage flavour keeps a cell's outline and pin shapes, so
+its nets keep their wires. The detailed router also mends wires of nets near
+the changed ones, which the sign-off's count of rerouted nets shows.
+
+The clock tree (buffers, nets and sinks), every flop and every macro keep
+their cells and places, which the revision's sign-off checks against the base
+database. A disturbed instance is one that the revision adds, removes,
+resizes or moves, each counted once, and the limit is 5% of the standard
+cells of the base's final database, with fillers, taps, end caps and macros
+left out (97,709 cells in run ``guard_grid``). The project's count and the
+sign-off's frozen figures must agree. Equivalence is proved against the
+frozen synthesized netlist.

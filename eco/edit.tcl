@@ -24,28 +24,35 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# pins of the revision
-# only the load-return pins may move
-source flow/scripts/pin_order.tcl
-place_pin_order $::env(ECO_PIN_ORDER)
-set moved_pins {}
-foreach term [$block getBTerms] {
-  if {[pin_boxes $term] eq [dict get $base_pins [$term getName]]} continue
-  if {![string match ld_ret_* [$term getName]]} {
-    error "the revision's pin order moves [$term getName]"
+# a net's pins as a route sees them: each cell pin by name, place and pin shapes, and each port.
+# A flavour swap keeps the shapes, since the flavours of a cell share their outline and pins.
+proc pin_shapes {master} {
+  if {![info exists ::shapes($master)]} {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend key [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set ::shapes($master) [lsort $key]
   }
-  lappend moved_pins [$term getName]
+  return $::shapes($master)
 }
-puts "[llength $moved_pins] load-return pins moved"
-
-# the moved pins' nets lose their wires and routes first, because the global router would take the
-# old wires for their routes
-foreach name $moved_pins {
-  set net [[$block findBTerm $name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+      [pin_shapes [$inst getMaster]]]
   }
-  $net clearGuides
+  foreach term [$net getBTerms] {
+    lappend pins [list [$term getName] [pin_boxes $term]]
+  }
+  return [lsort $pins]
 }
 
 remove_fillers
@@ -87,17 +94,50 @@ foreach net [$block getNets] {
 }
 puts "$free cells on the moved pins' paths may change"
 
-# timing of the revision
+# incremental global route
 # The resizer has the global router follow each change, which crashes (signal 11 in addDirtyNet)
 # unless the router's incremental mode is open. In that mode it builds its trees from the routes
 # that the router read from the database, and stopped on the first net that it had buffered
 # (RSZ-0074, a route to 1 of 31 pins), so the routes are cleared first and the resizer estimates
-# by placement. The router then routes only the nets that change. The wires are estimated before
-# the constraints, which choose the port budgets' reference register.
+# by placement. The router then routes only the nets that change.
 foreach net [$block getNets] {
   $net clearGuides
 }
+set base_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_nets [$net getName] [net_pins $net]
+  }
+}
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
+
+# pins of the revision
+# only the load-return pins may move
+source flow/scripts/pin_order.tcl
+place_pin_order $::env(ECO_PIN_ORDER)
+set moved_pins {}
+foreach term [$block getBTerms] {
+  if {[pin_boxes $term] eq [dict get $base_pins [$term getName]]} continue
+  if {![string match ld_ret_* [$term getName]]} {
+    error "the revision's pin order moves [$term getName]"
+  }
+  lappend moved_pins [$term getName]
+}
+puts "[llength $moved_pins] load-return pins moved"
+
+# the moved pins' nets lose their wires, which run to the old pin sites
+foreach name $moved_pins {
+  set net [[$block findBTerm $name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# timing of the revision
+# the wires are estimated before the constraints, which choose the port budgets' reference register
 set_wire_rc -clock -layer $clock_balance_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -165,35 +205,40 @@ dict for {name cell} $base_cells {
 puts "cells: $added added, $resized resized, $moved moved, $removed removed"
 
 # wires of every net whose pins changed or moved
+# the router takes a net for routing when one of its pins is connected in its incremental mode, so
+# each net without a wire has its first pin connected again
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set touched 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set touched 1
-      break
-    }
-  }
-  foreach term [$net getBTerms] {
-    if {[$term getName] in $moved_pins} {
-      set touched 1
-    }
-  }
-  if {$touched} {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-
 set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr unrouted
 }
 puts "$rerouted routed nets lose their wires, $unrouted nets to route"
 global_route -end_incremental
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets to route have no global route, such as [lrange $unguided 0 4]"
+}
 
 # the marks of the repair are not kept in the revision
 foreach inst [$block getInsts] {

@@ -3,12 +3,6 @@
 HANDOFF := build/handoff
 VIEW_CORNERS := SS TT FF
 
-# the ECO stage sets its results folder, constraints and pin order
-ECO_RESULTS ?=
-ECO_FUNC_SDC ?=
-ECO_SHIFT_SDC ?=
-ECO_PIN_ORDER ?=
-
 .PHONY: handoff handoff-base handoff-eco
 
 handoff: handoff-base handoff-eco
@@ -18,9 +12,8 @@ handoff-base:
 		VIEW_FUNC_SDC=flow/constraints/func.sdc VIEW_SHIFT_SDC=flow/constraints/shift.sdc \
 		VIEW_PIN_ORDER=flow/pin_order.txt
 
-handoff-eco:
-	@test -n "$(ECO_RESULTS)" -a -n "$(ECO_FUNC_SDC)" -a -n "$(ECO_SHIFT_SDC)" -a -n "$(ECO_PIN_ORDER)" \
-		|| { echo "handoff-eco: the ECO revision has no results folder, constraints or pin order yet"; exit 1; }
+# the revision's constraints and pin order are the patched copies that its stages read
+handoff-eco: eco-inputs
 	$(MAKE) --no-print-directory views VIEW_REVISION=eco VIEW_RESULTS=$(ECO_RESULTS) \
 		VIEW_FUNC_SDC=$(ECO_FUNC_SDC) VIEW_SHIFT_SDC=$(ECO_SHIFT_SDC) VIEW_PIN_ORDER=$(ECO_PIN_ORDER)
 
@@ -90,16 +83,19 @@ check-views-bad: handoff-base
 	@echo "view checks fail on the bad views as they should"
 
 # sign-off from a clean checkout
-# the last flow target
+# the base to GDS, the ECO revision on it, both whole sign-off runs, the own checks of both and
+# both sets of views
 FLOW_FINAL ?= final
-SIGNOFF_CONFIGURATIONS ?= warp_issue
-SIGNOFF_SCRIPTS ?= scan-shift xprop xprop-gate targets check-scripts-bad
-SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
+SIGNOFF_SCRIPTS ?= scan-shift xprop xprop-gate targets check-scripts-bad eco-count-bad eco-floorplan-bad eco-checks
+SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: signoff $(SIGNOFF_RUNS)
+.PHONY: signoff signoff-run-warp_issue signoff-run-warp_issue_eco
 
 # with make -k, every part runs and reports even when an earlier one fails
-signoff: $(FLOW_FINAL) $(SIGNOFF_RUNS) $(SIGNOFF_SCRIPTS) handoff check-views-bad
+signoff: $(FLOW_FINAL) eco-revision signoff-run-warp_issue signoff-run-warp_issue_eco $(SIGNOFF_SCRIPTS) handoff check-views-bad
 
-$(SIGNOFF_RUNS): signoff-run-%: $(FLOW_FINAL)
-	signoff run signoff/$*.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/$* -j $(THREADS)
+signoff-run-warp_issue: $(FLOW_FINAL)
+	signoff run signoff/warp_issue.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/warp_issue -j $(SIGNOFF_JOBS)
+
+signoff-run-warp_issue_eco: eco-revision
+	signoff run signoff/warp_issue_eco.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) --out $(SIGNOFF_OUT)/warp_issue_eco -j $(SIGNOFF_JOBS)

@@ -27,6 +27,15 @@ set plan_edges {
   east {alu_wb_* alu_disp_*}
   south {ld_ret_* lsu_disp_*}
 }
+# the ECO revision (CHECK_REVISION=eco) has the load-return pins on the west edge, south of the band
+if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "eco"} {
+  set plan_edges {
+    north {clk rst_n ring_clk ring_rst_n inst_* ring_* scan_*}
+    east {alu_wb_* alu_disp_*}
+    west {ld_ret_*}
+    south {lsu_disp_*}
+  }
+}
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers {M8 M9}
 
@@ -149,6 +158,8 @@ foreach term [$block getBTerms] {
   }
   if {$edge ne $expected} {
     lappend wrong "$name ($edge, planned $expected)"
+  } elseif {$edge eq "west" && [$bounds yMax] > [lindex $band 0] * $dbu} {
+    lappend wrong "$name (west, beside the band)"
   }
   if {[overlaps $keepout [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
     lappend wrong "$name (in the keep-out)"

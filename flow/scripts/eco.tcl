@@ -1,5 +1,11 @@
 source flow/scripts/setup.tcl
 load_design $results/5_3_fill.odb
+# an ECO revision's database holds the base's RVT cells
+source flow/scripts/rvt.tcl
+if {[info exists ::env(ECO_FROZEN_TREE)]} {
+  read_rvt_liberty slow SS
+  read_rvt_liberty fast FF
+}
 # the parasitics come before the constraints, as in sign-off: the port budgets count from the
 # register whose clock arrival is nearest the mean, and that register is chosen when the
 # constraints are read. Read before the parasitics, the chosen register on run eco_stage's filled

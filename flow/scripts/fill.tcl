@@ -1,5 +1,11 @@
 source flow/scripts/setup.tcl
 load_design $results/5_2_droute.odb
+# an ECO revision's database holds the base's RVT cells
+source flow/scripts/rvt.tcl
+if {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_R]]} {
+  read_rvt_liberty slow SS
+  read_rvt_liberty fast FF
+}
 
 # fill
 # plain fillers only, because decaps placed after routing can break spacing to the wires

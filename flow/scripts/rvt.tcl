@@ -8,6 +8,10 @@ proc read_rvt_lef {} {
 }
 
 proc read_rvt_liberty {corner tag} {
+  if {[info exists ::rvt_read($corner)]} {
+    return
+  }
+  set ::rvt_read($corner) 1
   foreach {group end} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
     set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_$end
     if {$corner eq ""} {
