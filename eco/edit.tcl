@@ -174,6 +174,14 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# the marks of the repair are not kept in the revision
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 # changed cells
 set added 0
 set resized 0
@@ -227,7 +235,18 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "$rerouted routed nets lose their wires, $unrouted nets to route"
+# closing the incremental mode takes out the wires of the nets that the resizer touched, and their
+# new routes reach the database without guides, so a global route of the whole design follows. It
+# leaves every wire in place and gives each net without one its guides.
 global_route -end_incremental
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "$unrouted nets to route after the incremental route"
+global_route -congestion_iterations 30
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -240,11 +259,4 @@ if {[llength $unguided]} {
   error "[llength $unguided] nets to route have no global route, such as [lrange $unguided 0 4]"
 }
 
-# the marks of the repair are not kept in the revision
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 write_db $results/5_1_groute.odb

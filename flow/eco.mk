@@ -30,10 +30,12 @@ eco-edit: eco-inputs
 
 # detailed route of the nets without wires, again after a pin without access point
 ECO_ROUTE_ATTEMPTS ?= 6
+# pinned apart from the base's, since the base's sign-off runs beside it
+ECO_ROUTE_THREADS ?= 8
 eco-droute: eco-edit
 	$(ECO_STAGE) eco_2_droute --inputs $(ECO_RESULTS)/5_1_groute.odb $(FLOW_SETTINGS) $(LATE_SETTINGS) eco/droute.tcl eco/droute.sh \
 		--outputs $(ECO_RESULTS)/5_2_droute.odb -- \
-		$(ECO_ENV) ECO_ROUTE_THREADS=$(DROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) sh eco/droute.sh
+		$(ECO_ENV) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) sh eco/droute.sh
 
 # the base's fill, flavour and final stages, run on the revision's folder
 
