@@ -621,7 +621,11 @@ Measured, with four collectors, the size is corrected as follows. The first
 synthesis gave 77,699 cells (17,729 flops, 128 clock gates, 9,912 buffers)
 and the flow's synthesis of the present RTL 75,580 cells (17,301 flops).
 Detailed placement holds 83,532 cells, taps and macros aside (run
-``first_flow``). The planned size is therefore about 85,000 placed cells, not
+``first_flow``). The frozen RTL synthesizes to 84,842 cells, and the final
+database of run ``closure`` holds 94,824 placed cells: 76,129 from synthesis
+(with 86 clock-gate clones), 990 in the clock tree, 796 in the scan enable
+tree, 3,301 port buffers, 3,598 hold buffers and 10,010 from setup, slew and
+wire repair. The size is therefore about 1.9 times the first estimate of
 50,000. The estimate above missed mainly on the flops: the operand slots,
 dispatch output registers, load-return entries and instruction buffers hold
 about 17,300 bits, and every bit is a cell before any logic. A quick synthesis

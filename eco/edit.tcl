@@ -155,7 +155,19 @@ report_ports "load return and arithmetic dispatch before the repair"
 
 # repair
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+# the resizer's buffering moves read routes from the router, which holds none for most nets here
+# (GRT-0703 on the rebuilt base), so repair falls back to moves that keep the nets
+set repaired 0
+foreach sequence {{unbuffer,vt_swap,sizeup,swap,buffer,clone,split} {unbuffer,vt_swap,sizeup,swap,clone} {vt_swap,sizeup}} {
+  if {![catch {repair_timing -setup -setup_margin $eco_setup_margin -sequence $sequence} message]} {
+    set repaired 1
+    break
+  }
+  puts "repair with $sequence stopped: $message"
+}
+if {!$repaired} {
+  error "every repair sequence stopped"
+}
 report_ports "load return and arithmetic dispatch after the repair"
 
 # new and resized cells are legalized around the others, which are locked

@@ -14,7 +14,8 @@ the ECO stage (`hold_flavour`_). The ``fill``
 and ``eco`` rows are on parasitics extracted from the routed database (the ECO stage swaps
 flavours only, so its wires are the fill stage's), the ``final`` row on the final database's own
 extraction, and the DRC count is the router's markers at
-the end of detailed routing. Overflow is from a global route. Area is cells
+the end of detailed routing. From run ``closure`` on, the flow times the load-return inputs at
+625 ps and the arithmetic dispatch outputs at 688 ps, the ECO revision's budgets. Overflow is from a global route. Area is cells
 and macros, with utilization over the core.
 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
@@ -63,6 +64,12 @@ guard grid, global     97,709       global route     -5.8      -0.015      -5.9 
 guard grid, fill       97,709       fill             -26.9     -0.548      -8.0     0         0      38,014 (51%)      `guard_grid`_
 guard grid, eco        97,709       eco              +0.3      0           +5.0     0         0      38,014 (51%)      `guard_grid`_
 guard grid, final      97,709       final            +0.3      0           +5.0     0         0      38,014 (51%)      `guard_grid`_
+closure, tree          93,755       cts repair       -27.7     -4.045      +8.9     n/a       n/a    37,633 (50%)      `closure`_
+closure, global        94,036       global route     -0.1      -0.000      +1.0     0         n/a    n/a               `closure`_
+closure, fill          94,036       fill             -15.3     -0.308      -10.9    0         0      n/a               `closure`_
+closure, final         94,824       final            +1.2      0           +5.2     0         0      n/a               `closure`_
+ECO on guard grid      n/a          edit             -45.9     -14.763     n/a      n/a       n/a    n/a               `eco_revision`_
+ECO revision, edit     n/a          edit             -30.2     n/a         n/a      n/a       n/a    n/a               `eco_revision`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
@@ -92,3 +99,5 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _port_reference: port_reference.rst
 .. _hold_flavour: hold_flavour.rst
 .. _guard_grid: guard_grid.rst
+.. _closure: closure.rst
+.. _eco_revision: eco_revision.rst

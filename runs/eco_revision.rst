@@ -50,3 +50,29 @@ What failed on the way
   lets the resizer estimate by placement, and the router then routes only the nets that change.
 - With every net but the moved pins' marked dont_touch, the resizer stopped with ODB-0372 when it
   resized a cell on such a net.
+
+On the closed base
+------------------
+
+``make eco-revision`` was started on the final database of run ``closure``. Before any pin moved,
+at the revision's budgets and on the sign-off parasitics, the load-return inputs kept 1.2 ps and
+the arithmetic dispatch outputs 172.4 ps. The edit stage took 12.0 minutes:
+
+- 525 load-return pins moved, 3,161 cells on their paths free to change;
+- on placement parasitics the worst path read -32.2 ps before the repair and -30.2 ps after it,
+  with 391 endpoints below zero;
+- the first repair sequence stopped with GRT-0703 (a buffering move asked the router for a route
+  that it did not hold), and the second, without buffering and splitting moves, ran;
+- 9 cells added, 123 resized (100 to another flavour), 2 removed, none moved: 134 cells, 0.14%
+  of the base;
+- 47 routed nets lost their wires and 579 nets were to route, and 1,028 after the router's
+  incremental mode closed.
+
+The detailed route then stopped with DRT-1231 on a pin of a net that the edit had not touched in
+each of its first three attempts (``lsu_port.lanes[0].sources[0].data[46]/SE``,
+``collectors[3].collector.lanes[2].sources[2].data[87]/SE`` and
+``writeback.written_load_reg[4]/SI``), about ten minutes into each, and each net was routed
+globally again for the next attempt. The route had not ended when this record was written, so the
+revision has no final database, count, frozen or equivalence result, sign-off run, own checks or
+views yet. Finding every pin without an access point in one pass, rather than one an attempt, is
+the next step.

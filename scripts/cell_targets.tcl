@@ -58,7 +58,7 @@ set steps {
   {scan enable tree} {^scan_(enable|in)_}
   {port buffers} {^(input|output)[0-9]}
   {hold buffers} {^hold[0-9]}
-  {setup, slew and wire repair} {^(place|wire|rebuffer|clone|split|load_slew)[0-9_]}
+  {setup, slew and wire repair} {^(place|wire|rebuffer|clone|split|load_slew)([0-9_]|$)}
 }
 set made [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
