@@ -84,9 +84,32 @@ module ring_station (
     ring_out_frame[31:0] <= taken && !frame_write ? read_data : frame_data;
   end
 
+  // crossing hold: the ring reset and two ring cycles after it
+  // the core stops the counter handshake while it sees the hold, and the ring's synchronizer holds a
+  // steady request again before the hold ends, so no capture can follow a withdrawn request
+  logic [1:0] hold_count;
+  logic ring_hold;
+  logic ring_hold_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      hold_count <= 2'd2;
+    end else if (hold_count != 2'd0) begin
+      hold_count <= hold_count - 2'd1;
+    end
+  end
+
+  assign ring_hold = ring_reset || hold_count != 2'd0;
+
+  synchronizer ring_hold_sync (
+    .clk      (clk),
+    .data_in  (ring_hold),
+    .data_out (ring_hold_seen)
+  );
+
   // configuration to the core
-  // a reset of the sending side clears the request but never loads the snapshot, so a receiver that
-  // sees that edge still captures held data
+  // a ring reset can withdraw a request, and the core answers every level of the request in three core
+  // cycles, well inside a ring cycle, so the snapshot is reloaded only after that answer has crossed back
   logic config_request;
   logic config_request_seen;
   logic config_acknowledge;
@@ -101,7 +124,7 @@ module ring_station (
     .data_out (config_acknowledge_seen)
   );
 
-  assign config_send = !ring_reset && config_acknowledge_seen == config_request;
+  assign config_send = !ring_hold && config_acknowledge_seen == config_request;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -123,13 +146,13 @@ module ring_station (
     .data_out (config_request_seen)
   );
 
-  // the acknowledge is not reset, so after a core reset the first capture waits for a fresh request edge
   always_ff @(posedge clk) begin
     config_acknowledge <= config_request_seen;
   end
 
   assign config_capture = !reset && config_request_seen != config_acknowledge;
 
+  // a core reset during a ring reset keeps the defaults, which the ring's registers hold as well
   always_ff @(posedge clk) begin
     if (reset) begin
       config_valid <= 1'b0;
@@ -141,10 +164,14 @@ module ring_station (
       config_oldest_first <= config_snapshot[0];
       config_dual_issue <= config_snapshot[1];
       config_starve_limit <= config_snapshot[9:2];
+    end else if (ring_hold_seen) begin
+      config_valid <= 1'b1;
     end
   end
 
   // counters to the ring
+  // the core reset leaves the handshake alone and the cleared counts are sent, and only the ring's hold
+  // returns the request to zero
   logic count_request;
   logic count_request_seen;
   logic count_acknowledge;
@@ -159,10 +186,10 @@ module ring_station (
     .data_out (count_acknowledge_seen)
   );
 
-  assign count_send = !reset && count_acknowledge_seen == count_request;
+  assign count_send = !ring_hold_seen && count_acknowledge_seen == count_request;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (ring_hold_seen) begin
       count_request <= 1'b0;
     end else if (count_send) begin
       count_request <= !count_request;
@@ -185,7 +212,7 @@ module ring_station (
     count_acknowledge <= count_request_seen;
   end
 
-  assign count_capture = !ring_reset && count_request_seen != count_acknowledge;
+  assign count_capture = !ring_hold && count_request_seen != count_acknowledge;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin

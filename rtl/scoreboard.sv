@@ -8,13 +8,13 @@ module scoreboard (
   input  logic [39:0] written_load_reg,
 
   input  logic [11:0][39:0] set_pending,
+  output logic [11:0][39:0] pending,
   output logic [11:0][39:0] pending_after_clear
 );
 
   localparam int WARPS = 12;
   localparam int REGISTERS = 40;
 
-  logic [WARPS-1:0][REGISTERS-1:0] pending;
   logic [WARPS-1:0][REGISTERS-1:0] half_written;
   logic [WARPS-1:0][REGISTERS-1:0] written;
   logic [WARPS-1:0][REGISTERS-1:0] clear;

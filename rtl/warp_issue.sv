@@ -127,6 +127,8 @@ module warp_issue #(
   logic [39:0] written_alu_reg;
   logic [11:0] written_load_warp;
   logic [39:0] written_load_reg;
+  logic [1:0][11:0] queued_load_warp;
+  logic [1:0][39:0] queued_load_reg;
   logic [NUM_COLLECTORS-1:0] collector_free;
   logic [1:0] issue_valid;
   logic [3:0] issue_warp;
@@ -155,6 +157,8 @@ module warp_issue #(
     .written_alu_reg     (written_alu_reg),
     .written_load_warp   (written_load_warp),
     .written_load_reg    (written_load_reg),
+    .queued_load_warp    (queued_load_warp),
+    .queued_load_reg     (queued_load_reg),
     .collector_free      (collector_free),
     .issue_valid         (issue_valid),
     .issue_warp          (issue_warp),
@@ -213,6 +217,8 @@ module warp_issue #(
     .written_alu_reg     (written_alu_reg),
     .written_load_warp   (written_load_warp),
     .written_load_reg    (written_load_reg),
+    .queued_load_warp    (queued_load_warp),
+    .queued_load_reg     (queued_load_reg),
     .event_load_wait     (event_load_wait),
     .event_discard_alu   (event_discard_alu),
     .event_discard_load  (event_discard_load)

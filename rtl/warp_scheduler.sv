@@ -23,6 +23,8 @@ module warp_scheduler #(
   input  logic [39:0] written_alu_reg,
   input  logic [11:0] written_load_warp,
   input  logic [39:0] written_load_reg,
+  input  logic [1:0][11:0] queued_load_warp,
+  input  logic [1:0][39:0] queued_load_reg,
 
   input  logic [NUM_COLLECTORS-1:0] collector_free,
 
@@ -54,6 +56,7 @@ module warp_scheduler #(
   logic [WARPS-1:0] select;
   logic [WARPS-1:0] pair_select;
   logic [WARPS-1:0][39:0] set_pending;
+  logic [WARPS-1:0][39:0] pending;
   logic [WARPS-1:0][39:0] pending_after_clear;
 
   instruction_buffer buffer (
@@ -89,6 +92,7 @@ module warp_scheduler #(
     .written_load_warp   (written_load_warp),
     .written_load_reg    (written_load_reg),
     .set_pending         (set_pending),
+    .pending             (pending),
     .pending_after_clear (pending_after_clear)
   );
 
@@ -132,6 +136,15 @@ module warp_scheduler #(
   assign one_available = |first_free;
   assign two_available = |second_free;
 
+  // load/store instructions never hold the last collector that is free or holds arithmetic, so that
+  // arithmetic issue goes on while the load/store port is refused
+  logic [NUM_COLLECTORS-1:0] holds_lsu;
+  logic [NUM_COLLECTORS-1:0] open_to_arith;
+  logic lsu_room;
+
+  assign open_to_arith = available | ~holds_lsu;
+  assign lsu_room = |(open_to_arith & (open_to_arith - 1'b1));
+
   // pipe slots and holds
   logic [1:0] pipe_busy;
   logic [1:0] pipe_open;
@@ -160,18 +173,24 @@ module warp_scheduler #(
     logic pair_pipe_open;
     logic pair_blocked;
     logic pair_overlap;
+    logic [39:0] unwritten_load;
+    logic [39:0] waits;
 
     assign head_pipe[w] = head_word[w][28];
     assign second_pipe = second_word[w][28];
 
-    assign head_allowed = config_valid && one_available && head_valid[w] && pipe_open[head_pipe[w]];
-    assign head_blocked = |(head_operands[w] & pending_after_clear[w]);
+    // a return to a register with no pending write is an initialisation write, which a reader must not pass
+    assign unwritten_load = queued_load_reg[0] & {40{queued_load_warp[0][w]}} | queued_load_reg[1] & {40{queued_load_warp[1][w]}};
+    assign waits = pending_after_clear[w] | unwritten_load & ~pending[w];
+
+    assign head_allowed = config_valid && one_available && head_valid[w] && pipe_open[head_pipe[w]] && (!head_pipe[w] || lsu_room);
+    assign head_blocked = |(head_operands[w] & waits);
     assign head_ready[w] = head_allowed && !head_blocked;
 
-    assign pair_allowed = config_dual_issue && two_available && second_valid[w];
+    assign pair_allowed = config_dual_issue && two_available && second_valid[w] && (!second_pipe || lsu_room);
     assign pair_pipe_open = second_pipe != head_pipe[w] && pipe_open[second_pipe];
     assign pair_overlap = |(second_operands[w] & head_destination[w] | second_destination[w] & head_operands[w]);
-    assign pair_blocked = |(second_operands[w] & pending_after_clear[w]);
+    assign pair_blocked = |(second_operands[w] & waits);
     assign pair_ready[w] = pair_allowed && pair_pipe_open && !pair_overlap && !pair_blocked;
 
     assign select[w] = head_ready[w] && !(|(head_ready & outranked[w]));
@@ -211,9 +230,17 @@ module warp_scheduler #(
       last_selected <= '0;
       pipe_busy <= '0;
       allocated <= '0;
+      holds_lsu <= '0;
     end else begin
       if (selected_any) begin
         last_selected <= select;
+      end
+      for (int c = 0; c < NUM_COLLECTORS; c++) begin
+        if (first_free[c] && selected_any) begin
+          holds_lsu[c] <= |(select & head_pipe);
+        end else if (second_free[c] && pair_any) begin
+          holds_lsu[c] <= ~|(select & head_pipe);
+        end
       end
       pipe_busy[0] <= |(select & ~head_pipe) || pair_any;
       pipe_busy[1] <= |(select & head_pipe) || pair_any;

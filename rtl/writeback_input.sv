@@ -35,6 +35,8 @@ module writeback_input (
   output logic [39:0] written_alu_reg,
   output logic [11:0] written_load_warp,
   output logic [39:0] written_load_reg,
+  output logic [1:0][11:0] queued_load_warp,
+  output logic [1:0][39:0] queued_load_reg,
 
   output logic event_load_wait,
   output logic event_discard_alu,
@@ -236,6 +238,11 @@ module writeback_input (
 
   assign written_load_warp = entry_warp_select[0] & {12{load_served}};
   assign written_load_reg = entry_reg_select[0];
+
+  // returns still unwritten at the start of the cycle, for the readiness of the heads
+  assign queued_load_warp[0] = entry_warp_select[0] & {12{count != 2'd0}};
+  assign queued_load_warp[1] = entry_warp_select[1] & {12{count == 2'd2}};
+  assign queued_load_reg = entry_reg_select;
 
   assign event_load_wait = ~ld_ret_ready & ~reset;
   assign event_discard_load = arrival & ~arrival_in_range;
