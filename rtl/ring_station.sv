@@ -84,22 +84,25 @@ module ring_station (
     ring_out_frame[31:0] <= taken && !frame_write ? read_data : frame_data;
   end
 
-  // crossing hold: the ring reset and two ring cycles after it
+  // crossing hold: the ring reset and three ring cycles after it
   // the core stops the counter handshake while it sees the hold, and the ring's synchronizer holds a
   // steady request again before the hold ends, so no capture can follow a withdrawn request
   logic [1:0] hold_count;
   logic ring_hold;
+  logic crossing_hold;
   logic ring_hold_seen;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       hold_count <= 2'd2;
-    end else if (hold_count != 2'd0) begin
-      hold_count <= hold_count - 2'd1;
+      ring_hold <= 1'b1;
+    end else begin
+      hold_count <= hold_count - 2'(hold_count != 2'd0);
+      ring_hold <= hold_count != 2'd0;
     end
   end
 
-  assign ring_hold = ring_reset || hold_count != 2'd0;
+  assign crossing_hold = ring_reset || ring_hold;
 
   synchronizer ring_hold_sync (
     .clk      (clk),
@@ -124,7 +127,7 @@ module ring_station (
     .data_out (config_acknowledge_seen)
   );
 
-  assign config_send = !ring_hold && config_acknowledge_seen == config_request;
+  assign config_send = !crossing_hold && config_acknowledge_seen == config_request;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -212,7 +215,7 @@ module ring_station (
     count_acknowledge <= count_request_seen;
   end
 
-  assign count_capture = !ring_hold && count_request_seen != count_acknowledge;
+  assign count_capture = !crossing_hold && count_request_seen != count_acknowledge;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin

@@ -31,8 +31,8 @@ reason = "plain flops are replaced by scan flops after synthesis, and the chains
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.config_request", "ring.config_acknowledge", "ring.count_request", "ring.count_acknowledge"]
-reason = "toggle handshake flags between clk and ring_clk, each sampled by a two-flop synchronizer"
+from = ["ring.config_request", "ring.config_acknowledge", "ring.count_request", "ring.count_acknowledge", "ring.ring_hold"]
+reason = "toggle handshake flags between clk and ring_clk, and the ring's crossing hold, each sampled by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -86,12 +86,16 @@ global_route -end_incremental -congestion_report_file $reports/5_1_groute.repair
 # route of the 2,219 changed nets took over 70 minutes a pass. The few endpoints left are repaired
 # here, where the router places their buffers from the start.
 # The same routed database had 73 slew violations at the slow corner, mostly scan inputs over
-# 0.32 ns by up to 26%, where global routes had shown two: the slew repair keeps a margin of 20%.
+# 0.32 ns by up to 26%, where global routes had shown two: the slew repair keeps a margin.
+# A margin of 20% still let one BUFx24 of the writeback queue's entry select drive 113 loads, which
+# read 385 ps against 320 ps once routed and extracted, so the margin is 30% and no net keeps more
+# than 64 loads.
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+set_max_fanout 64 [current_design]
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
