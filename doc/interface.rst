@@ -182,8 +182,9 @@ dispatch port leaves as half 0 in cycle s+5 and as half 1 in cycle s+6 on the
 port of its pipe. Select to the first half at a pipe takes at most six cycles
 when no bank conflict delays the instruction, an older instruction on its
 port or an older instruction of its warp, and ``lsu_disp_ready`` stays high. Its
-collector is free for selection again from cycle s+5, the cycle in which its
-half 1 moves into the dispatch output register.
+collector is free for selection again from the cycle in which its half 1
+moves into the dispatch output register or the load/store skid register, s+5
+in this case.
 
 Rules at both dispatch ports:
 
@@ -201,7 +202,11 @@ Rules at both dispatch ports:
 
 The arithmetic pipe takes every half that is presented, so ``alu_disp_valid``
 has no ready. At the load/store port a half leaves at the end of a cycle in
-which ``lsu_disp_valid`` and ``lsu_disp_ready`` are both high. Once
+which ``lsu_disp_valid`` and ``lsu_disp_ready`` are both high. A skid register
+of one half stands behind the output register. A half moves from its
+collector only in a cycle that starts with the skid register empty, into the
+output register when that is empty or being taken, and into the skid register
+otherwise. Once
 ``lsu_disp_valid`` is high it stays high, with every bit of the bus unchanged,
 until the half is taken. ``lsu_disp_ready`` may be low for any number of
 cycles. A stalled load/store instruction can delay a younger instruction of
@@ -227,10 +232,14 @@ n+1, and its first half leaves in cycle n+6 when it meets no bank conflict.
 A load return is taken at the end of a cycle in which ``ld_ret_valid`` and
 ``ld_ret_ready`` are both high. It is presented to its bank in the next cycle
 unless an arithmetic writeback claims that bank, and then waits, in order,
-behind earlier load returns. ``ld_ret_ready`` is driven from a register, and
-is low only while load returns are waiting for banks, in the cycle after a
-load return was written ahead of a starved collector read (see Bank priority
-and starvation), or in reset.
+behind earlier load returns. ``ld_ret_ready`` is driven from a register. It is
+high in cycle c+1 exactly when all of the following hold:
+
+- c+1 is outside cycles A+1 to B of a core reset (see Core reset),
+- no load return taken before cycle c is still waiting in the queue at the
+  end of c,
+- no load return was written ahead of a starved collector read in c (see Bank
+  priority and starvation).
 
 The two halves of a result may arrive in either order, on either writeback
 port, with any other writebacks between them. The environment must write a
@@ -251,7 +260,9 @@ Case                                             Outcome
 ===============================================  ====================================
 arithmetic writeback and load return, one bank   the arithmetic writeback is written
                                                  first, the load return waits
-both writebacks to the same register and half    the load return's data stands
+arithmetic writeback presented in cycle n to a   the load return is written after
+register half for which a load return is taken   it, and its data stands
+in n or is still waiting at the end of n
 writeback and collector read of one bank         the write first, the read later
 load return and a collector read that has        the return is written,
 waited more than T cycles, one bank              ``ld_ret_ready`` is low in the
@@ -277,15 +288,18 @@ Bank priority and starvation
 
 Each bank serves one access a cycle, in this order: the arithmetic writeback,
 then the oldest waiting load return, then collector reads, the oldest
-collector first. A stream of arithmetic results aimed at one bank could starve
+collector first. Only one load return, the oldest, is written in a cycle.
+A stream of arithmetic results aimed at one bank could starve
 both of the others. The bank priority register holds a limit T (default 16).
 A collector read is starved in a cycle in which a writeback takes its bank
 after writebacks have already taken it in T earlier cycles since the read was
-last granted. When a load
-return has waited more than T cycles for its bank, or a collector read is
-starved, selection of arithmetic instructions is held until it is served.
-When a starved collector read has lost its bank to a load return since it was
-last granted, selection of every instruction is held until it is served. In
+last granted. A load
+return that has waited more than T cycles for its bank holds selection of
+arithmetic instructions until it is served. A starved collector read holds
+selection of arithmetic instructions, or of every instruction once it has
+lost its bank to a load return since it was last granted, in the cycle after
+each cycle in which a writeback takes its bank. A cycle in which it loses
+only to other collector reads therefore ends the hold. In
 every cycle in which a load return is written ahead of a starved collector
 read, ``ld_ret_ready`` is low in the next cycle. Returns that were taken
 before are still written ahead of the read. A read that loses only to
@@ -324,7 +338,10 @@ up to A                     normal operation
 A+1 to B                    ``inst_ready`` and ``ld_ret_ready`` are low,
                             writebacks presented are ignored
 B+1 on                      the core logic is live, writebacks are taken,
-                            ``ld_ret_ready`` may be high
+                            ``ld_ret_ready`` may be high. After a reset of
+                            one cycle, a load return still waiting in the
+                            queue at the end of B keeps ``ld_ret_ready`` low
+                            in B+1
 until the configuration     ``inst_ready`` stays low and nothing is selected.
 is taken                    The take-up is in B+1 at the earliest, so
                             ``inst_ready`` is low in B+1 in every case

@@ -191,8 +191,8 @@ instruction ports (``inst_valid``, ``inst_warp``, ``inst_word``,
      - C
      - collectors, scheduler
      - decoded from registers only. Bit c is high when collector c holds no
-       instruction or moves its half 1 into the dispatch output register in
-       this cycle. It is low from s+2 and rises in the cycle of that move
+       instruction or moves its half 1 into the dispatch output register (or
+       the load/store skid register) in this cycle. It is low from s+2 and rises in the cycle of that move
        (s+5 at best). The scheduler masks in s+1 the collectors it chose in
        s.
    * - ``written_alu_warp``, ``written_alu_reg``
@@ -297,7 +297,8 @@ the second half of its result to be written, it clears the pending bit in n+1,
 and a dependent head can be selected in that cycle. A load return taken at the
 end of cycle a is presented in a+1 unless an arithmetic writeback claims that
 bank. It then waits in the load-return queue, in order, and ``ld_ret_ready``
-goes low when the queue is full.
+falls after any cycle that ends with a return taken in an earlier cycle still
+in the queue (Interface of warp_issue, section Writebacks).
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -312,9 +313,10 @@ Each bank serves one access a cycle, in this order:
 A collector requests its half-1 reads from the cycle after all its half-0
 reads were granted. Because the slots hold one half at a time, half-1 data
 that lands while half 0 is still in the slots is discarded and the read is
-requested again. This happens only when half 0 cannot leave its slots, either
-because its port is refused or holds an older instruction, or because the
-instruction waits for an older reader of its destination.
+requested again two cycles after its grant. This happens only when half 0
+cannot leave its slots, either because its port is refused or holds an older
+instruction, or because the instruction waits for an older reader of its
+destination.
 
 Dispatch order
 ~~~~~~~~~~~~~~
@@ -322,7 +324,8 @@ Dispatch order
 Each dispatch port serves collectors in select order, through a queue per
 pipe. The head of the queue moves its half 0 into the output register when
 its data is complete and every older instruction of its warp, on either pipe,
-that reads its destination has read all its operands (both halves landed).
+that reads its destination has read all its operands (both halves landed),
+at the earliest two cycles after that reader's last half-1 read was granted.
 Its half 1 follows, and no other instruction uses that port between the two
 halves. The read-before-write rule closes the write-after-read hazard that a
 stalled load/store instruction would otherwise open. Each collector compares
@@ -413,7 +416,7 @@ two-source mix. The testbench measures it as
 ``bench_warp_instructions_per_kilocycle``, which must be at least 500.
 
 A collector is held from select until its half 1 has moved into the output
-register, and it counts free in the cycle of that move. It can therefore be
+register or the skid register, and it counts free in the cycle of that move. It can therefore be
 selected again five cycles after the last time, and C collectors give at most
 C/5 warp instructions a cycle. Three give 0.6 with no bank conflict.
 
@@ -464,12 +467,12 @@ only the cycles in which a writeback takes its bank. A read is starved in a
 cycle in which a writeback takes its bank after T such earlier cycles since
 the read was last granted. The guard registers its decision:
 
-- ``hold_arith`` is raised when a load return has waited more than T cycles or
-  a collector read is starved, and stops selection of arithmetic instructions
-  until it is served.
-- ``hold_all`` is raised when a starved collector read has lost its bank to a
-  load return since it was last granted, and stops all selection until the
-  read is served.
+- ``hold_arith`` is high in the cycle after a cycle in which a load return
+  that has waited more than T cycles is not served or a collector read is
+  starved, and stops selection of arithmetic instructions.
+- ``hold_all`` is high in the cycle after a cycle in which a collector read
+  that has lost its bank to a load return since it was last granted is
+  starved, and stops all selection.
 - ``ld_ret_ready`` is cleared for one cycle whenever a load return is written
   ahead of a starved read (``starved_read_lost_to_load``).
 

@@ -30,8 +30,8 @@ own 500 and 562 ps, each corner in a session of its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.25 ns, WNS >= 0 | +2.3 ps at SS in sign-off, every corner and both modes passing; in the flow -0.13 ps at global route, -15.3 ps extracted after detailed route, +1.2 ps on the final database | `closure` |
-| hold | >= 0 at every corner | +4.7, +9.0 and +5.1 ps at SS, TT and FF in sign-off, in both modes | `closure` |
+| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +2.3 ps at SS in sign-off, every corner and both modes passing; in the flow -0.13 ps at global route, -15.3 ps extracted after detailed route, +1.2 ps on the final database | `closure` |
+| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +4.7, +9.0 and +5.1 ps at SS, TT and FF in sign-off, in both modes | `closure` |
 | slew | 320 ps (Liberty) | 343 ps at SS, 384 ps at FF on up to 50 pins of the writeback queue's entry select (listed) | `closure` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed) | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
