@@ -141,9 +141,12 @@ a+2.
 A head is ready in a cycle when all of these hold:
 
 - none of its counted sources and not its counted destination has a pending
-  write (a pending bit cleared in the same cycle counts as clear),
+  write (a pending bit cleared in the same cycle counts as clear) or, without
+  one, a load return of the warp that was taken in an earlier cycle and is
+  still in the load-return queue, written in this cycle or later,
 - its pipe was not selected in the previous cycle,
-- a collector is free,
+- a collector is free and, for a load/store instruction, at least two
+  collectors are free or hold arithmetic instructions,
 - it is arithmetic and arithmetic issue is not held, or it is load/store,
   and issue as a whole is not held (see Bank priority and starvation),
 - the core logic is live and has its configuration.
@@ -163,8 +166,10 @@ selected warp issues in the same cycle if all of these hold:
   cycle,
 - it reads no register that the head writes, it writes no register that the
   head reads, and the two destinations differ,
-- none of its counted sources and not its counted destination is pending,
-- a second collector is free,
+- none of its counted sources and not its counted destination is pending or
+  has such a load return in the queue,
+- a second collector is free and, for a load/store instruction, at least two
+  collectors are free or hold arithmetic instructions before the selection,
 - the hold rules above let its pipe issue.
 
 A selected instruction sets the pending bit of its counted destination at the
@@ -217,7 +222,8 @@ then lose it in every cycle until the port opens (two waiting collectors are
 enough). Its instruction, and every later instruction on the same port, then
 waits too, because each port keeps select order. Other instructions are still selected
 and leave, since these waits raise no hold (see Bank priority and
-starvation).
+starvation) and load/store instructions never hold the last collector that
+is free or holds an arithmetic instruction.
 
 Writebacks
 ----------
@@ -355,8 +361,11 @@ The register file keeps its contents, except that a writeback presented in
 cycles A-2 to B may or may not be written.
 After the reset the core takes the ring's present configuration through the
 crossing. ``inst_ready`` rises within 8 ring cycles after edge B, and the
-first instruction selected obeys that configuration. The ring domain is not
-affected.
+first instruction selected obeys that configuration. If the ring is in reset,
+or within three ring cycles after its edge B, when the core's reset ends, the
+core takes the defaults instead. Counter reads give the cleared counts from
+10 ring cycles after the counters are cleared, during the reset as well. The
+ring domain is not affected.
 
 Ring reset
 ----------

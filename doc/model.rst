@@ -18,9 +18,14 @@ Each call of ``Partition.step`` is one core cycle. The model contains:
 - the 12 x 40 scoreboard and its half-written record, with the clear at the
   second half written, in either order, bypassed into the readiness of the
   heads in the cycle of the bank write,
+- the wait of a head or second entry for a load return to one of its
+  registers that has no pending write (an initialisation write), while the
+  return is in the queue at the start of the cycle,
 - the pipe slots, greedy-then-oldest and oldest-first select with the age
   rule, and the pairing check,
-- ``NUM_COLLECTORS`` collectors (2 to 4), chosen lowest-numbered first,
+- ``NUM_COLLECTORS`` collectors (2 to 4), chosen lowest-numbered first, and
+  the rule that a load/store instruction is selected only while at least two
+  collectors are free or hold arithmetic instructions,
 - the four single-port banks, with the arithmetic writeback first, then the
   oldest load return, then collector reads by select order and source slot,
 - the discard and retry of a half-1 read that lands while half 0 is still in
@@ -101,14 +106,16 @@ Collectors  Instructions    Conflict cycles  Lost reads  Discarded   Select to f
             cycles          cycles                       reads per
                                                          instr.
 ==========  ==============  ===============  ==========  ==========  ==============
-2           308             379              1.52        0.12        7.49
-3           381             697              2.86        0.43        8.85
-4           424             895              4.39        0.84        10.40
+2           266             327              1.54        0.04        7.43
+3           384             682              2.76        0.34        8.67
+4           422             896              4.46        0.80        10.42
 ==========  ==============  ===============  ==========  ==========  ==============
 
-Every collector is busy in at least 98% of the window for all three counts,
-so the rate is the collector count divided by the time from select to free.
-Seeds 2 and 3 give 416 and 425 with four collectors. No count reaches the
+Every collector is busy in 97% of the window with four collectors and 95%
+with three, so the rate follows the collector count divided by the time from
+select to free. With two, load/store instructions may hold only one
+collector, and both are busy in 71% of the window. Seeds 2 and 3 give 418 and
+428 with four collectors. No count reaches the
 required one warp instruction per two cycles (500).
 
 The specification estimates about 430 to 470 for three collectors and about
@@ -127,7 +134,7 @@ leaves out account for the difference:
   instruction of its warp is discarded and read again, which takes a further
   bank cycle (0.4 and 0.8 per instruction).
 
-Pairs are rare in this mix (about six per 1,000 cycles) because a pair needs
+Pairs are rare in this mix (8.0 per 1,000 cycles with four collectors, 24.4 with two) because a pair needs
 two free collectors.
 
 Dispatch timing
@@ -218,7 +225,8 @@ the starvation bounds with the guard and without it, a read behind 110 load
 returns to its bank (within T + L + 2C + 10 cycles, and far beyond it when
 ``ld_ret_ready`` follows the queue alone), a refused load/store port behind
 which waiting collectors repeat their half-1 reads (no hold, and another
-warp's arithmetic instruction is selected while the port is refused), the
-answered ring frame,
+warp's arithmetic instruction is selected while the port is refused), stores
+that may take only three of four collectors while the port is refused, a
+reader that waits for a queued initialisation write, the answered ring frame,
 the program-order check with the read-before-write rule removed, and the
 committed case files against the model.

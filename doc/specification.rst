@@ -389,7 +389,14 @@ loop. The binary fields are kept for the bank and row.
 
 A head is ready when its counted registers are not pending, its pipe was not
 selected in the previous cycle, a collector is free, the hold signals allow
-its pipe and ``config_valid`` is high. Each pipe takes one half-warp a cycle,
+its pipe and ``config_valid`` is high. A counted register without a pending
+bit also blocks the head while a load return to it waits in either
+load-return entry, since that return is an initialisation write that the
+reader must not pass. The entries' one-hot copies, qualified by the queue
+count, give this mask from registers. A load/store instruction also needs at
+least two collectors that are free or hold arithmetic instructions, so that a
+refused load/store port can never hold every collector. The scheduler keeps a
+flag per collector that records the pipe of the instruction it took. Each pipe takes one half-warp a cycle,
 so a warp instruction holds it for two cycles. Without the pipe slot rule a
 third back-to-back arithmetic instruction would reach the pipe seven cycles
 after its select.
@@ -405,8 +412,11 @@ same cycle when all of these hold:
 - it goes to the other pipe, whose slot is free,
 - it reads nothing the head writes, writes nothing the head reads, and the
   two destinations differ,
-- its counted registers are not pending,
-- a second collector is free and the hold signals allow its pipe.
+- its counted registers are not pending and have no waiting initialisation
+  write,
+- a second collector is free, the hold signals allow its pipe and, for a
+  load/store second entry, two collectors are free or hold arithmetic
+  instructions.
 
 Collector count and sustained rate
 ----------------------------------
@@ -588,8 +598,17 @@ the configuration again after a reset of either domain alone. A configuration
 write is in force in the core within 8 ring cycles, and a counter read
 returns a value at most 10 ring cycles old.
 
+The ring reset and the three ring cycles after it form the ring's crossing
+hold, a register that the core samples through a synchronizer of its own.
+While the hold lasts, the ring sends no configuration and captures no
+snapshot, and the core keeps its counter request at zero and sends nothing.
+A core reset leaves both handshakes running, so the snapshot carries the
+cleared counts, and no side reloads held data before the other side has
+acknowledged its last capture.
+
 A core reset returns the core's copy of the configuration to its defaults,
-holds ``config_valid`` low until the next capture and clears the counters. A
+holds ``config_valid`` low until the next capture, or until the core sees the
+ring's hold and runs with the defaults, and clears the counters. A
 ring reset drops frames presented during the reset without forwarding them,
 returns the configuration registers to their defaults and clears the shadow.
 The core keeps its last configuration until the defaults arrive. The cycle

@@ -118,6 +118,7 @@ class Partition:
         self.input_register = None
         self.pending = [0] * NUM_WARPS
         self.half_written = [0] * NUM_WARPS
+        self.queued_initialisation = [0] * NUM_WARPS
         self.last_selected = None
         self.pipes_selected = [False, False]
         self.hold_arithmetic = False
@@ -211,6 +212,7 @@ class Partition:
     def step(self, inputs):
         cycle = self.cycle
         claimed = [None] * NUM_BANKS
+        self.queued_initialisation = self._queued_initialisation()
 
         # bank writes
         if self.alu_write is not None:
@@ -285,23 +287,43 @@ class Partition:
         if conflict:
             self.counters["bank_conflicts"] += 1
 
-    def _head_ready(self, warp, cycle, free):
+    def _queued_initialisation(self):
+        # taken at the start of the cycle, so the queue holds returns of earlier cycles only and the
+        # pending bits are not yet cleared by this cycle's writes
+        masks = [0] * NUM_WARPS
+        for entry in self.load_queue:
+            warp = entry.writeback.warp
+            bit = 1 << entry.writeback.register
+            if not self.pending[warp] & bit:
+                masks[warp] |= bit
+        return masks
+
+    def _open_to_arithmetic(self, cycle):
+        return sum(1 for c in self.collectors if not c.busy(cycle) or c.instruction.pipe == ALU)
+
+    def _head_ready(self, warp, cycle, free, lsu_room):
         buffer = self.buffers[warp]
         if not buffer:
             return False
         head = buffer[0]
-        if self.pending[warp] & (head.source_mask | head.dest_mask):
+        operands = head.source_mask | head.dest_mask
+        if self.pending[warp] & operands:
+            return False
+        if self.queued_initialisation[warp] & operands:
             return False
         if self.pipes_selected[head.pipe]:
             return False
         if free < 1:
             return False
+        if head.pipe == LSU and not lsu_room:
+            return False
         if self.hold_all or (head.pipe == ALU and self.hold_arithmetic):
             return False
         return True
 
-    def _pair_refusals(self, head, second, free):
+    def _pair_refusals(self, head, second, free, lsu_room):
         reasons = []
+        operands = second.source_mask | second.dest_mask
         if second.pipe == head.pipe:
             reasons.append("same pipe")
         elif self.pipes_selected[second.pipe]:
@@ -312,17 +334,26 @@ class Partition:
             reasons.append("writes head source")
         if second.dest_mask & head.dest_mask:
             reasons.append("same destination")
-        if self.pending[second.warp] & (second.source_mask | second.dest_mask):
+        if self.pending[second.warp] & operands:
             reasons.append("pending")
+        if self.queued_initialisation[second.warp] & operands:
+            reasons.append("queued initialisation write")
         if free < 2:
             reasons.append("no collector")
+
+        # two free collectors already leave room, so this reason never stands alone
+        if second.pipe == LSU and not lsu_room:
+            reasons.append("collector kept for arithmetic")
         if self.hold_all or (second.pipe == ALU and self.hold_arithmetic):
             reasons.append("held")
         return reasons
 
     def _select(self, cycle):
         free = [c for c in self.collectors if not c.busy(cycle)]
-        ready = [w for w in range(NUM_WARPS) if self._head_ready(w, cycle, len(free))]
+
+        # load/store instructions leave at least one collector to arithmetic
+        lsu_room = self._open_to_arithmetic(cycle) >= 2
+        ready = [w for w in range(NUM_WARPS) if self._head_ready(w, cycle, len(free), lsu_room)]
         selected_pipes = [False, False]
         if not ready:
             if any(self.buffers):
@@ -339,7 +370,7 @@ class Partition:
         buffer = self.buffers[warp]
         chosen = [buffer[0]]
         if self.options.dual_issue and len(buffer) > 1:
-            reasons = self._pair_refusals(buffer[0], buffer[1], len(free))
+            reasons = self._pair_refusals(buffer[0], buffer[1], len(free), lsu_room)
             if not reasons:
                 chosen.append(buffer[1])
             else:

@@ -16,12 +16,21 @@ def store(warp, *sources):
 
 
 def simulate(lines, collectors=4, control=0x2, bank_priority=0x10, alu_latency=6,
-             load_latency=20, lsu_ready=None, half0_delay=None, cycles=2000):
+             load_latency=20, lsu_ready=None, half0_delay=None, writes=(), cycles=2000):
     options = Options(collectors=collectors, control=control, bank_priority=bank_priority)
     partition = Partition(options)
     front_end = FileOrderFrontEnd(lines)
-    run(partition, front_end, ArithmeticPipe(alu_latency),
-        LoadStorePipe(load_latency, ready=lsu_ready, half0_delay=half0_delay), cycles)
+    arithmetic_pipe = ArithmeticPipe(alu_latency)
+    load_store_pipe = LoadStorePipe(load_latency, ready=lsu_ready, half0_delay=half0_delay)
+
+    # writebacks that answer no instruction, presented from the given cycle
+    for cycle, port, writeback in writes:
+        if port == "alu":
+            arithmetic_pipe.writebacks[cycle] = writeback
+        else:
+            load_store_pipe._schedule(cycle, writeback)
+
+    run(partition, front_end, arithmetic_pipe, load_store_pipe, cycles)
     assert front_end.done() and partition.idle(), "case did not drain"
     partition.front_end = front_end
     return partition

@@ -147,3 +147,30 @@ def test_refused_port_raises_no_hold():
     # the returns beat the last store's read fewer than T times, and the repeats do not count
     waits = [wait for _, tag, _, half, wait in partition.read_log if tag == 8 and half == 0]
     assert 0 < waits[0] <= GUARD_LIMIT
+
+
+def stores_behind_a_refused_port(opens):
+    # eight stores of warps 0 to 7 and then an arithmetic instruction of warp 8, with the port
+    # refused until the given cycle
+    lines = [store(warp, 1, 2) for warp in range(8)] + [arithmetic(8, 3, 1, 2)]
+    partition = simulate(lines, collectors=COLLECTORS, alu_latency=ALU_LATENCY,
+                         lsu_ready=lambda cycle: cycle >= opens)
+    return by_line(partition)
+
+
+def test_load_store_leaves_a_collector_to_arithmetic(monkeypatch):
+    opens = 200
+    records = stores_behind_a_refused_port(opens)
+    stores = [records[line] for line in range(8)]
+    probe = records[8]
+
+    # store 0 waits in the output and skid registers, stores 1 to 3 hold three collectors,
+    # and the arithmetic instruction takes the fourth
+    assert sum(1 for record in stores if record.select < opens) == 4
+    assert len({record.collector for record in stores[1:4]} | {probe.collector}) == COLLECTORS
+    assert probe.half_out[1] < 20
+
+    # without the rule the stores take every collector and the arithmetic instruction waits for the port
+    monkeypatch.setattr(Partition, "_open_to_arithmetic", lambda self, cycle: len(self.collectors))
+    records = stores_behind_a_refused_port(opens)
+    assert records[8].select > opens

@@ -1,7 +1,7 @@
 import pytest
 
 from model_harness import arithmetic, by_line, load, simulate, store
-from partition import ModelError, Partition, result_token
+from partition import ModelError, Partition, Writeback, result_token
 
 
 def test_unconflicted_instruction_leaves_at_s5_and_s6():
@@ -177,3 +177,38 @@ def test_halves_in_order_still_clear_at_half1():
     records = by_line(simulate(lines, load_latency=20))
 
     assert records[1].select == 29
+
+
+def queued_initialisation(lines):
+    # warp 1 keeps bank 1 busy in cycles 1 to 6, so both halves of the return to r1 of warp 0
+    # wait in the queue and are written in 7 and 8
+    writes = [(cycle, "alu", Writeback(1, 0, cycle % 2, ("busy", cycle))) for cycle in range(6)]
+    writes += [(half, "load", Writeback(0, 1, half, ("loaded", half))) for half in (0, 1)]
+    partition = simulate(lines, writes=writes)
+    return partition, by_line(partition)
+
+
+def test_head_waits_for_a_queued_initialisation_write(monkeypatch):
+    store_r1 = [store(0, 1, 2)]
+    partition, records = queued_initialisation(store_r1)
+
+    assert records[0].select == 9
+    assert records[0].half_out == [14, 15]
+    reader = [half for _, _, half in partition.departures if half.instruction.tag == 0]
+    assert [half.sources[0] for half in reader] == [("loaded", 0), ("loaded", 1)]
+
+    # the destination counts as well
+    partition, records = queued_initialisation([arithmetic(0, 1, 2, 3)])
+    assert records[0].select == 9
+
+    # warps 2 and 3 take the arithmetic slot until cycle 6, when the store waits behind the head
+    others = [arithmetic(2, 0, 1, 2), arithmetic(3, 3, 0, 1)]
+    partition, records = queued_initialisation(others + [arithmetic(0, 6, 2, 3)] + store_r1)
+    assert records[2].select == 6
+    assert partition.refusals[0] == (6, 0, 3, ("queued initialisation write",))
+    assert records[3].select == 9
+
+    # read while the return waits, the store gets the older value
+    monkeypatch.setattr(Partition, "_queued_initialisation", lambda self: [0] * len(self.buffers))
+    with pytest.raises(ModelError):
+        queued_initialisation(store_r1)
