@@ -105,8 +105,9 @@ File                        Content
 ==========================  =====================================================
 ``warp_issue.gds``          final layout, a copy of the flow's GDS
 ``warp_issue.lef``          abstract with the outline, the signal pins, ``VDD``
-                            and ``VSS`` on the M9 straps, and M1 to M9
-                            obstructed over the whole block
+                            and ``VSS`` on the M9 straps, and every used layer
+                            obstructed over the whole block, with the keep-out
+                            open up to M5
 ``warp_issue_SS.lib``       timing model at SS (0.63 V, 100 C)
 ``warp_issue_TT.lib``       timing model at TT (0.7 V, 25 C)
 ``warp_issue_FF.lib``       timing model at FF (0.77 V, 0 C)
@@ -120,6 +121,15 @@ File                        Content
 ``warp_issue_shift.sdc``    ``shift`` constraints
 ``warp_issue_pins.csv``     pin table in the pin order of the revision
 ==========================  =====================================================
+
+Over the keep-out (x = 0 to 31.08 um, y = 295.08 to 326.16 um from the
+south-west corner of the die) the abstract is open on every layer up to M5,
+and the shader core's cells and M1 to M5 wires there meet no obstruction. M6
+to M9 stay obstructed, because the block's power grid crosses the keep-out.
+The outline remains a rectangle, since the kit's technology LEF defines no
+overlap layer. OpenROAD's placement check therefore reports a shader core
+cell in the keep-out as an overlap with the block, and the shader core must
+accept that overlap for the cells that it places there.
 
 The pin table has one row for each signal pin, with its name, direction,
 edge, layer, and the x and y of its centre in um from the south-west corner
@@ -171,7 +181,10 @@ when any of these checks fails or can't run:
 - The abstract is read back in OpenROAD over the technology LEF. Its size
   must equal the die. Every signal pin must have one shape, on the edge that
   the pin order gives it and at the layer, position and direction of the pin
-  table. The supply pins must be ``VDD`` and ``VSS``, on M9 only.
+  table. The supply pins must be ``VDD`` and ``VSS``, on M9 only. The
+  keep-out and its layers are taken from the placement blockage and the
+  obstructions of the routed database, and no obstruction or pin of the
+  abstract on those layers may overlap the keep-out.
 - The three models are read in OpenSTA as the corners of one design with one
   instance of the block, a propagated clock and 10 fF on every output. At
   each corner, the worst clock-to-output of the arithmetic and the load/store
@@ -179,10 +192,10 @@ when any of these checks fails or can't run:
   at that corner, and each faster corner must be at least 5% below the slower
   one.
 
-``make check-views-bad`` copies the base views with two faults, one
-arithmetic dispatch pin of the abstract moved to the west edge and the FF
-model replaced by the SS model, and passes only when both checks fail on
-them.
+``make check-views-bad`` copies the base views with three faults, one
+arithmetic dispatch pin of the abstract moved to the west edge, an M3
+obstruction added in the keep-out and the FF model replaced by the SS model,
+and passes only when the checks fail on each of them.
 
 Sign-off run
 ~~~~~~~~~~~~

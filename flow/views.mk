@@ -61,7 +61,8 @@ view-check: view-layout $(VIEW_TIMING)
 		|| { tail -20 $(VIEW_FOLDER)/logs/check_timing.log; exit 1; }
 	@grep -E 'clock to output|passed' $(VIEW_FOLDER)/logs/check_timing.log
 
-# the view checks must fail on a pin moved to another edge and on a fast model with slow delays
+# the view checks must fail on a pin moved to another edge, on an M3 obstruction in the keep-out and
+# on a fast model with slow delays
 BAD_VIEWS := $(HANDOFF)/bad
 
 .PHONY: check-views-bad
@@ -71,12 +72,14 @@ check-views-bad: handoff-base
 	mkdir -p $(BAD_VIEWS)/logs
 	cp $(HANDOFF)/base/warp_issue_pins.csv $(HANDOFF)/base/warp_issue_SS.lib $(HANDOFF)/base/warp_issue_TT.lib $(BAD_VIEWS)
 	cp $(HANDOFF)/base/logs/clock_to_output_*.txt $(BAD_VIEWS)/logs
-	sed '/PIN alu_disp_half$$/,/END alu_disp_half$$/s/RECT  *[0-9.]* \([0-9.]*\) [0-9.]* \([0-9.]*\) ;/RECT  0 \1 0.192 \2 ;/' \
+	sed -e '/PIN alu_disp_half$$/,/END alu_disp_half$$/s/RECT  *[0-9.]* \([0-9.]*\) [0-9.]* \([0-9.]*\) ;/RECT  0 \1 0.192 \2 ;/' \
+		-e '/^  OBS$$/,/^  END$$/s/^\( *\)LAYER M3 ;$$/&\n\1 RECT  0 300 20 326.16 ;/' \
 		$(HANDOFF)/base/warp_issue.lef > $(BAD_VIEWS)/warp_issue.lef
 	sed 's/^library (warp_issue_SS)/library (warp_issue_FF)/' $(HANDOFF)/base/warp_issue_SS.lib > $(BAD_VIEWS)/warp_issue_FF.lib
 	! env VIEW_FOLDER=$(BAD_VIEWS) VIEW_DATABASE=$(RESULTS)/final.odb $(OPENROAD) flow/scripts/view_check_abstract.tcl \
 		> $(BAD_VIEWS)/logs/check_abstract.log 2>&1
 	grep -q '^FAIL pin alu_disp_half is on the west edge' $(BAD_VIEWS)/logs/check_abstract.log
+	grep -q '^FAIL obstruction on M3 at .* covers the keep-out' $(BAD_VIEWS)/logs/check_abstract.log
 	! env VIEW_FOLDER=$(BAD_VIEWS) VIEW_LOGS=$(BAD_VIEWS)/logs sta -no_init -exit flow/scripts/view_check_timing.tcl \
 		> $(BAD_VIEWS)/logs/check_timing.log 2>&1
 	grep -q '^FAIL alu_disp model at FF differs' $(BAD_VIEWS)/logs/check_timing.log

@@ -116,6 +116,66 @@ if {[dict size $supplies] != 2} {
   fail "the abstract has the supply pins [dict keys $supplies]"
 }
 
+# keep-out
+# its box is the database's placement blockage and its layers are the routing obstructions on that
+# box, so the check follows the floorplan
+proc layout_box {bounds} {
+  set die $::die
+  list [expr {([$bounds xMin] - [$die xMin]) / $::dbu}] [expr {([$bounds yMin] - [$die yMin]) / $::dbu}] \
+    [expr {([$bounds xMax] - [$die xMin]) / $::dbu}] [expr {([$bounds yMax] - [$die yMin]) / $::dbu}]
+}
+set layout_block [[$layout getChip] getBlock]
+set keepout {}
+foreach blockage [$layout_block getBlockages] {
+  if {[$blockage getInstance] eq "NULL"} {
+    lappend keepout [layout_box [$blockage getBBox]]
+  }
+}
+if {[llength $keepout] != 1} {
+  error "the database has [llength $keepout] placement blockages, where the keep-out alone is expected"
+}
+set keepout [lindex $keepout 0]
+set blocked {}
+foreach obstruction [$layout_block getObstructions] {
+  if {[layout_box [$obstruction getBBox]] eq $keepout} {
+    lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+  }
+}
+if {$blocked eq {}} {
+  error "the database has no routing obstructions over the keep-out"
+}
+
+set shapes {}
+foreach box [$master getObstructions] {
+  lappend shapes [list obstruction [[$box getTechLayer] getName] $box]
+}
+foreach term [$master getMTerms] {
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend shapes [list "pin [$term getName]" [[$box getTechLayer] getName] $box]
+    }
+  }
+}
+lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
+set keepout_text [format "%.3f %.3f %.3f %.3f" {*}$keepout]
+set covered 0
+foreach shape $shapes {
+  lassign $shape kind layer box
+  if {$layer ni $blocked} continue
+  set left [expr {[$box xMin] / $lef_dbu}]
+  set bottom [expr {[$box yMin] / $lef_dbu}]
+  set right [expr {[$box xMax] / $lef_dbu}]
+  set top [expr {[$box yMax] / $lef_dbu}]
+  if {$left < $keepout_right && $right > $keepout_left && $bottom < $keepout_top && $top > $keepout_bottom} {
+    fail [format "%s on %s at %.3f %.3f %.3f %.3f covers the keep-out at %s" \
+      $kind $layer $left $bottom $right $top $keepout_text]
+    incr covered
+  }
+}
+if {!$covered} {
+  puts "keep-out at $keepout_text um is free on $blocked"
+}
+
 puts [format "abstract %.3f by %.3f um, signal pins by edge: %s, supply pins %s" \
   $lef_width $lef_height $edges [dict keys $supplies]]
 if {$failures} {
