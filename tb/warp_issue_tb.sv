@@ -31,6 +31,9 @@ module warp_issue_tb;
   localparam int STREAM_CONFLICT = 6;
   localparam int STREAM_WAR = 7;
   localparam int STREAM_RANDOM = 8;
+  localparam int STREAM_REFUSAL_ARITHMETIC = 9;
+  localparam int STREAM_REFUSAL_MEMORY = 10;
+  localparam int STREAM_REFUSAL_PAIRS = 11;
 
   // what the front end offered in a cycle
   localparam int OFFER_NONE = 0;
@@ -220,6 +223,10 @@ module warp_issue_tb;
     return encode(ALU, 3'b011, 1, source0, source1, spare_number(), destination);
   endfunction
 
+  function automatic logic [63:0] arithmetic1(input int destination, input int source0);
+    return encode(ALU, 3'b001, 1, source0, spare_number(), spare_number(), destination);
+  endfunction
+
   function automatic logic [63:0] arithmetic3(input int destination, input int source0,
                                               input int source1, input int source2);
     return encode(ALU, 3'b111, 1, source0, source1, source2, destination);
@@ -293,6 +300,25 @@ module warp_issue_tb;
   int hold_watch_warp = -1;
   bit hold_watch_all = 0;
   int hold_watch_rise = -1;
+  string source_rule = "";
+
+  // arithmetic halves while lsu_disp_ready is low
+  bit refusal_watch = 0;
+  int refusal_gap = 0;
+  int refusal_start = -1;
+  int refusal_cycles = 0;
+  int refusal_last_alu = -1;
+  int refusal_alu_halves = 0;
+  int refusal_longest = 0;
+
+  // reset edges as driven, and the ring edge of the last answer
+  realtime core_edge_a_time = 0;
+  realtime core_edge_b_time = 0;
+  realtime ring_edge_a_time = 0;
+  realtime ring_edge_b_time = 0;
+  realtime ring_answer_time = 0;
+  int watched_tag = -1;
+  int watched_taken = -1;
   int bank_writes_pending = 0;
   int bank_write_last = -1;
 
@@ -685,8 +711,8 @@ module warp_issue_tb;
       end
       if (seen != lanes_of(expected)) begin
         logic [511:0] wanted = lanes_of(expected);
-        fail($sformatf("%s port: warp %0d r%0d (source %0d) of %h half %0d carries the wrong data (lane 0 %h, expected %h)",
-                       pipe == ALU ? "arithmetic" : "load/store", table_warp[id],
+        fail($sformatf("%s%s port: warp %0d r%0d (source %0d) of %h half %0d carries the wrong data (lane 0 %h, expected %h)",
+                       source_rule, pipe == ALU ? "arithmetic" : "load/store", table_warp[id],
                        source_number(word, index), index, word, half, seen[31:0],
                        wanted[31:0]));
         return;
@@ -968,6 +994,10 @@ module warp_issue_tb;
     // the configuration is taken in B+1 at the earliest and inst_ready is registered, so its
     // first rise after a core reset comes in B+2 or later
     if (live && awaiting_configuration) begin
+      string ring_state = "";
+      if (!ring_rst_n)
+        ring_state = $sformatf(", with the ring in reset since %0.1f ns before edge B",
+                               reset_end_time - ring_edge_a_time);
       if (seen_inst_ready != 0) begin
         if (!core_reset_at(at - 3))
           fail($sformatf("R9: inst_ready %h high in cycle %0d, the first live cycle after a core reset, before the configuration can have been taken",
@@ -976,10 +1006,11 @@ module warp_issue_tb;
         take_up_cycle = at;
         awaiting_configuration = 0;
         if (edge_time[at & 7] - reset_end_time > 8.0 * ring_period_ns)
-          fail($sformatf("inst_ready rose %0.1f ns after the end of the core reset",
-                         edge_time[at & 7] - reset_end_time));
+          fail($sformatf("Core reset: inst_ready rose %0.1f ns after edge B%s, later than 8 ring cycles",
+                         edge_time[at & 7] - reset_end_time, ring_state));
       end else if (edge_time[at & 7] - reset_end_time > 8.0 * ring_period_ns) begin
-        fail("inst_ready did not rise within 8 ring cycles after the end of the core reset");
+        fail($sformatf("Core reset: inst_ready did not rise within 8 ring cycles after edge B%s",
+                       ring_state));
       end
     end
     if (live) count_live++;
@@ -1067,6 +1098,7 @@ module warp_issue_tb;
         if (position >= 0) begin
           load_return_t entry = load_returns[position];
           load_returns.delete(position);
+          if (int'(entry.tag) == watched_tag) watched_taken = at;
           if (entry.warp >= 4'(WARPS) || entry.register >= 6'd40) begin
             count_discarded++;
           end else begin
@@ -1133,6 +1165,22 @@ module warp_issue_tb;
         fail("ld_ret_ready low with no load return waiting");
     end else begin
       load_low_run = 0;
+    end
+
+    // arithmetic halves keep leaving while the load/store port is refused
+    if (refusal_watch && live) begin
+      if (seen_alu_disp_valid) refusal_last_alu = at;
+      if (!seen_lsu_disp_ready) begin
+        int since;
+        if (refusal_start < 0) refusal_start = at;
+        refusal_cycles++;
+        if (seen_alu_disp_valid) refusal_alu_halves++;
+        since = refusal_last_alu > refusal_start ? refusal_last_alu : refusal_start;
+        if (at - since > refusal_longest) refusal_longest = at - since;
+        if (at - since > refusal_gap)
+          fail($sformatf("Dispatch: other instructions are still selected and leave while the load/store port is refused, but with lsu_disp_ready low since cycle %0d no arithmetic half has left since cycle %0d (%0d cycles, bound %0d)",
+                         refusal_start, since, at - since, refusal_gap));
+      end
     end
 
     // a full warp shows its select on inst_ready
@@ -1351,6 +1399,8 @@ module warp_issue_tb;
     if (!finished) begin
       if (at >= 1) observe(at - 1);
 
+      if (rst_n && core_reset_request > 0) core_edge_a_time = $realtime + period_ns / 2.0;
+      if (!rst_n && core_reset_request == 0) core_edge_b_time = $realtime + period_ns / 2.0;
       rst_n = core_reset_request > 0 ? 1'b0 : 1'b1;
       if (core_reset_request > 0) core_reset_request--;
       core_reset_history[at & 7] = rst_n;
@@ -1393,6 +1443,7 @@ module warp_issue_tb;
           end else begin
             check_ring_answer(ring_sent_frame, ring_out_frame);
             ring_last_answer = ring_out_frame;
+            ring_answer_time = $realtime - ring_period_ns / 2.0;
             ring_answer_count++;
           end
         end else if (ring_out_valid) begin
@@ -1402,6 +1453,8 @@ module warp_issue_tb;
       end
       command = '{reset_n: 1'b1, valid: 1'b0, frame: 48'h0};
       if (ring_commands.size() > 0) command = ring_commands.pop_front();
+      if (ring_rst_n && !command.reset_n) ring_edge_a_time = $realtime + ring_period_ns / 2.0;
+      if (!ring_rst_n && command.reset_n) ring_edge_b_time = $realtime + ring_period_ns / 2.0;
       ring_rst_n = command.reset_n;
       ring_in_valid = command.valid;
       ring_in_frame = command.frame;
@@ -1657,7 +1710,20 @@ module warp_issue_tb;
       warp_program[4'(warp)].push_back(arithmetic(number, random_below(REGISTERS), random_below(REGISTERS)));
       return;
     end
+    // each store is the second entry behind an arithmetic head of its warp
+    if (stream_kind[warp] == STREAM_REFUSAL_PAIRS) begin
+      warp_program[4'(warp)].push_back(refusal_arithmetic(warp));
+      warp_program[4'(warp)].push_back(store1(bank_register(warp, 3, random_below(10))));
+      return;
+    end
     warp_program[4'(warp)].push_back(generate_instruction(warp, roll));
+  endfunction
+
+  // one source in bank 0 or 1, destinations in bank 2 in turn
+  function automatic logic [63:0] refusal_arithmetic(input int warp);
+    latency_next[warp] = (latency_next[warp] + 1) % 10;
+    return arithmetic1(bank_register(warp, 2, latency_next[warp]),
+                       bank_register(warp, random_below(2), random_below(10)));
   endfunction
 
   function automatic logic [63:0] generate_instruction(input int warp, input int roll);
@@ -1698,6 +1764,13 @@ module warp_issue_tb;
                           bank_register(warp, other, random_below(10)));
       end
       STREAM_RANDOM: return random_instruction();
+      STREAM_REFUSAL_ARITHMETIC: return refusal_arithmetic(warp);
+      STREAM_REFUSAL_MEMORY:
+        if (roll < 50)
+          return load1(bank_register(warp, 3, 5 + random_below(5)),
+                       bank_register(warp, 3, random_below(5)));
+        else
+          return store1(bank_register(warp, 3, random_below(5)));
       default: return random_two_source();
     endcase
   endfunction
@@ -2195,8 +2268,92 @@ module warp_issue_tb;
       wait_quiet();
     end
 
+    // initialisation writes through the load-return port, still queued when a reader is taken
+    /* verilator unroll_disable */ for (int entry = 1; entry >= 0; entry--)
+      for (int half = 1; half >= 0; half--)
+        for (int pipe = LSU; pipe >= ALU; pipe--)
+          queued_return_case(entry, half, pipe);
+
     final_dual = -1;
     final_conflicts = 1;
+  endtask
+
+  task automatic push_initial_return(input int due, input int warp, input int number,
+                                     input int half, output int tag);
+    load_return_t entry;
+    entry.tag = load_tag++;
+    entry.id = -1;
+    entry.due = due;
+    entry.held = 0;
+    entry.collide = 0;
+    entry.warp = 4'(warp);
+    entry.register = 6'(number);
+    entry.half = 1'(half);
+    entry.seed = next_random();
+    load_returns.push_back(entry);
+    tag = int'(entry.tag);
+  endtask
+
+  // Arithmetic writebacks of warp 8 reach the pins in cycles n to n+29, all aimed at bank 3 and
+  // all initialisation writes. Load return A, warp 5 r30 (bank 3), is offered in n+1 and waits
+  // for the bank in the queue's head entry. For entry 1, load return B, warp 4 r25 (bank 1), is
+  // offered in n+2 and waits behind A while its own bank is free. Both are initialisation
+  // writes, and the reader, a store or a one-source arithmetic instruction, reads the register
+  // of the return in the given entry. It is offered only once that return has been taken, with
+  // nothing of its warp in the partition, so it must see the return's data.
+  task automatic queued_return_case(input int entry, input int half, input int pipe);
+    int length = 30;
+    int warp = entry == 1 ? 4 : 5;
+    int number = entry == 1 ? 25 : 30;
+    int first_tag;
+    int second_tag;
+    int start;
+    logic [63:0] reader;
+    wait_quiet();
+
+    start = cycle + 4;
+    /* verilator unroll_disable */ for (int index = 0; index < length; index++) begin
+      int slot = (start + index) & 63;
+      alu_slot_valid[slot] = 1;
+      alu_slot_id[slot] = -1;
+      alu_slot_warp[slot] = 8;
+      alu_slot_register[slot] = bank_register(8, 3, index % 10);
+      alu_slot_half[slot] = index % 2;
+      alu_slot_seed[slot] = next_random();
+      alu_returns_pending++;
+    end
+    push_initial_return(start + 1, 5, 30, entry == 1 ? 0 : half, first_tag);
+    if (entry == 1) push_initial_return(start + 2, 4, 25, half, second_tag);
+    watched_tag = entry == 1 ? second_tag : first_tag;
+    watched_taken = -1;
+    while (watched_taken < 0) begin
+      @(posedge clk);
+      if (cycle > start + length) fail("bench error: the load return was not taken");
+    end
+    watched_tag = -1;
+    if (watched_taken > start + length - 4)
+      fail($sformatf("bench error: the load return was taken in cycle %0d, too late to wait behind the writebacks",
+                     watched_taken));
+
+    // the arithmetic reader writes nothing, because the pipe's writeback slots are taken
+    reader = pipe == LSU ? store1(number) :
+                           encode(ALU, 3'b001, 0, number, spare_number(), spare_number(),
+                                  spare_number());
+    source_rule = $sformatf("Dispatch, counted source: warp %0d r%0d half %0d was written by a load return taken in cycle %0d and waiting in queue entry %0d when the reader was taken, so the reader must carry that write: ",
+                            warp, number, half, watched_taken, entry);
+    warp_program[4'(warp)].push_back(reader);
+    wait_taken(reader);
+    if (cycle >= start + length)
+      fail("bench error: the reader was taken after the writebacks to bank 3 ended");
+    wait_left(reader);
+    source_rule = "";
+    wait_quiet();
+    if (pipe == LSU)
+      $display("queued return: warp %0d r%0d half %0d in queue entry %0d, read by the store %h",
+               warp, number, half, entry, reader);
+    else
+      $display("queued return: warp %0d r%0d half %0d in queue entry %0d, read by the arithmetic instruction %h",
+               warp, number, half, entry, reader);
   endtask
 
   task automatic test_latency();
@@ -2222,6 +2379,11 @@ module warp_issue_tb;
 
   task automatic test_backpressure();
     int round = 0;
+
+    // arithmetic goes on while load/store instructions wait for a refused port
+    refusal_case(0);
+    refusal_case(1);
+
     lsu_ready_mode = 2;
     scatter_load_halves(1);
     start_streams(STREAM_WAR);
@@ -2258,6 +2420,48 @@ module warp_issue_tb;
     order_round(9, 3, 3);
     final_dual = -1;
     final_conflicts = -1;
+  endtask
+
+  // Warps 0 to 5 offer one-source arithmetic instructions that read banks 0 and 1 and write bank 2,
+  // and warps 6 to 11 one-source loads and stores that use bank 3 alone. With pairs, warps 6 to 11
+  // offer arithmetic instructions and stores in turn, so that each store can issue as the second
+  // entry behind an arithmetic head. Oldest-first with dual issue, L = 4. After 300 cycles of
+  // traffic lsu_disp_ready is low for 300 cycles. No arithmetic read meets another pipe's read or
+  // any write, so the longest gap allowed between arithmetic halves is generous: the read bound
+  // T + L + 2C + 10 of a delayed collector read, a select to half 0 of six cycles and a collector
+  // held six cycles. A stop for the rest of the refusal is far beyond it.
+  task automatic refusal_case(input bit pairs);
+    string shape = "single issue";
+    if (pairs) shape = "stores behind arithmetic heads";
+    wait_quiet();
+    alu_latency = 4;
+    ring_write(CONTROL, 32'h3);
+    for (int warp = 0; warp < WARPS; warp++)
+      stream_kind[warp] = warp < 6 ? STREAM_REFUSAL_ARITHMETIC :
+                          (pairs ? STREAM_REFUSAL_PAIRS : STREAM_REFUSAL_MEMORY);
+    wait_cycles(300);
+
+    refusal_gap = bank_limit_bound + alu_latency + 2 * COLLECTORS + 10 + 12;
+    refusal_start = -1;
+    refusal_cycles = 0;
+    refusal_last_alu = -1;
+    refusal_alu_halves = 0;
+    refusal_longest = 0;
+    refusal_watch = 1;
+    lsu_ready_mode = 3;
+    wait_cycles(300);
+    lsu_ready_mode = 0;
+    wait_cycles(2);
+    refusal_watch = 0;
+    if (refusal_cycles < 295)
+      fail($sformatf("bench error: lsu_disp_ready was low for %0d cycles only", refusal_cycles));
+    stop_streams();
+    wait_quiet();
+    ring_write(CONTROL, 32'h2);
+    alu_latency = 6;
+    $display("refused port, %s: %0d arithmetic halves left in the %0d cycles from cycle %0d with lsu_disp_ready low, longest gap %0d cycles (bound %0d)",
+             shape, refusal_alu_halves, refusal_cycles, refusal_start, refusal_longest,
+             refusal_gap);
   endtask
 
   // Store A then load B of one warp read the same address registers. lsu_disp_ready drops for
@@ -2865,6 +3069,7 @@ module warp_issue_tb;
     logic [63:0] head;
     logic [63:0] second;
     int count;
+    int lengths [8] = '{1, 2, 3, 5, 8, 13, 20, 1};
     ring_write(CONTROL, 32'h1);
     ring_write(BANK_PRIORITY, 32'h0c);
     lsu_ready_mode = 1;
@@ -2929,11 +3134,67 @@ module warp_issue_tb;
     stop_streams();
     lsu_ready_mode = 0;
 
+    // counter reads through a long core reset after traffic, then through short ones
+    counter_reset_case(400, 0);
+    /* verilator unroll_disable */ for (int round = 0; round < 8; round++) begin
+      logic [63:0] word = arithmetic(bank_register(0, 2, round), bank_register(0, 0, round),
+                                     bank_register(0, 1, round));
+      warp_program[4'(0)].push_back(word);
+      wait_left(word);
+      counter_reset_case(lengths[round], round);
+    end
+
     // R9 after single-cycle resets, each warp at three offsets from the ring clock
     /* verilator unroll_disable */ for (int round = 0; round < 3 * WARPS; round++)
       short_reset_round(round % WARPS, round / WARPS);
     final_dual = 0;
     final_conflicts = -1;
+  endtask
+
+  // The core is reset for length cycles, starting offset core cycles after a ring edge, while
+  // issued is read back to back with a ring cycle between reads. The counters are cleared at
+  // edge A+2, so every read captured at a ring edge more than 10 ring cycles after that must
+  // return 0, in the reset and for 25 ring cycles after edge B, while nothing is offered.
+  task automatic counter_reset_case(input int length, input int offset);
+    int count = flush_count;
+    int reads = 0;
+    int checked = 0;
+    int start_count;
+    logic [31:0] data;
+    realtime cleared;
+    wait_quiet();
+    wait_ring_cycles(12);
+    ring_read(ISSUED, data);
+    start_count = int'(data);
+    if (data != 32'(count_issued))
+      fail($sformatf("counter issued reads %0d before the core reset, expected %0d", data,
+                     count_issued));
+
+    @(posedge ring_clk);
+    wait_cycles(offset);
+    core_reset_request = length;
+    while (flush_count == count) @(posedge clk);
+    cleared = core_edge_a_time + 2.0 * period_ns;
+    while (core_edge_b_time < core_edge_a_time ||
+           $realtime < core_edge_b_time + 25.0 * ring_period_ns) begin
+      ring_read(ISSUED, data);
+      reads++;
+      if (ring_answer_time > cleared + 10.0 * ring_period_ns) begin
+        checked++;
+        if (data != 0) begin
+          string phase = "in the reset";
+          if (core_edge_b_time > core_edge_a_time && ring_answer_time > core_edge_b_time)
+            phase = "after edge B";
+          fail($sformatf("Requests that meet, counter read: issued reads %0d %s, at the ring edge %0.1f ring cycles after the core reset cleared the counters, and must be 0 from 10 ring cycles after the clear",
+                         data, phase, (ring_answer_time - cleared) / ring_period_ns));
+        end
+      end
+      wait_ring_cycles(1);
+    end
+    if (count_issued != 0)
+      fail("bench error: an instruction was taken after the counter reset case's core reset");
+    $display("counter reset: %0d-cycle core reset with issued at %0d, %0d reads, %0d of them at least 10 ring cycles after the clear read 0",
+             length, start_count, reads, checked);
   endtask
 
   // rst_n is low for one cycle, and the warp is offered one instruction in every cycle from
@@ -3065,8 +3326,103 @@ module warp_issue_tb;
 
     stop_streams();
     lsu_ready_mode = 0;
+
+    // a core not reset keeps its configuration through a long ring reset
+    ring_reset_keeps_configuration();
+
+    // core resets that end while the ring is in reset
+    core_reset_in_ring_reset(3, 1);
+    core_reset_in_ring_reset(10, 20);
+    core_reset_in_ring_reset(6, 7);
     final_dual = -1;
     final_conflicts = -1;
+  endtask
+
+  // the pair of script_pair, offered now, issues together exactly when dual issue is on
+  task automatic offered_pair(output bit paired);
+    logic [63:0] first = arithmetic(bank_register(1, 2, 0), bank_register(1, 0, 0),
+                                    bank_register(1, 1, 0));
+    logic [63:0] head = arithmetic(bank_register(0, 2, 1), bank_register(0, 0, 1),
+                                   bank_register(0, 1, 1));
+    logic [63:0] second = load(bank_register(0, 3, 1), bank_register(0, 2, 2),
+                               bank_register(0, 3, 2));
+    script_pair(first, head, second);
+    wait_left(head);
+    wait_left(second);
+    paired = table_h0[id_of(head)] == table_h0[id_of(second)];
+  endtask
+
+  // holds ring_rst_n low for count ring cycles from the next free one
+  task automatic hold_ring_reset(input int count);
+    while (ring_commands.size() > 0) @(posedge ring_clk);
+    /* verilator unroll_disable */ for (int index = 0; index < count; index++)
+      ring_command(0, 0, 48'h0);
+    while (ring_rst_n) @(posedge ring_clk);
+    @(posedge ring_clk);
+    control_value = 2'b10;
+    bank_limit = 8'd16;
+    bank_limit_bound = 16;
+  endtask
+
+  task automatic wait_ring_reset_end();
+    while (ring_commands.size() > 0 || !ring_rst_n) @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  // Control 0x1 (dual issue off) and T = 5 are written, and the ring alone is reset for 40 ring
+  // cycles. A pair offered in the reset must issue singly, and one offered 9 ring cycles after
+  // edge B must issue together, under the defaults.
+  task automatic ring_reset_keeps_configuration();
+    bit paired;
+    wait_quiet();
+    ring_write(CONTROL, 32'h1);
+    ring_write(BANK_PRIORITY, 32'h5);
+    hold_ring_reset(40);
+    wait_ring_cycles(4);
+    offered_pair(paired);
+    if (ring_rst_n) fail("bench error: the ring reset ended before the pair left");
+    if (paired)
+      fail("Ring reset: a pair issued in a ring reset after control 0x1 was written, but the core keeps its last configuration until edge B");
+    wait_ring_reset_end();
+    wait_ring_cycles(9);
+    offered_pair(paired);
+    if (!paired)
+      fail($sformatf("Ring reset: a pair offered %0.1f ring cycles after edge B issued singly, but the core takes up the defaults (dual issue on) within 8 ring cycles",
+                     ($realtime - ring_edge_b_time) / ring_period_ns));
+    wait_quiet();
+    check_configuration();
+    $display("ring reset: control 0x1 kept through 40 ring cycles of reset, defaults taken after edge B");
+  endtask
+
+  // Control 0x1 and T = 5 are written, the ring is held in reset, and ring_cycles ring cycles
+  // later rst_n is low for length core cycles. The ring stays in reset for at least 40 ring cycles
+  // after the core's edge B. inst_ready must rise within 8 ring cycles after that edge B, which
+  // the check of every run applies, and the first instructions, a pair, must obey the defaults
+  // (dual issue on), which are what the core takes when its reset ends in a ring reset.
+  task automatic core_reset_in_ring_reset(input int ring_cycles, input int length);
+    int count = flush_count;
+    bit paired;
+    wait_quiet();
+    ring_write(CONTROL, 32'h1);
+    ring_write(BANK_PRIORITY, 32'h5);
+    hold_ring_reset(ring_cycles + 48);
+    wait_ring_cycles(ring_cycles - 1);
+    @(posedge clk);
+    core_reset_request = length;
+    while (flush_count == count || !rst_n) @(posedge clk);
+    offered_pair(paired);
+    if (ring_rst_n)
+      fail("bench error: the ring reset ended before the first pair after the core reset left");
+    if (!paired)
+      fail($sformatf("Core reset: the first pair after a core reset that ended %0.1f ring cycles into a ring reset issued singly, under control 0x1 as last written, not under the defaults",
+                     (core_edge_b_time - ring_edge_a_time) / ring_period_ns));
+    wait_ring_reset_end();
+    if (ring_edge_b_time - core_edge_b_time < 40.0 * ring_period_ns)
+      fail("bench error: the ring reset ended less than 40 ring cycles after the core reset");
+    wait_ring_cycles(10);
+    check_configuration();
+    $display("core reset in a ring reset: a %0d-cycle core reset from %0d ring cycles into the ring reset, inst_ready up and the first pair issued together before the ring's edge B",
+             length, ring_cycles);
   endtask
 
   task automatic ring_reset_in_traffic();
