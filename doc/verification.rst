@@ -173,7 +173,14 @@ Run                           Finding      Checks
                                            load return to the same register and half in
                                            one cycle, both initialisation writes, after
                                            which a store must read the load return's data.
-                                           ``bank conflicts`` must be nonzero.
+                                           Then initialisation writes through the
+                                           load-return port that wait behind a return
+                                           held up by arithmetic writebacks to bank 3, in
+                                           the head or the second entry, for half 0 or 1,
+                                           read by a store or an arithmetic instruction
+                                           taken after them. The reader must carry the
+                                           return's data. ``bank conflicts`` must be
+                                           nonzero.
 ``+test=latency``             R3           All-arithmetic stream on four warps, sources in
                                            banks 0 and 1, destinations in bank 2, first
                                            greedy-then-oldest, then oldest-first. The select
@@ -215,7 +222,13 @@ Run                           Finding      Checks
                                            second entry. ``inst_ready[7]`` must rise in
                                            n+2, and behind a waiting store the head must
                                            also leave as half 0 in n+6. Then the store and
-                                           load order cases described below.
+                                           load order cases described below. Last,
+                                           warps 0 to 5 offer arithmetic and warps 6 to 11
+                                           loads and stores (then stores as second entries
+                                           behind arithmetic heads), oldest-first with dual
+                                           issue, and ``lsu_disp_ready`` is low for 300
+                                           cycles. Arithmetic halves must keep leaving,
+                                           with no gap over T + L + 2C + 22 cycles.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
                                            stores reading bank 0, with the select inferred
@@ -259,7 +272,10 @@ Run                           Finding      Checks
                                            warp holds nothing. The offer must not be taken
                                            while ``inst_ready`` is low, and the
                                            instruction must not leave before the take-up
-                                           allows.
+                                           allows. Then ``issued`` is read every few ring
+                                           cycles through a 400-cycle reset after traffic
+                                           and eight short ones. Every read more than 10
+                                           ring cycles after the clear must give 0.
 ``+test=ring``                R1           Frames for later stops, and answered frames sent
                                            round again, pass unchanged and are not taken.
                                            Unused addresses read zero, read-only registers
@@ -276,7 +292,14 @@ Run                           Finding      Checks
                                            in A+1 to B are neither answered nor forwarded,
                                            and a read in B+1 is answered with the defaults.
                                            The core then takes the defaults (dual issue
-                                           rises again), and counters read fresh.
+                                           rises again), and counters read fresh. With
+                                           control 0x1, a core not reset keeps it through a
+                                           40-cycle ring reset and takes the defaults
+                                           within 8 ring cycles after edge B. Core resets
+                                           of 1, 20 and 7 cycles inside ring resets must
+                                           bring ``inst_ready`` up within 8 ring cycles
+                                           after their edge B, and the first pair must
+                                           issue together under the defaults.
 ``+test=random +seed=7``                   Out-of-range tags, which are discarded and leave
                                            ``inst_ready`` alone, out-of-range writebacks and
                                            load returns, three discards in one cycle, and
