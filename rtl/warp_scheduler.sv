@@ -174,23 +174,30 @@ module warp_scheduler #(
     logic pair_blocked;
     logic pair_overlap;
     logic [39:0] unwritten_load;
-    logic [39:0] waits;
+    logic [39:0] initialising;
+    logic head_initialising;
+    logic pair_initialising;
 
     assign head_pipe[w] = head_word[w][28];
     assign second_pipe = second_word[w][28];
 
-    // a return to a register with no pending write is an initialisation write, which a reader must not pass
+    // a return to a register with no pending write is an initialisation write, which a reader must not pass.
+    // the term comes from registers only and joins the early conditions, away from the scoreboard's clear
     assign unwritten_load = queued_load_reg[0] & {40{queued_load_warp[0][w]}} | queued_load_reg[1] & {40{queued_load_warp[1][w]}};
-    assign waits = pending_after_clear[w] | unwritten_load & ~pending[w];
+    assign initialising = unwritten_load & ~pending[w];
+    assign head_initialising = |(head_operands[w] & initialising);
+    assign pair_initialising = |(second_operands[w] & initialising);
 
-    assign head_allowed = config_valid && one_available && head_valid[w] && pipe_open[head_pipe[w]] && (!head_pipe[w] || lsu_room);
-    assign head_blocked = |(head_operands[w] & waits);
+    assign head_allowed = config_valid && one_available && head_valid[w] && pipe_open[head_pipe[w]]
+                          && (!head_pipe[w] || lsu_room) && !head_initialising;
+    assign head_blocked = |(head_operands[w] & pending_after_clear[w]);
     assign head_ready[w] = head_allowed && !head_blocked;
 
-    assign pair_allowed = config_dual_issue && two_available && second_valid[w] && (!second_pipe || lsu_room);
+    assign pair_allowed = config_dual_issue && two_available && second_valid[w] && (!second_pipe || lsu_room)
+                          && !pair_initialising;
     assign pair_pipe_open = second_pipe != head_pipe[w] && pipe_open[second_pipe];
     assign pair_overlap = |(second_operands[w] & head_destination[w] | second_destination[w] & head_operands[w]);
-    assign pair_blocked = |(second_operands[w] & waits);
+    assign pair_blocked = |(second_operands[w] & pending_after_clear[w]);
     assign pair_ready[w] = pair_allowed && pair_pipe_open && !pair_overlap && !pair_blocked;
 
     assign select[w] = head_ready[w] && !(|(head_ready & outranked[w]));
