@@ -103,7 +103,8 @@ made.
        cycles instructions issue under the wrong settings.
      - medium
      - Issue and ``inst_ready`` stay off after a core reset until the core
-       has taken the configuration once.
+       has taken the configuration once, or has seen the ring's reset or the
+       hold after it and runs with the defaults.
      - ``core_reset``. Non-default settings are written, the core alone is
        reset, and the first instruction after the reset must obey them.
        After resets of a single cycle, ``inst_ready`` must stay low in the
