@@ -62,13 +62,8 @@ report_tns
 # the scan enable is held low by case analysis in func, and repair_design then leaves its nets
 # alone: after global route its trunk from the port to the region buffers had 2.8 ns of slew. With
 # the case analysis lifted for the repair, 24 buffers on 7 nets cleared every slew violation.
-# one BUFx24 of the writeback queue's entry select drove 113 loads and read 385 ps against 320 ps
-# once routed and extracted, where global routes had shown no violation at a 20% margin, so the
-# repair keeps a 30% margin and at most 64 loads a net, ahead of the setup repair that must see
-# its buffers
 unset_case_analysis [get_ports scan_en]
-set_max_fanout 64 [current_design]
-repair_design -slew_margin 30 -cap_margin 20
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 
@@ -91,9 +86,11 @@ global_route -end_incremental -congestion_report_file $reports/5_1_groute.repair
 # route of the 2,219 changed nets took over 70 minutes a pass. The few endpoints left are repaired
 # here, where the router places their buffers from the start.
 # The same routed database had 73 slew violations at the slow corner, mostly scan inputs over
-# 0.32 ns by up to 26%, where global routes had shown two: the slew repair keeps its margin here.
-# Its buffers come after the setup repair above, and with the fanout limit they took the slack from
-# -14.7 ps to -119.3 ps, so setup is repaired again before hold.
+# 0.32 ns by up to 26%, where global routes had shown two: the slew repair keeps a margin.
+# With 20%, one BUFx24 of the writeback queue's entry select still drove 113 loads, which read
+# 385 ps against 320 ps once routed and extracted, so the margin is 30%. A limit of 64 loads a net
+# as well strung four buffers into the entry select and took the slack from -14.7 ps to -119.3 ps,
+# so there is no fanout limit, and setup is repaired again after the slew repair.
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
