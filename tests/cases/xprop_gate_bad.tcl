@@ -1,4 +1,4 @@
-# feeds the arithmetic dispatch valid register past its reset gate, so that it no longer resets
+# feeds the arithmetic dispatch valid register past its reset, so that it no longer resets
 
 read_db $::env(XPROP_DATABASE)
 set block [ord::get_db_block]
@@ -18,38 +18,15 @@ proc find_flop {block prefix} {
   return [lindex $found 0]
 }
 
-# the net behind any buffers that repair has put on it
-proc source_net {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return $net
-}
-
 set valid [find_flop $block alu_port.alu_disp_valid]
-set not_reset [[[find_flop $block {reset_stage[1]}] findITerm QN] getNet]
 
-# synthesis folds this flop's synchronous reset into an AND2 with the inverted reset stage
+# synthesis folds the synchronous reset into whichever gate it chose (an AND2 or a NOR2 were seen), so
+# the plant does not look for it: D takes the flop's own QN, and the register toggles past its reset
 set data [$valid findITerm D]
-set gate [[[source_net [$data getNet]] getFirstOutput] getInst]
-if {![string match AND2* [[$gate getMaster] getName]]} {
-  error "[$valid getName] is fed by [[$gate getMaster] getName] [$gate getName], not by a reset AND2"
-}
-set function {}
-foreach pin {A B} {
-  set net [[$gate findITerm $pin] getNet]
-  if {[source_net $net] ne $not_reset} {
-    lappend function $net
-  }
-}
-if {[llength $function] != 1} {
-  error "[$gate getName] has [expr {2 - [llength $function]}] inputs from the reset stage, not 1"
-}
-
+set own [[$valid findITerm QN] getNet]
+set old [[$data getNet] getName]
 $data disconnect
-$data connect [lindex $function 0]
-puts "D of [$valid getName] moved from [$gate getName] to its other input [[lindex $function 0] getName]"
+$data connect $own
+puts "D of [$valid getName] moved from $old to its own QN [$own getName]"
 
 write_db $::env(XPROP_BAD)
