@@ -166,7 +166,17 @@ Run                           Finding      Checks
                                            (arithmetic with load, store with arithmetic,
                                            load with arithmetic, in turn) must leave
                                            together in n+6. ``dual issued`` is read after
-                                           each case.
+                                           each case. Then every warp and register r is
+                                           swept, each case offered behind an instruction
+                                           of the next warp on the head's pipe, so that
+                                           head and second are first ready in one cycle.
+                                           A second for the other pipe that writes the
+                                           head's source r or reads its destination r
+                                           must not leave in the head's cycle, nor one
+                                           with the same destination r (tried in one warp
+                                           for each r). In each warp a pair without
+                                           overlap must leave together, and
+                                           ``dual issued`` must rise by one.
 ``+test=conflicts``                        Sources confined to two banks, mostly one, with
                                            random ``lsu_disp_ready`` and load halves
                                            returned apart. An arithmetic writeback and a

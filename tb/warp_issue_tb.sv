@@ -2186,6 +2186,8 @@ module warp_issue_tb;
       pair_case($sformatf("warp %0d", other), other, pair_gate, head, second, 1, dual_count);
     end
 
+    overlap_sweep(dual_count);
+
     final_dual = dual_count;
     final_conflicts = -1;
   endtask
@@ -2217,6 +2219,68 @@ module warp_issue_tb;
     read_dual(value);
     if (value != dual_count) fail("pair issued while the second's source was pending");
     $display("pairing case second source pending: issued singly");
+  endtask
+
+  // head and second entry of one warp, offered right behind an instruction of the next warp on
+  // the head's pipe. That pipe is busy in the cycle after, so the head is first ready together
+  // with its second entry. The three read different banks, so a pair leaves in one cycle.
+  task automatic overlap_case(input string name, input int warp, input logic [63:0] first,
+                              input logic [63:0] head, input logic [63:0] second,
+                              input bit pair_expected);
+    script_word.push_back(first);
+    script_warp.push_back((warp + 1) % WARPS);
+    script_line.push_back(-1);
+    script_word.push_back(head);
+    script_warp.push_back(warp);
+    script_line.push_back(-1);
+    script_word.push_back(second);
+    script_warp.push_back(warp);
+    script_line.push_back(-1);
+    wait_quiet();
+    if (pair_expected && table_h0[id_of(head)] != table_h0[id_of(second)])
+      fail($sformatf("warp %0d %s: the pair did not issue together", warp, name));
+    if (!pair_expected && table_h0[id_of(head)] == table_h0[id_of(second)])
+      fail($sformatf("warp %0d %s: the second entry issued with the head (half 0 of both in cycle %0d)",
+                     warp, name, table_h0[id_of(head)]));
+  endtask
+
+  // every warp and register: a second entry that writes the head's source or reads its
+  // destination issues alone, and a pair without overlap still pairs. A same destination trips
+  // both terms of the check, so it is tried for each register in one warp only, to save the
+  // load latency that it waits on.
+  task automatic overlap_sweep(inout int dual_count);
+    int start = cycle;
+    /* verilator unroll_disable */ for (int warp = 0; warp < WARPS; warp++) begin
+      int other = (warp + 1) % WARPS;
+      int value;
+      overlap_case("pair without overlap", warp, store1(bank_register(other, 1, 0)),
+                   store1(bank_register(warp, 0, 0)),
+                   arithmetic1(bank_register(warp, 3, 0), bank_register(warp, 2, 0)), 1);
+      /* verilator unroll_disable */ for (int number = 0; number < REGISTERS; number++) begin
+        int bank = (warp + number) % 4;
+        int index = number % 10;
+        int read = bank_register(warp, (bank + 2) % 4, index);
+        int address = bank_register(warp, (bank + 3) % 4, index);
+        int first_read = bank_register(other, (bank + 1) % 4, index);
+        int first_write = bank_register(other, (bank + 3) % 4, index);
+        overlap_case($sformatf("r%0d, second writes the head's source", number), warp,
+                     store1(first_read), store1(number), arithmetic1(number, read), 0);
+        overlap_case($sformatf("r%0d, second reads the head's destination", number), warp,
+                     arithmetic1(first_write, first_read), arithmetic1(number, read),
+                     store1(number), 0);
+        if (number % WARPS == warp)
+          overlap_case($sformatf("r%0d, same destination", number), warp,
+                       arithmetic1(first_write, first_read), arithmetic1(number, read),
+                       load1(number, address), 0);
+      end
+      read_dual(value);
+      if (value != dual_count + 1)
+        fail($sformatf("overlap sweep of warp %0d: dual issued went from %0d to %0d, expected one pair",
+                       warp, dual_count, value));
+      dual_count = value;
+    end
+    $display("overlap sweep: %0d warps by %0d registers issued singly in %0d cycles", WARPS,
+             REGISTERS, cycle - start);
   endtask
 
   task automatic script_pair(input logic [63:0] first, input logic [63:0] head,
