@@ -493,25 +493,23 @@ The reference model gives 424 for four collectors on the same mix
 (``python3 model/warp_issue_model.py rate``, seed 1), so the testbench runs
 about 1% below it.
 
-Coverage of the RTL of commit 8038b50 by all twelve runs together is 100% of
-lines (434 of 434) and 100% of branches (128 of 128), against the 90% required, so no
+Coverage of the RTL of commit 8513a08 by all twelve runs together is 100% of
+lines (449 of 449) and 100% of branches (134 of 134), against the 90% required, so no
 exclusion is needed. ``make mutants``, which ``make ci`` runs, now includes
 the coverage check.
 
-The mutant check on the RTL of commit 8038b50, with the twelve rounds of the
-R16 case, took 371 s on two threads
-(``--only lock,design,bench,mutants,coverage -j 2``). It catches 28 of the 30
-drawn mutants (26 are required) and 20 of the 20 control mutants. One drawn
-mutant was proved equivalent and replaced. Control mutant 102, which gives
-read slot 8 (collector 2, source slot 2) the old counting, survived the first
-check on that RTL, when the R16 case placed its waiting read in one slot
-only. It is now caught by ``backpressure``.
+The mutant check on the RTL of commit 8513a08 with the pairing sweep of the
+dual run (``--only lock,design,bench,coverage,mutants -j 4``, about five
+minutes) catches 28 of the 30 drawn mutants (26 are required) and 19 of the 20
+control mutants (14 are required). One drawn mutant was proved equivalent and
+replaced. Mutant 30 survived the whole sign-off run of ``port_mends``, which
+used the testbench before the sweep. It is now caught by ``dual``.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 371 s
-           note: survivor 8 (all): rtl/alu_dispatch.sv:60: alu_port.push stuck at 1 in 'push && remaining == COUNT_BITS'(entry)', in the logic of alu_port.queue
-           note: survivor 20 (all): rtl/warp_scheduler.sv:167: ring.config_valid stuck at 1 in 'config_valid && one_available', in the logic of scheduler.warps[10].head_allowed
+   note: survivor 8 (all): rtl/alu_dispatch.sv:60: alu_port.push stuck at 1 in 'push && remaining == COUNT_BITS'(entry)', in the logic of alu_port.queue
+   note: survivor 22 (all): rtl/warp_scheduler.sv:191: ring.config_valid stuck at 1 in 'config_valid && one_available', in the logic of scheduler.warps[10].head_allowed
+   note: survivor 107 (control): rtl/warp_scheduler.sv:196: '!second_pipe' stuck at 1, in the logic of scheduler.warps[6].pair_allowed
 
 ======  ==============================================  ============================
 Mutant  Change                                          Outcome
@@ -519,10 +517,14 @@ Mutant  Change                                          Outcome
 29      the wait count of the read in collector 0,      caught by the starve run,
         source slot 1, saturates at 251 instead of      at T = 255
         255
+30      warp 2's pairing check ignores a second entry   caught by the dual run's
+        that writes r15 while the head reads it         sweep
 8       an arithmetic port queue entry loaded without   equivalent, by a property
         a push                                          check outside the command
-20      head of warp 10 allowed before the              survivor, cannot show at the
+22      head of warp 10 allowed before the              survivor, cannot show at the
         configuration is taken                          ports since commit c6090bd
+107     warp 6's load/store second entry paired         survivor, equivalent by the
+        without the collector limit                     argument below
 ======  ==============================================  ============================
 
 Mutant 29 survived an earlier run of the check with this testbench. It
@@ -544,7 +546,7 @@ on a move, which follows from ``head``. The check is not kept in the
 repository. The command's own proof does not finish within its time limit,
 so the mutant stays a survivor of the default draw.
 
-Mutant 20 (numbered 21 in the draw on commit c6090bd) lets warp 10's head be
+Mutant 22 (numbered 20 and 21 in earlier draws) lets warp 10's head be
 selected without the configuration. The
 core reset run caught it while the RTL raised ``inst_ready`` in B+1 after a
 single-cycle reset, because an instruction taken there became the head before
@@ -555,7 +557,13 @@ entry is written only after a transfer, a transfer needs ``inst_ready``, and
 ``head_allowed`` therefore changes no output, and no test at the ports can
 catch the mutant. The command's own proof did not finish within its time
 limit, and no other proof was run, so the mutant stays a survivor of the
-default draw.
+default draw. The core reset that ends in the ring's hold sets ``config_valid``
+without a capture, and the same argument holds, since it clears the entries too.
+
+Mutant 107 removes the collector limit from a load/store second entry. A pair
+needs two available collectors, and every available collector counts as free
+or holding arithmetic, so the limit always holds for a pair and its term
+changes no output. No test at the ports can catch it. No proof was run.
 
 Core reset take-up
 ~~~~~~~~~~~~~~~~~~
@@ -622,7 +630,9 @@ Not checked
   that must wait needs a free collector of its own.
 - Scan ports, which stay at zero.
 - The ``config_valid`` term of each warp's head readiness, which no input can
-  reach since commit c6090bd (mutant 20).
+  reach since commit c6090bd (mutant 22).
+- The collector limit of a load/store second entry, which a pair always meets
+  (mutant 107).
 - The take-up itself, which the ports show only as the first rise of
   ``inst_ready``. A design that raised ``inst_ready`` early, at B+2 or later,
   and kept it high would pass unless an instruction broke the configuration,
