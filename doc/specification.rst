@@ -643,12 +643,12 @@ Measured, with four collectors, the size is corrected as follows. The first
 synthesis gave 77,699 cells (17,729 flops, 128 clock gates, 9,912 buffers)
 and the flow's synthesis of the present RTL 75,580 cells (17,301 flops).
 Detailed placement holds 83,532 cells, taps and macros aside (run
-``first_flow``). The frozen RTL synthesizes to 84,842 cells, and the final
-database of run ``closure`` holds 94,824 placed cells: 76,129 from synthesis
-(with 86 clock-gate clones), 990 in the clock tree, 796 in the scan enable
-tree, 3,301 port buffers, 3,598 hold buffers and 10,010 from setup, slew and
-wire repair. The size is therefore about 1.9 times the first estimate of
-50,000. The estimate above missed mainly on the flops: the operand slots,
+``first_flow``). The RTL of commit 8513a08 synthesizes to 85,587 cells, and
+the final database of run ``port_mends`` holds 100,724 placed cells: 78,824
+from synthesis (with the clock-gate clones), 1,139 in the clock tree, 808 in
+the scan enable tree, 3,348 port buffers, 5,066 hold buffers and 11,539 from
+setup, slew and wire repair. The size is therefore about 2.0 times the first
+estimate of 50,000. The estimate above missed mainly on the flops: the operand slots,
 dispatch output registers, load-return entries and instruction buffers hold
 about 17,300 bits, and every bit is a cell before any logic. A quick synthesis
 of each side put the issue side at about 19,800 cells and the operand side at
