@@ -70,11 +70,17 @@ closure, fill          94,036       fill             -15.3     -0.308      -10.9
 closure, final         94,824       final            +1.2      0           +5.2     0         0      n/a               `closure`_
 ECO on guard grid      n/a          edit             -45.9     -14.763     n/a      n/a       n/a    n/a               `eco_revision`_
 ECO revision, edit     n/a          edit             -30.2     n/a         n/a      n/a       n/a    n/a               `eco_revision`_
+port mends, place      n/a          placement        -152.1    -404.091    n/a      n/a       n/a    36,707 (49%)      `port_mends`_
+port mends, tree       n/a          cts repair       -61.2     -15.996     +6.1     n/a       n/a    38,119 (51%)      `port_mends`_
+port mends, global     n/a          global route     -17.1     -1.788      +2.0     0         n/a    38,279 (51%)      `port_mends`_
+port mends, fill       n/a          fill             -41.3     -12.562     -3.7     0         0      38,279 (51%)      `port_mends`_
+port mends, eco        n/a          eco              -29.3     -1.340      +5.0     0         0      38,279 (51%)      `port_mends`_
+port mends, final      100,724      final            -29.1     -1.310      +4.9     0         0      38,279 (51%)      `port_mends`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``guard_grid``, on its final database (see
-`guard_grid`_).
+--record`` writes them. It is from run ``port_mends``, on its final database (see
+`port_mends`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
@@ -85,6 +91,7 @@ commit 29ee076, which the ``full pass`` rows use). The clock trees compared
 on the ``enables, timing`` placement are in `tree_choice`_.
 
 .. _scan_enable_fanout: scan_enable_fanout.rst
+.. _port_mends: port_mends.rst
 .. _placement_mode: placement_mode.rst
 .. _first_flow: first_flow.rst
 .. _load_return_fence: load_return_fence.rst
