@@ -145,8 +145,8 @@ A head is ready in a cycle when all of these hold:
   one, a load return of the warp that was taken in an earlier cycle and is
   still in the load-return queue, written in this cycle or later,
 - its pipe was not selected in the previous cycle,
-- a collector is free and, for a load/store instruction, at least two
-  collectors are free or hold arithmetic instructions,
+- a collector is free and, for a load/store instruction, the load/store
+  room rule below holds,
 - it is arithmetic and arithmetic issue is not held, or it is load/store,
   and issue as a whole is not held (see Bank priority and starvation),
 - the core logic is live and has its configuration.
@@ -168,9 +168,18 @@ selected warp issues in the same cycle if all of these hold:
   head reads, and the two destinations differ,
 - none of its counted sources and not its counted destination is pending or
   has such a load return in the queue,
-- a second collector is free and, for a load/store instruction, at least two
-  collectors are free or hold arithmetic instructions before the selection,
+- a second collector is free and, for a load/store instruction, the
+  load/store room rule holds before the selection,
 - the hold rules above let its pipe issue.
+
+The load/store room rule depends on the number of collectors C. With three or
+four, at least two collectors must be free or hold arithmetic instructions,
+so a load/store instruction never takes the last collector that is open to
+arithmetic. With two, fewer than two load/store instructions may be in the
+partition. An instruction counts from the cycle after its select up to and
+including the cycle in which the port takes its half 1. When the port is
+refused, the older of two then moves into the output and skid registers, and
+its collector is free for arithmetic.
 
 A selected instruction sets the pending bit of its counted destination at the
 end of the select cycle. While the bit is set, the scoreboard records whether
@@ -214,16 +223,19 @@ output register when that is empty or being taken, and into the skid register
 otherwise. Once
 ``lsu_disp_valid`` is high it stays high, with every bit of the bus unchanged,
 until the half is taken. ``lsu_disp_ready`` may be low for any number of
-cycles. A stalled load/store instruction can delay a younger instruction of
-its warp on the arithmetic port, through the third rule above. While the port
-is refused, the collectors that wait for it also repeat their half-1 reads,
-each in every second cycle. A younger collector's read of the same bank can
-then lose it in every cycle until the port opens (two waiting collectors are
-enough). Its instruction, and every later instruction on the same port, then
-waits too, because each port keeps select order. Other instructions are still selected
-and leave, since these waits raise no hold (see Bank priority and
-starvation) and load/store instructions never hold the last collector that
-is free or holds an arithmetic instruction.
+cycles.
+
+A half-1 read that lands while half 0 is still in its collector is discarded
+and requested again in the next cycle. While the skid register holds a half,
+a collector that holds a load/store instruction whose half 0 has not moved
+makes no half-1 read, because that half cannot move. Once the skid register is
+full, the collectors that wait for a refused port therefore take no bank from
+other reads. Arithmetic instructions are still selected and leave, since these
+waits raise no hold (see Bank priority and starvation) and the load/store room
+rule leaves a collector to arithmetic. A stalled load/store instruction can
+still delay a younger instruction of its warp that writes one of its sources,
+through the third rule above, and with it every later instruction on the
+arithmetic port, which keeps select order.
 
 Writebacks
 ----------
@@ -311,8 +323,8 @@ read, ``ld_ret_ready`` is low in the next cycle. Returns that were taken
 before are still written ahead of the read. A read that loses only to
 arithmetic writebacks or to other collectors' reads does not affect
 ``ld_ret_ready``. Cycles in which a read loses its bank to another
-collector's read, such as the repeated half-1 reads of collectors that wait
-for a refused load/store port, do not count towards T. A refused load/store
+collector's read, such as a half-1 read of a collector that waits for the
+load/store port, do not count towards T. A refused load/store
 port therefore raises neither hold, and ``ld_ret_ready`` never waits for
 ``lsu_disp_ready`` to rise.
 

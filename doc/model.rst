@@ -106,16 +106,16 @@ Collectors  Instructions    Conflict cycles  Lost reads  Discarded   Select to f
             cycles          cycles                       reads per
                                                          instr.
 ==========  ==============  ===============  ==========  ==========  ==============
-2           266             327              1.54        0.04        7.43
+2           302             373              1.55        0.11        7.50
 3           384             682              2.76        0.34        8.67
 4           422             896              4.46        0.80        10.42
 ==========  ==============  ===============  ==========  ==========  ==============
 
 Every collector is busy in 97% of the window with four collectors and 95%
 with three, so the rate follows the collector count divided by the time from
-select to free. With two, load/store instructions may hold only one
-collector, and both are busy in 71% of the window. Seeds 2 and 3 give 418 and
-428 with four collectors. No count reaches the
+select to free. With two, at most two load/store instructions are in the
+partition at once, and both collectors are busy in 96% of the window. Seeds 2
+and 3 give 418 and 428 with four collectors, and 301 and 303 with two. No count reaches the
 required one warp instruction per two cycles (500).
 
 The specification estimates about 430 to 470 for three collectors and about
@@ -224,9 +224,13 @@ when half 1 alone clears the pending bit),
 the starvation bounds with the guard and without it, a read behind 110 load
 returns to its bank (within T + L + 2C + 10 cycles, and far beyond it when
 ``ld_ret_ready`` follows the queue alone), a refused load/store port behind
-which waiting collectors repeat their half-1 reads (no hold, and another
+which waiting collectors hold their operands (no hold, and another
 warp's arithmetic instruction is selected while the port is refused), stores
-that may take only three of four collectors while the port is refused, a
+whose half-1 reads wait while the skid entry is full, so that an arithmetic
+read of the same bank is served, stores
+that may take only three of four collectors while the port is refused, two
+collectors that hold two stores with the port open and leave one to
+arithmetic with it refused, a
 reader that waits for a queued initialisation write, the answered ring frame,
 the program-order check with the read-before-write rule removed, and the
 committed case files against the model.

@@ -316,7 +316,11 @@ that lands while half 0 is still in the slots is discarded and the read is
 requested again two cycles after its grant. This happens only when half 0
 cannot leave its slots, either because its port is refused or holds an older
 instruction, or because the instruction waits for an older reader of its
-destination.
+destination. While the load/store skid register is full, a collector that
+holds a load/store instruction with half 0 still in its slots masks its
+half-1 requests, because that half cannot move. Two such collectors would
+otherwise take one bank from a younger read in alternate cycles, and the
+younger read would wait for the port without raising a hold.
 
 Dispatch order
 ~~~~~~~~~~~~~~
@@ -393,10 +397,16 @@ its pipe and ``config_valid`` is high. A counted register without a pending
 bit also blocks the head while a load return to it waits in either
 load-return entry, since that return is an initialisation write that the
 reader must not pass. The entries' one-hot copies, qualified by the queue
-count, give this mask from registers. A load/store instruction also needs at
-least two collectors that are free or hold arithmetic instructions, so that a
-refused load/store port can never hold every collector. The scheduler keeps a
-flag per collector that records the pipe of the instruction it took. Each pipe takes one half-warp a cycle,
+count, give this mask from registers. A load/store instruction also needs
+room, so that a refused load/store port can never hold every collector. With
+three or four collectors, at least two must be free or hold arithmetic
+instructions, and the scheduler keeps a flag per collector that records the
+pipe of the instruction it took. With two collectors that rule would leave
+room for one load/store instruction at a time and cost about a tenth of the
+rate. There a counter of load/store instructions, raised at their select and
+lowered when the port takes their half 1, must be below two instead. Under a
+refused port the older of two then drains into the output and skid
+registers, which hold exactly one instruction, and frees its collector. Each pipe takes one half-warp a cycle,
 so a warp instruction holds it for two cycles. Without the pipe slot rule a
 third back-to-back arithmetic instruction would reach the pipe seven cycles
 after its select.
@@ -415,8 +425,7 @@ same cycle when all of these hold:
 - its counted registers are not pending and have no waiting initialisation
   write,
 - a second collector is free, the hold signals allow its pipe and, for a
-  load/store second entry, two collectors are free or hold arithmetic
-  instructions.
+  load/store second entry, the same room rule holds.
 
 Collector count and sustained rate
 ----------------------------------
@@ -457,9 +466,11 @@ padded or cut.
 ===================================  ===============  ===================================
 Figure                               Value            Source
 ===================================  ===============  ===================================
-rate, 3 collectors, model            381              reference model, two-source mix
-rate, 4 collectors, model            424              reference model, two-source mix
-rate, 3 collectors, testbench        not measured     ``+test=workload``, C = 3
+rate, 2 collectors, model            302              reference model, two-source mix
+rate, 3 collectors, model            384              reference model, two-source mix
+rate, 4 collectors, model            422              reference model, two-source mix
+rate, 2 collectors, testbench        300              ``+test=workload``, C = 2
+rate, 3 collectors, testbench        386              ``+test=workload``, C = 3
 rate, 4 collectors, testbench        419              ``+test=workload``, C = 4
 synthesized cells, 4 collectors      77,699           first synthesis (runs table)
 ===================================  ===============  ===================================
@@ -496,9 +507,9 @@ load latency of 200 cycles kept a bank-0 read waiting 204 cycles under
 only the at most two returns already in the queue are still written ahead of
 the read.
 
-A read can also wait for an older collector whose half-1 reads are
-discarded and repeated while ``lsu_disp_ready`` is low. Holding issue does
-nothing for such a read, so its losses to older reads are not counted. If
+A read can also lose its bank to the half-1 reads of an older collector that
+waits for its port. Holding issue does nothing for such a read, so its losses
+to older reads are not counted. If
 they were, a refused load/store port would raise ``hold_all`` through a
 younger read of the same bank and stop the selection of every warp until the
 port opened. Holding ``ld_ret_ready`` for such a read would also make load

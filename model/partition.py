@@ -126,6 +126,8 @@ class Partition:
         self.starved_read_lost_to_load = False
         self.starved_reads = []
         self.order = 0
+        self.lsu_present = 0
+        self.lsu_taken = 0
 
         # operand side
         self.collectors = [Collector(number) for number in range(self.options.collectors)]
@@ -251,6 +253,8 @@ class Partition:
                     start = collector.request_from[half][index]
                     if start is None or start > cycle or collector.granted[half][index] is not None:
                         continue
+                    if half == 1 and self._half1_waits(collector):
+                        continue
                     bank = bank_of(collector.instruction.warp, register)
                     if claimed[bank] is None:
                         claimed[bank] = collector.number
@@ -287,6 +291,11 @@ class Partition:
         if conflict:
             self.counters["bank_conflicts"] += 1
 
+    def _half1_waits(self, collector):
+        # a load/store collector whose half 0 cannot move past a full skid register reads nothing
+        return (collector.instruction.pipe == LSU and collector.moved[0] is None
+                and len(self.lsu_out) == 2)
+
     def _queued_initialisation(self):
         # taken at the start of the cycle, so the queue holds returns of earlier cycles only and the
         # pending bits are not yet cleared by this cycle's writes
@@ -300,6 +309,12 @@ class Partition:
 
     def _open_to_arithmetic(self, cycle):
         return sum(1 for c in self.collectors if not c.busy(cycle) or c.instruction.pipe == ALU)
+
+    def _lsu_room(self, cycle):
+        # with two collectors, at most two load/store instructions from select until half 1 is taken
+        if self.options.collectors == 2:
+            return self.lsu_present < 2
+        return self._open_to_arithmetic(cycle) >= 2
 
     def _head_ready(self, warp, cycle, free, lsu_room):
         buffer = self.buffers[warp]
@@ -352,7 +367,7 @@ class Partition:
         free = [c for c in self.collectors if not c.busy(cycle)]
 
         # load/store instructions leave at least one collector to arithmetic
-        lsu_room = self._open_to_arithmetic(cycle) >= 2
+        lsu_room = self._lsu_room(cycle)
         ready = [w for w in range(NUM_WARPS) if self._head_ready(w, cycle, len(free), lsu_room)]
         selected_pipes = [False, False]
         if not ready:
@@ -386,6 +401,8 @@ class Partition:
             self.in_flight[warp].append(collector)
             self.records.append(record)
             selected_pipes[instruction.pipe] = True
+            if instruction.pipe == LSU:
+                self.lsu_present += 1
             self._log(cycle, f"select {instruction.describe()} c{collector.number}"
                              + (" paired" if paired else ""))
         for instruction in chosen:
@@ -464,6 +481,8 @@ class Partition:
         self._log(cycle, f"out {'alu' if pipe == ALU else 'lsu'} "
                          f"{half.instruction.describe()} half {half.half}")
         half.record.half_out[half.half] = cycle
+        if pipe == LSU and half.half == 1:
+            self.lsu_taken += 1
         if half.half == 1:
             self.counters["arithmetic_out" if pipe == ALU else "load_store_out"] += 1
 
@@ -525,6 +544,9 @@ class Partition:
         self.ld_ret_ready = not waiting
 
     def _update_registers(self, cycle):
+        self.lsu_present -= self.lsu_taken
+        self.lsu_taken = 0
+
         for warp in range(NUM_WARPS):
             held = len(self.buffers[warp])
             if self.input_register is not None and self.input_register.warp == warp:

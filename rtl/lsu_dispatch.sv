@@ -14,6 +14,7 @@ module lsu_dispatch #(
   output logic [NUM_COLLECTORS-1:0] head,
   output logic [NUM_COLLECTORS-1:0] take,
   output logic [NUM_COLLECTORS-1:0] release_collector,
+  output logic skid_full,
 
   input  logic [63:0] head_word,
   input  logic [3:0] head_warp,
@@ -54,6 +55,7 @@ module lsu_dispatch #(
   logic skid_load;
 
   assign move = |(head & move_ready) & ~skid_valid;
+  assign skid_full = skid_valid;
   assign take = head & {NUM_COLLECTORS{move}};
   assign pop = move & second_half;
   assign remaining = count - COUNT_BITS'(pop);

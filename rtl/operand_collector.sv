@@ -35,7 +35,8 @@ module operand_collector #(
 
   output logic move_ready,
   output logic half1_ready,
-  input  logic move_take
+  input  logic move_take,
+  input  logic lsu_skid_full
 );
 
   // source decode on the issue bus
@@ -110,12 +111,20 @@ module operand_collector #(
   logic [2:0] remaining;
   logic [2:0] slot_load;
   logic [NUM_COLLECTORS-1:0] blockers;
+  logic [2:0] read_pending;
+  logic half1_waits;
 
   // a read that lands while first_half_in is high is a half-1 read, because first_half_in trails read_half by a cycle
   assign accept = moved | move_take;
   assign second_half_landed = second_half_done | (read_landing & {3{first_half_in & accept}});
-  assign remaining = read_request & ~read_grant;
+  assign remaining = read_pending & ~read_grant;
   assign slot_load = read_landing & {3{~first_half_in | accept}};
+
+  // a load/store instruction whose half 0 is still here cannot move while the skid register is full,
+  // so its half-1 reads wait. Repeated every second cycle behind a refused port, they could otherwise
+  // take a bank from a younger arithmetic read in every cycle, which raises no hold
+  assign half1_waits = lsu_skid_full & word[28] & read_half & ~moved;
+  assign read_request = read_pending & {3{~half1_waits}};
 
   assign second_half_in = &(second_half_done | ~need);
   assign all_read = busy & read_half & second_half_in;
@@ -130,7 +139,7 @@ module operand_collector #(
       read_half <= 1'b0;
       first_half_in <= 1'b0;
       need <= 3'b000;
-      read_request <= 3'b000;
+      read_pending <= 3'b000;
       second_half_done <= 3'b000;
       older <= '0;
       blockers <= '0;
@@ -140,7 +149,7 @@ module operand_collector #(
       read_half <= 1'b0;
       first_half_in <= 1'b0;
       need <= load_need;
-      read_request <= load_need;
+      read_pending <= load_need;
       second_half_done <= 3'b000;
       older <= load_older;
       // word 0 of a pair never reads the destination of word 1, so only busy collectors can block
@@ -154,10 +163,10 @@ module operand_collector #(
       blockers <= blockers & ~collector_all_read;
       if (!read_half) begin
         read_half <= ~|remaining;
-        read_request <= (remaining == 3'b000) ? need : remaining;
+        read_pending <= (remaining == 3'b000) ? need : remaining;
       end else begin
         // half-1 data that lands before half 0 has left is dropped and read again
-        read_request <= remaining | (read_landing & {3{first_half_in & ~accept}});
+        read_pending <= remaining | (read_landing & {3{first_half_in & ~accept}});
       end
     end
   end

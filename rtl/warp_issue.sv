@@ -160,6 +160,7 @@ module warp_issue #(
     .queued_load_warp    (queued_load_warp),
     .queued_load_reg     (queued_load_reg),
     .collector_free      (collector_free),
+    .lsu_done            (event_lsu_done),
     .issue_valid         (issue_valid),
     .issue_warp          (issue_warp),
     .issue_collector_0   (issue_collector_0),
@@ -302,6 +303,7 @@ module warp_issue #(
   logic [NUM_COLLECTORS-1:0] lsu_take;
   logic [NUM_COLLECTORS-1:0] alu_release;
   logic [NUM_COLLECTORS-1:0] lsu_release;
+  logic lsu_skid_full;
 
   always_comb begin
     for (int c = 0; c < NUM_COLLECTORS; c++) begin
@@ -354,7 +356,8 @@ module warp_issue #(
       .slot_data                 (slot_data[1536*c +: 1536]),
       .move_ready                (collector_move_ready[c]),
       .half1_ready               (collector_half1_ready[c]),
-      .move_take                 (collector_take[c])
+      .move_take                 (collector_take[c]),
+      .lsu_skid_full             (lsu_skid_full)
     );
   end
 
@@ -481,6 +484,7 @@ module warp_issue #(
     .head              (lsu_head),
     .take              (lsu_take),
     .release_collector (lsu_release),
+    .skid_full         (lsu_skid_full),
     .head_word       (lsu_word),
     .head_warp       (lsu_warp),
     .head_operands   (lsu_operands),

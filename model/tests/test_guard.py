@@ -135,7 +135,6 @@ def test_refused_port_raises_no_hold():
 
     assert all(record.half_out[1] < 15 for record in loads)
     assert all(record.half_out[0] >= opens for record in stores)
-    assert partition.discards > 2 * GUARD_LIMIT
     assert not [cycle for cycle, _ in partition.holds if cycle < opens]
 
     # selected in the cycle its source clears, and out five cycles later with the port refused
@@ -144,9 +143,9 @@ def test_refused_port_raises_no_hold():
     assert probe.select == cleared[0]
     assert probe.half_out[0] == probe.select + 5 < opens
 
-    # the returns beat the last store's read fewer than T times, and the repeats do not count
+    # the returns beat the last store's read fewer than T times
     waits = [wait for _, tag, _, half, wait in partition.read_log if tag == 8 and half == 0]
-    assert 0 < waits[0] <= GUARD_LIMIT
+    assert waits[0] <= GUARD_LIMIT
 
 
 def stores_behind_a_refused_port(opens):
@@ -173,4 +172,56 @@ def test_load_store_leaves_a_collector_to_arithmetic(monkeypatch):
     # without the rule the stores take every collector and the arithmetic instruction waits for the port
     monkeypatch.setattr(Partition, "_open_to_arithmetic", lambda self, cycle: len(self.collectors))
     records = stores_behind_a_refused_port(opens)
+    assert records[8].select > opens
+
+
+def arithmetic_behind_waiting_stores(opens):
+    # the first store fills the output and skid registers and the next two wait in collectors, a
+    # cycle apart so that their half-1 reads of bank 0 alternate. The last instruction reads bank 0.
+    lines = [store(warp, bank_register(warp, 0, 5)) for warp in (2, 3)]
+    lines.append(arithmetic(6, bank_register(6, 1, 6), bank_register(6, 2, 6)))
+    lines.append(store(5, bank_register(5, 0, 5)))
+    lines.append(arithmetic(4, bank_register(4, 1, 6), bank_register(4, 0, 7)))
+    partition = simulate(lines, collectors=COLLECTORS, alu_latency=ALU_LATENCY,
+                         lsu_ready=lambda cycle: not 5 <= cycle < opens)
+    return partition, by_line(partition)
+
+
+def test_half1_reads_wait_behind_a_full_skid_register(monkeypatch):
+    opens = 300
+    partition, records = arithmetic_behind_waiting_stores(opens)
+    probe = records[4]
+    assert all(records[line].half_out[1] >= opens for line in (1, 3))
+    assert probe.half_out[1] < 40
+
+    # with the stores' half-1 reads repeated, they take bank 0 in turn and the read waits for the port
+    monkeypatch.setattr(Partition, "_half1_waits", lambda self, collector: False)
+    partition, records = arithmetic_behind_waiting_stores(opens)
+    assert records[4].half_out[1] > opens
+    assert partition.discards > 2 * GUARD_LIMIT
+
+
+def test_two_collectors_hold_two_load_store_instructions():
+    # with the port open, the second store is selected while the first still holds its collector
+    lines = [store(0, 1, 2), store(1, 3, 5)]
+    records = by_line(simulate(lines, collectors=2, alu_latency=ALU_LATENCY))
+    assert records[1].select < records[0].half_out[1] - 1
+
+
+def test_two_collectors_leave_one_to_arithmetic(monkeypatch):
+    opens = 200
+    lines = [store(warp, 1, 2) for warp in range(8)] + [arithmetic(8, 3, 1, 2)]
+
+    def case():
+        return by_line(simulate(lines, collectors=2, alu_latency=ALU_LATENCY,
+                                lsu_ready=lambda cycle: cycle >= opens))
+
+    # store 0 drains into the output and skid registers and store 1 holds a collector
+    records = case()
+    assert sum(1 for line in range(8) if records[line].select < opens) == 2
+    assert records[8].half_out[1] < 30
+
+    # with a third store allowed, both collectors wait for the port
+    monkeypatch.setattr(Partition, "_lsu_room", lambda self, cycle: True)
+    records = case()
     assert records[8].select > opens
