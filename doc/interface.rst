@@ -357,9 +357,10 @@ A+1 to B                    ``inst_ready`` and ``ld_ret_ready`` are low,
                             writebacks presented are ignored
 B+1 on                      the core logic is live, writebacks are taken,
                             ``ld_ret_ready`` may be high. After a reset of
-                            one cycle, a load return still waiting in the
-                            queue at the end of B keeps ``ld_ret_ready`` low
-                            in B+1
+                            one cycle, ``ld_ret_ready`` is low in B+1 when a
+                            load return is still waiting in the queue at the
+                            end of B, or was written in B ahead of a
+                            collector read that was starved before the reset
 until the configuration     ``inst_ready`` stays low and nothing is selected.
 is taken                    The take-up is in B+1 at the earliest, so
                             ``inst_ready`` is low in B+1 in every case
@@ -373,9 +374,11 @@ The register file keeps its contents, except that a writeback presented in
 cycles A-2 to B may or may not be written.
 After the reset the core takes the ring's present configuration through the
 crossing. ``inst_ready`` rises within 8 ring cycles after edge B, and the
-first instruction selected obeys that configuration. If the ring is in reset,
-or within three ring cycles after its edge B, when the core's reset ends, the
-core takes the defaults instead. Counter reads give the cleared counts from
+first instruction selected obeys that configuration. If the core's reset ends
+in ring cycle A+1 or A+2 of a ring reset (see Ring reset), the core takes
+either the ring's last configuration or the defaults. If it ends later in the
+ring reset, or within three ring cycles after its edge B, the core takes the
+defaults. Counter reads give the cleared counts from
 10 ring cycles after the counters are cleared, during the reset as well. The
 ring domain is not affected.
 
