@@ -399,10 +399,11 @@ warp_issue and Specification of warp_issue.
      - medium
      - Fixed. The guard counts only the cycles in which a writeback takes
        the read's bank, which is all that its hold can relieve, so a read
-       behind repeated half-1 reads raises no hold. Interface, sections
-       Bank priority and starvation and Dispatch, states the outcome: the
-       waiting read, its instruction and later instructions on its port
-       still wait for the port, and other instructions issue.
+       behind an older collector's half-1 reads raises no hold. A
+       load/store collector whose half 0 is still in its slots makes no
+       half-1 read while the skid register is full, so the read of warp 4
+       is served during the refusal. Interface, sections Bank priority and
+       starvation and Dispatch, states the outcome.
      - ``backpressure``, R16 case (warp 7 must leave as half 0 in n+6 while
        the port is refused). It fails on a copy with the old counting.
        Model test of the same case.
