@@ -180,10 +180,14 @@ place-report: detail
 # function checks and the model
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: bench mutants model-check ci
+.PHONY: bench bench-collectors mutants model-check ci
 
 bench:
 	signoff run signoff/warp_issue.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS)
+
+# the bench with two, three and four collectors
+bench-collectors:
+	$(PYTHON) scripts/bench_collectors.py
 
 mutants:
 	signoff run signoff/warp_issue.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(THREADS)

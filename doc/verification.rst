@@ -6,8 +6,9 @@ Testbench
 
 The testbench ``warp_issue_tb`` (``tb/warp_issue_tb.sv``) drives
 ``warp_issue`` through its ports alone and is written from Interface of
-warp_issue. It takes the partition as a black box with C = 4 collectors. It
-builds with ``verilator --binary --timing`` and runs once for each entry of
+warp_issue. It takes the partition as a black box with C collectors, four
+unless ``+collectors`` gives another count, which the bench check never does.
+It builds with ``verilator --binary --timing`` and runs once for each entry of
 ``bench.plusargs`` in ``design.json``, with ``+period_ns`` added last. Each
 run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason on the
 first mismatch.
@@ -220,25 +221,31 @@ Run                           Finding      Checks
                                            leave as half 0 in n+6 while the port is still
                                            refused. Then 12 R16 cases, each with the port
                                            refused for 200 cycles. Two stores wait behind
-                                           a third and repeat their half-1 reads of bank
-                                           0, so a younger read of bank 0 loses the bank
-                                           in every cycle, and six load returns to bank 0
-                                           beat it too. The waiting read sits in each
-                                           source slot of each collector in turn, in a
-                                           store for slots 0 and 1 and in an arithmetic
-                                           instruction for slot 2. Warp 7 holds an
-                                           arithmetic head that reads banks 1 and 2 and
-                                           waits on a held load written in cycle n, and a
-                                           second entry. ``inst_ready[7]`` must rise in
-                                           n+2, and behind a waiting store the head must
-                                           also leave as half 0 in n+6. Then the store and
+                                           a third with their half-1 reads of bank 0 still
+                                           to make, a younger read of bank 0 waits, and
+                                           six load returns to bank 0 beat it. The
+                                           waiting read sits in each source slot of each
+                                           collector in turn, in a store for slots 0 and 1
+                                           and in an arithmetic instruction for slot 2,
+                                           which must leave while the port is refused.
+                                           Warp 7 holds an arithmetic head that reads
+                                           banks 1 and 2 and waits on a held load written
+                                           in cycle n, and a second entry.
+                                           ``inst_ready[7]`` must rise in n+2, and the head
+                                           must leave as half 0 in n+6. Then the store and
                                            load order cases described below. Last,
                                            warps 0 to 5 offer arithmetic and warps 6 to 11
                                            loads and stores (then stores as second entries
                                            behind arithmetic heads), oldest-first with dual
                                            issue, and ``lsu_disp_ready`` is low for 300
                                            cycles. Arithmetic halves must keep leaving,
-                                           with no gap over T + L + 2C + 22 cycles.
+                                           with no gap over T + L + 2C + 22 cycles. The
+                                           refusal is then repeated for eight draws of
+                                           one-source arithmetic instructions (warps 0 to
+                                           5) and one-source stores (warps 6 to 11) on
+                                           registers drawn uniformly, T = 16, L = 4 and
+                                           load returns after 10 cycles, where the gap
+                                           allowed is 2 (T + L + 2C + 8) + 12 cycles.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
                                            stores reading bank 0, with the select inferred
@@ -372,8 +379,97 @@ take ``backpressure`` from 10,577 to 13,209 cycles.
 With the R16 and R18 cases, the bench check (``make bench THREADS=2``) passes
 all twelve runs on the present RTL at 419 warp instructions a kilocycle.
 
+The refusals with drawn registers allow a longer gap than the others, because
+arithmetic reads there meet arithmetic writebacks and the reads of stores.
+Interface of warp_issue, Bank priority and starvation, bounds a read that only
+arithmetic writebacks delay by T + L + 2C + 8 cycles. The gap allowed covers
+two such reads, six cycles of select to half 0 and six of collector hold, which
+is 84 cycles at C = 4. On the RTL of commit 586f6ba the eight draws pass with the longest
+gap 3 to 5 cycles. On the RTL of commit 1f25249, whose stalled load/store
+collectors repeat their half-1 reads behind a full skid register, the run fails
+at the first draw, with arithmetic issue stopped from cycle 3180:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 3266 (backpressure): Dispatch: other instructions are still selected and leave while the load/store port is refused, but with lsu_disp_ready low since cycle 3155 no arithmetic half has left since cycle 3180 (85 cycles, bound 84)
+
+With ``+seed=1`` to ``+seed=20`` the run fails on the RTL of commit 1f25249 in
+every case, 19 times at a draw (after 0 to 5 passing draws) and once, when
+all eight draws passed, at the R16 case with the arithmetic instruction in
+collector 0, source slot 2:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 18102 (backpressure): Dispatch: warp 4 0b7ce4ce6f71e75f reads bank 0 in collector 0, source slot 2, with lsu_disp_ready low since cycle 17976 and two stores waiting for the port: still waiting in cycle 18102, while other instructions are still selected and leave
+
+It passes all twenty on the RTL of commit 586f6ba. With three collectors
+(``+collectors=3``) the RTL of commit 1f25249 fails at a draw with seeds 1 to
+5, the default seed at the third. These builds used the bench check's
+Verilator options and were run by hand. The bench check
+(``--only lock,design,bench -j 4``) passes all twelve runs on that RTL at
+419 warp instructions a kilocycle, and ``backpressure`` now simulates
+27 us in 0.24 s.
+
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.
+
+Collector counts
+----------------
+
+The bench check builds the partition with its default of four collectors.
+``make bench-collectors`` runs ``scripts/bench_collectors.py``, which copies
+``rtl/`` into ``build/bench_collectors/cN/rtl`` with the default of
+``NUM_COLLECTORS`` in ``warp_issue`` set to N, for N = 2, 3 and 4. It cannot
+run when that parameter line is not found exactly once. Each copy is built
+with the bench check's Verilator options, the platform's model of the macro
+with each write replacing the word instead of ORing into it, and
+``scripts/clock_gate_cell.v``. The workload, backpressure and starve runs,
+whose checks use C, then run with ``+collectors=N``. Each must end with
+``BENCH PASS``, and the workload rate must reach the floor for N, which is the
+rate of the RTL of commit 8d1f1e0 in the same run. Run on that RTL, the script
+measures exactly the floors, and ``backpressure`` fails there at the first
+refusal with every count.
+
+The rates below are from one run of the script on the RTL of commit 586f6ba.
+
+===  =====  ==============================================
+C    Floor  Rate
+===  =====  ==============================================
+2    307    300, fail
+3    381    386
+4    419    419
+===  =====  ==============================================
+
+Every run passes, and only the rate with two collectors misses its floor,
+which stays a listed miss. The script exits with 1 and
+prints one ``FAIL`` line for each miss, and with 2 when it cannot run. It took
+4 minutes on 4 threads.
+
+.. code-block:: text
+
+   FAIL C=2 workload: 300 warp instructions a kilocycle, below the floor of 307
+   bench_collectors: FAIL
+
+On the RTL of commit 1f25249 with two collectors (``--rtl`` naming a copy,
+``--collectors 2``) the script fails on the rate and on the backpressure run,
+whose third store and load order case expects the store of the other warp to
+leave between them.
+
+.. code-block:: text
+
+   FAIL C=2 workload: 273 warp instructions a kilocycle, below the floor of 307
+   FAIL C=2 backpressure: BENCH FAIL cycle 18504 (backpressure): load/store order: the store of the other warp did not leave between A and B
+
+The other nine runs were run once by hand with ``+collectors=2`` and
+``+collectors=3`` on the same RTL. ``select_order`` fails with two and three
+collectors, because its expected files were made by the reference model with
+four. With two, ``dual`` fails at a pair offered behind a third instruction
+(``back-to-back pair into empty buffers did not issue together``) and
+``ring_reset`` at a pair that issued singly. A pair needs two free collectors.
+In the ``dual`` case the first of the three instructions still holds one of
+the two when the pair is ready, as the trace shows. The ``ring_reset`` failure
+was not traced.
+The other runs pass.
 
 Split returns, load/store order and load return floods
 ------------------------------------------------------
@@ -603,8 +699,10 @@ and the offer is taken in that cycle.
 Not checked
 -----------
 
-- The rate with three collectors, because the testbench overrides no
-  parameter. The reference model gives that figure.
+- Collector counts other than four in the bench check, which builds the
+  default. ``make bench-collectors`` covers three runs with two and three
+  collectors, and ``select_order``, ``dual`` and ``ring_reset`` assume four
+  (see Collector counts).
 - The select cycle of an instruction, except where ``inst_ready`` shows it.
   The order check across warps is only as tight as those bounds, so it sees a
   swap only where the earlier select is certain from the ports. The rule that

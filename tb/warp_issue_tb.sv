@@ -4,7 +4,6 @@ module warp_issue_tb;
 
   localparam int WARPS = 12;
   localparam int REGISTERS = 40;
-  localparam int COLLECTORS = 4;
   localparam int SLOTS = 65536;
   localparam int ALU = 0;
   localparam int LSU = 1;
@@ -34,6 +33,8 @@ module warp_issue_tb;
   localparam int STREAM_REFUSAL_ARITHMETIC = 9;
   localparam int STREAM_REFUSAL_MEMORY = 10;
   localparam int STREAM_REFUSAL_PAIRS = 11;
+  localparam int STREAM_DRAWN_ARITHMETIC = 12;
+  localparam int STREAM_DRAWN_STORES = 13;
 
   // what the front end offered in a cycle
   localparam int OFFER_NONE = 0;
@@ -274,6 +275,7 @@ module warp_issue_tb;
   // run settings
   string test_name = "workload";
   int seed = 1;
+  int collectors = 4;
   int alu_latency = 6;
   int load_latency = 20;
   int load_latency_spread = 0;
@@ -892,7 +894,7 @@ module warp_issue_tb;
 
   task automatic check_inferred(input int id, input int half, input int at);
     int selected = table_select[id];
-    int bound = bank_limit_bound + alu_latency + 2 * COLLECTORS + read_margin;
+    int bound = bank_limit_bound + alu_latency + 2 * collectors + read_margin;
     if (half == 0) begin
       inferred_checks++;
       if (at - selected > inferred_worst) inferred_worst = at - selected;
@@ -971,7 +973,7 @@ module warp_issue_tb;
     bit in_reset = !core_reset_at(at - 2);
     bit judged = at >= 2;
     bit live = judged && !in_reset;
-    int bound = bank_limit_bound + alu_latency + 2 * COLLECTORS + 10;
+    int bound = bank_limit_bound + alu_latency + 2 * collectors + 10;
 
     if (trace) show_cycle(at);
 
@@ -1209,7 +1211,7 @@ module warp_issue_tb;
 
     // a warp holds at most two instructions, and at most C more are in collectors
     for (int warp = 0; warp < WARPS; warp++)
-      if (warp_history[4'(warp)].size() - warp_h0[warp] > 2 + COLLECTORS)
+      if (warp_history[4'(warp)].size() - warp_h0[warp] > 2 + collectors)
         fail($sformatf("warp %0d has %0d instructions taken and not dispatched", warp,
                        warp_history[4'(warp)].size() - warp_h0[warp]));
 
@@ -1765,6 +1767,8 @@ module warp_issue_tb;
       end
       STREAM_RANDOM: return random_instruction();
       STREAM_REFUSAL_ARITHMETIC: return refusal_arithmetic(warp);
+      STREAM_DRAWN_ARITHMETIC: return arithmetic1(random_below(REGISTERS), random_below(REGISTERS));
+      STREAM_DRAWN_STORES: return store1(random_below(REGISTERS));
       STREAM_REFUSAL_MEMORY:
         if (roll < 50)
           return load1(bank_register(warp, 3, 5 + random_below(5)),
@@ -2444,9 +2448,11 @@ module warp_issue_tb;
   task automatic test_backpressure();
     int round = 0;
 
-    // arithmetic goes on while load/store instructions wait for a refused port
+    // arithmetic goes on while load/store instructions wait for a refused port, with the
+    // drawn registers repeated because whether reads collide depends on the draw
     refusal_case(0);
     refusal_case(1);
+    /* verilator unroll_disable */ for (int draw = 0; draw < 8; draw++) refusal_case(2);
 
     lsu_ready_mode = 2;
     scatter_load_halves(1);
@@ -2458,8 +2464,8 @@ module warp_issue_tb;
     lsu_ready_mode = 0;
 
     // write-after-read with the reader and the writer in every ordered pair of collectors
-    /* verilator unroll_disable */ for (int older = 0; older < COLLECTORS; older++)
-      for (int younger = 0; younger < COLLECTORS; younger++)
+    /* verilator unroll_disable */ for (int older = 0; older < collectors; older++)
+      for (int younger = 0; younger < collectors; younger++)
         if (older != younger) begin
           war_round(older, younger, round);
           round++;
@@ -2470,9 +2476,9 @@ module warp_issue_tb;
     war_pass_round(2, 0);
     war_pass_round(9, 1);
 
-    // older reads that repeat behind the refused port hold neither arithmetic nor all issue,
-    // with the younger read of bank 0 in every collector and source slot
-    /* verilator unroll_disable */ for (int collector = 0; collector < COLLECTORS; collector++)
+    // stores that wait for the refused port with reads of bank 0 hold neither arithmetic nor
+    // all issue, with the younger read of bank 0 in every collector and source slot
+    /* verilator unroll_disable */ for (int collector = 0; collector < collectors; collector++)
       for (int slot = 0; slot < 3; slot++)
         refused_port_round(collector, slot);
 
@@ -2487,25 +2493,39 @@ module warp_issue_tb;
   endtask
 
   // Warps 0 to 5 offer one-source arithmetic instructions that read banks 0 and 1 and write bank 2,
-  // and warps 6 to 11 one-source loads and stores that use bank 3 alone. With pairs, warps 6 to 11
-  // offer arithmetic instructions and stores in turn, so that each store can issue as the second
-  // entry behind an arithmetic head. Oldest-first with dual issue, L = 4. After 300 cycles of
-  // traffic lsu_disp_ready is low for 300 cycles. No arithmetic read meets another pipe's read or
-  // any write, so the longest gap allowed between arithmetic halves is generous: the read bound
-  // T + L + 2C + 10 of a delayed collector read, a select to half 0 of six cycles and a collector
-  // held six cycles. A stop for the rest of the refusal is far beyond it.
-  task automatic refusal_case(input bit pairs);
-    string shape = "single issue";
-    if (pairs) shape = "stores behind arithmetic heads";
+  // and warps 6 to 11 one-source loads and stores that use bank 3 alone (shape 0). With pairs
+  // (shape 1), warps 6 to 11 offer arithmetic instructions and stores in turn, so that each store
+  // can issue as the second entry behind an arithmetic head. Oldest-first with dual issue, L = 4.
+  // After 300 cycles of traffic lsu_disp_ready is low for 300 cycles. No arithmetic read meets
+  // another pipe's read or any write, so the longest gap allowed between arithmetic halves is
+  // generous: the read bound T + L + 2C + 10 of a delayed collector read, a select to half 0 of
+  // six cycles and a collector held six cycles. A stop for the rest of the refusal is far beyond
+  // it.
+  //
+  // With drawn registers (shape 2), warps 0 to 5 offer one-source arithmetic instructions and
+  // warps 6 to 11 one-source stores on registers drawn uniformly, and loads return after 10
+  // cycles. Arithmetic reads then meet arithmetic writebacks and the reads of stores. The gap
+  // allowed is two reads that each wait T + L + 2C + 8 cycles, the bound for a read that only
+  // arithmetic writebacks delay, plus the same twelve cycles of select and hold.
+  task automatic refusal_case(input int shape);
+    string name = shape == 0 ? "single issue" :
+                  (shape == 1 ? "stores behind arithmetic heads" : "drawn registers");
     wait_quiet();
     alu_latency = 4;
+    if (shape == 2) load_latency = 10;
     ring_write(CONTROL, 32'h3);
     for (int warp = 0; warp < WARPS; warp++)
-      stream_kind[warp] = warp < 6 ? STREAM_REFUSAL_ARITHMETIC :
-                          (pairs ? STREAM_REFUSAL_PAIRS : STREAM_REFUSAL_MEMORY);
+      if (shape == 2)
+        stream_kind[warp] = warp < 6 ? STREAM_DRAWN_ARITHMETIC : STREAM_DRAWN_STORES;
+      else
+        stream_kind[warp] = warp < 6 ? STREAM_REFUSAL_ARITHMETIC :
+                            (shape == 1 ? STREAM_REFUSAL_PAIRS : STREAM_REFUSAL_MEMORY);
     wait_cycles(300);
 
-    refusal_gap = bank_limit_bound + alu_latency + 2 * COLLECTORS + 10 + 12;
+    if (shape == 2)
+      refusal_gap = 2 * (bank_limit_bound + alu_latency + 2 * collectors + 8) + 12;
+    else
+      refusal_gap = bank_limit_bound + alu_latency + 2 * collectors + 10 + 12;
     refusal_start = -1;
     refusal_cycles = 0;
     refusal_last_alu = -1;
@@ -2523,8 +2543,9 @@ module warp_issue_tb;
     wait_quiet();
     ring_write(CONTROL, 32'h2);
     alu_latency = 6;
+    load_latency = 20;
     $display("refused port, %s: %0d arithmetic halves left in the %0d cycles from cycle %0d with lsu_disp_ready low, longest gap %0d cycles (bound %0d)",
-             shape, refusal_alu_halves, refusal_cycles, refusal_start, refusal_longest,
+             name, refusal_alu_halves, refusal_cycles, refusal_start, refusal_longest,
              refusal_gap);
   endtask
 
@@ -2597,7 +2618,7 @@ module warp_issue_tb;
     int other = bank_register(warp, (reader_bank + 3) % 4, 2);
     int filler = 1;
     int start;
-    logic [63:0] occupant [COLLECTORS];
+    logic [63:0] occupant [4];
     logic [63:0] reader;
     logic [63:0] writer;
     logic [63:0] unused;
@@ -2714,15 +2735,14 @@ module warp_issue_tb;
   endtask
 
   // Three stores read bank 0 while the port is refused. The first fills the output and skid
-  // registers, and the other two repeat their half-1 reads of bank 0 in turn, so a younger read
-  // of bank 0 in the given collector and source slot loses the bank in every cycle. Load
-  // returns to bank 0 beat it too, six times against T = 16. The arithmetic head of warp 7
-  // reads banks 1 and 2 and waits only on a held load, with a second entry behind it, so it is
-  // selected in n+1 after the load's last half at the pins in n, and inst_ready[7] rises in
-  // n+2. When the waiting read belongs to a store, the head must also leave as half 0 in n+6,
-  // long before the port opens. In source slot 2 the read belongs to an arithmetic
-  // instruction, which stays ahead of the head on the arithmetic port, so there only the
-  // select is seen.
+  // registers, and the other two would take bank 0 in turn with repeated half-1 reads, so a
+  // younger read of bank 0 in the given collector and source slot could lose the bank in every
+  // cycle. Load returns to bank 0 beat it too, six times against T = 16. The arithmetic head of
+  // warp 7 reads banks 1 and 2 and waits only on a held load, with a second entry behind it, so
+  // it is selected in n+1 after the load's last half at the pins in n, inst_ready[7] rises in
+  // n+2, and the head leaves as half 0 in n+6, long before the port opens. In source slot 2 the
+  // read belongs to an arithmetic instruction, which must leave while the port is refused,
+  // ahead of the head on the arithmetic port.
   task automatic refused_port_round(input int collector, input int slot);
     int refused_for = 200;
     int return_warps [3] = '{6, 10, 11};
@@ -2821,7 +2841,7 @@ module warp_issue_tb;
     release_load(gate, -1);
     wait_written(gate);
     written = table_sent_cycle[id_of(gate)];
-    if (slot < 2) table_expect_h0[id_of(probe)] = written + 6;
+    table_expect_h0[id_of(probe)] = written + 6;
     wait_cycles(10);
     hold_watch_warp = -1;
     rise = hold_watch_rise;
@@ -2829,17 +2849,20 @@ module warp_issue_tb;
     if (cycle >= refused + refused_for)
       fail("bench error: the port opened before the refused port checks");
     foreach (stalled[index])
-      if (table_h0[id_of(stalled[index])] >= 0)
+      if (stalled[index][28] && table_h0[id_of(stalled[index])] >= 0)
         fail($sformatf("bench error: %h of warp %0d left while the port was refused",
                        stalled[index], table_warp[id_of(stalled[index])]));
-    if (slot < 2 && probe_h0 != written + 6)
-      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and the store of warp %0d behind repeated reads of bank 0 in collector %0d, source slot %0d: half 0 %s, expected in cycle %0d",
-                     probe, written, refused, waiting_warp, collector, slot,
+    if (!stalled[3][28] && table_h1[id_of(stalled[3])] < 0)
+      fail($sformatf("Dispatch: warp %0d %h reads bank 0 in collector %0d, source slot %0d, with lsu_disp_ready low since cycle %0d and two stores waiting for the port: still waiting in cycle %0d, while other instructions are still selected and leave",
+                     waiting_warp, stalled[3], collector, slot, refused, cycle));
+    if (probe_h0 != written + 6)
+      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and warp %0d %h behind waiting stores that read bank 0 in collector %0d, source slot %0d: half 0 %s, expected in cycle %0d",
+                     probe, written, refused, waiting_warp, stalled[3], collector, slot,
                      probe_h0 < 0 ? $sformatf("still waiting in cycle %0d", cycle) :
                                     $sformatf("left in cycle %0d", probe_h0),
                      written + 6));
     if (rise != written + 2)
-      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and warp %0d %h behind repeated reads of bank 0 in collector %0d, source slot %0d: inst_ready[7] %s, expected to rise in cycle %0d",
+      fail($sformatf("R16: warp 7 %h reads banks 1 and 2 and waits only on the load written in cycle %0d, with lsu_disp_ready low since cycle %0d and warp %0d %h behind waiting stores that read bank 0 in collector %0d, source slot %0d: inst_ready[7] %s, expected to rise in cycle %0d",
                      probe, written, refused, waiting_warp, stalled[3], collector, slot,
                      rise < 0 ? $sformatf("still low in cycle %0d", cycle) :
                                 $sformatf("rose in cycle %0d", rise),
@@ -2852,8 +2875,9 @@ module warp_issue_tb;
       $display("refused port: bank 0 read in collector %0d, source slot %0d, warp 7 selected in cycle %0d and left in cycle %0d with the port refused from cycle %0d to %0d",
                collector, slot, rise - 1, probe_h0, refused, refused + refused_for);
     else
-      $display("refused port: bank 0 read in collector %0d, source slot %0d, warp 7 selected in cycle %0d with the port refused from cycle %0d to %0d",
-               collector, slot, rise - 1, refused, refused + refused_for);
+      $display("refused port: bank 0 read in collector %0d, source slot %0d, warp %0d left in cycle %0d and warp 7 selected in cycle %0d and left in cycle %0d with the port refused from cycle %0d to %0d",
+               collector, slot, waiting_warp, table_h0[id_of(stalled[3])], rise - 1, probe_h0,
+               refused, refused + refused_for);
   endtask
 
   task automatic starvation_round(input int warp);
@@ -3050,16 +3074,16 @@ module warp_issue_tb;
     ring_write(BANK_PRIORITY, 32'h10);
     $display("load flood: longest select to half 0 of a bank 0 reader %0d cycles", inferred_worst);
 
-    // hold rules, with the starved read in each source slot of the first three collectors
+    // hold rules, with the starved read in each source slot of every collector but the last
     hold_round(0, 1, 0);
-    /* verilator unroll_disable */ for (int occupied = 0; occupied < 3; occupied++)
+    /* verilator unroll_disable */ for (int occupied = 0; occupied < collectors - 1; occupied++)
       for (int starved = 0; starved < 3; starved++)
         hold_round(occupied, starved, 1);
     $display("starvation: hold rounds passed");
 
     // the largest limit, with the starved read in every source slot of every collector
     ring_write(BANK_PRIORITY, 32'hff);
-    /* verilator unroll_disable */ for (int occupied = 0; occupied < COLLECTORS; occupied++)
+    /* verilator unroll_disable */ for (int occupied = 0; occupied < collectors; occupied++)
       for (int starved = 0; starved < 3; starved++)
         long_hold_round(occupied, starved);
     ring_write(BANK_PRIORITY, 32'h10);
@@ -3739,6 +3763,7 @@ module warp_issue_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("collectors=%d", collectors));
 
     // the ring run stretches ring_clk by 0.5%, so the phase between the clocks drifts through
     // a whole core period every 25 ring cycles and the crossings meet every phase. 5.025 ns
@@ -3747,7 +3772,9 @@ module warp_issue_tb;
     trace = $test$plusargs("trace");
     random_state = mix(64'(seed) ^ 64'h5851f42d4c957f2d);
 
-    if (!(test_name inside {"workload", "dependent", "dual", "conflicts", "latency", "backpressure",
+    if (collectors < 2 || collectors > 4)
+      fail($sformatf("+collectors=%0d outside 2 to 4", collectors));
+    else if (!(test_name inside {"workload", "dependent", "dual", "conflicts", "latency", "backpressure",
                             "starve", "core_reset", "ring", "ring_reset", "random",
                             "select_order"}))
       fail($sformatf("unknown test %s", test_name));
