@@ -73,6 +73,45 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# registers on a branch of the tree
+# the builder leaves a register that it did not cluster on a branch net beside the leaf buffers of
+# its neighbours, one level above them. Balancing puts no buffer at a sink and finds no room at the
+# branch, whose other sinks are late, so such registers stayed 30 to 70 ps early. Each branch net
+# gives its registers a leaf buffer of the tree's kind in the middle of their box.
+set ::clock_tree_built 1
+read_sdc flow/constraints/flow.sdc
+set branch_sinks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      dict lappend branch_sinks [$net getName] $pin
+      break
+    }
+  }
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name pins} $branch_sinks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_branch -net_name clknet_branch
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+puts "[dict size $branch_sinks] branch nets of clk gave their registers a leaf buffer"
+
 # balance: delay buffers ahead of early groups and sinks (see balance.tcl), timed with the wire
 # estimate that matched the routed clock nets
 set ::clock_tree_built 1
