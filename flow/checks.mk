@@ -71,3 +71,13 @@ check-scripts-bad:
 	grep -q '^SLVT share .*FAIL$$' $(CHECK_BUILD)/targets_bad/check.log \
 		|| { echo "check_targets did not fail the SLVT share"; exit 1; }
 	@echo "check_targets fails on a database with 35% of its cells in SLVT"
+
+	mkdir -p $(CHECK_BUILD)/clock_targets_bad
+	TARGET_FINAL=$(TARGET_FINAL) TARGET_BAD=$(CHECK_BUILD)/clock_targets_bad/final.odb \
+		$(CHECK_OPENROAD) tests/cases/clock_targets_bad.tcl > $(CHECK_BUILD)/clock_targets_bad/plant.log 2>&1
+	$(TARGET_ENV) TARGET_CTS=$(CHECK_BUILD)/clock_targets_bad/final.odb TARGET_FINAL=$(TARGET_FINAL) \
+		TARGET_BUILD=$(CHECK_BUILD)/clock_targets_bad $(PYTHON) scripts/check_targets.py > $(CHECK_BUILD)/clock_targets_bad/check.log 2>&1; \
+		status=$$?; test $$status -eq 2 || { echo "check_targets exited with $$status, not 2, see $(CHECK_BUILD)/clock_targets_bad/check.log"; exit 1; }
+	grep -q 'not fully routed' $(CHECK_BUILD)/clock_targets_bad/check.log \
+		|| { echo "check_targets did not refuse the clock tree with a leaf net unrouted"; exit 1; }
+	@echo "check_targets refuses to time a clock tree with one leaf net unrouted"

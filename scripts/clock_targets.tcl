@@ -21,10 +21,43 @@ apply_settings
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
-# a routed database is extracted, and an earlier one estimated from placement
+# a routed database is extracted, and an earlier one estimated from placement. A database with
+# some wires but not all is neither, and its clock would be timed without the wires it has.
+set wired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+if {$wired && ![design_is_routed]} {
+  error "clock targets: $wired nets have wires, but the database is not fully routed"
+}
 if {[design_is_routed]} {
+  # extraction alone leaves the timer without wires here, so the parasitics go through a SPEF
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(FLOW_RESULTS)/clock_targets.spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routed wires"
+
+  # every driver of a clock net must have its wires
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "clock targets: parasitic annotation report can't be read"
+  }
+  set clock_drivers {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend clock_drivers $name
+    }
+  }
+  if {[llength $clock_drivers]} {
+    error "clock targets: clock nets without parasitics, driven by [join $clock_drivers {, }]"
+  }
+  puts "parasitics: $unannotated drivers without wires, none of them on a clock net"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement, with the platform's clock wire values"
