@@ -200,7 +200,19 @@ Run                           Finding      Checks
                                            head was selected in c-1. Select to half 0 must
                                            be at most 6 cycles, and exactly 5 and 6 for the
                                            two halves. ``bank conflicts`` must stay 0.
-``+test=backpressure``        R16, R18     The mix with long low stretches of
+``+test=backpressure``        R16, R18     First, warps 0 to 5 offer arithmetic and warps
+                                           6 to 11 loads and stores (then stores as second
+                                           entries behind arithmetic heads), oldest-first
+                                           with dual issue, and ``lsu_disp_ready`` is low
+                                           for 300 cycles. Arithmetic halves must keep
+                                           leaving, with no gap over T + L + 2C + 22
+                                           cycles. The refusal is then repeated for eight
+                                           draws of one-source arithmetic instructions
+                                           (warps 0 to 5) and one-source stores (warps 6
+                                           to 11) on registers drawn uniformly, T = 16,
+                                           L = 4 and load returns after 10 cycles, where
+                                           the gap allowed is 2 (T + L + 2C + 8) + 12
+                                           cycles. Then the mix with long low stretches of
                                            ``lsu_disp_ready``, load halves returned apart,
                                            and stores followed by an arithmetic write of
                                            the register they read. Then 12
@@ -232,20 +244,25 @@ Run                           Finding      Checks
                                            banks 1 and 2 and waits on a held load written
                                            in cycle n, and a second entry.
                                            ``inst_ready[7]`` must rise in n+2, and the head
-                                           must leave as half 0 in n+6. Then the store and
-                                           load order cases described below. Last,
-                                           warps 0 to 5 offer arithmetic and warps 6 to 11
-                                           loads and stores (then stores as second entries
-                                           behind arithmetic heads), oldest-first with dual
-                                           issue, and ``lsu_disp_ready`` is low for 300
-                                           cycles. Arithmetic halves must keep leaving,
-                                           with no gap over T + L + 2C + 22 cycles. The
-                                           refusal is then repeated for eight draws of
-                                           one-source arithmetic instructions (warps 0 to
-                                           5) and one-source stores (warps 6 to 11) on
-                                           registers drawn uniformly, T = 16, L = 4 and
-                                           load returns after 10 cycles, where the gap
-                                           allowed is 2 (T + L + 2C + 8) + 12 cycles.
+                                           must leave as half 0 in n+6. Then 13 lost-read
+                                           cases with the port refused. A store of warp 2
+                                           reads r behind a full skid register, and a
+                                           younger arithmetic instruction of warp 2 writes
+                                           r and reads both sources from bank 0, so it
+                                           repeats its half-1 reads of bank 0 in every
+                                           cycle. A read of bank 0 by warp 3, selected
+                                           after it, loses the bank only to those reads,
+                                           with no write to bank 0, for more than T
+                                           cycles. At T = 2 the read sits in each source
+                                           slot of each collector in turn, in a store for
+                                           slots 0 and 1 and in an arithmetic instruction
+                                           with three sources for slot 2, and collector 2,
+                                           source slot 2 is run again at T = 16. Warp 7
+                                           again holds an arithmetic head behind a held
+                                           load written in cycle n, and ``inst_ready[7]``
+                                           must rise in n+2. These cases need four
+                                           collectors and are skipped with fewer. Last,
+                                           the store and load order cases described below.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
                                            stores reading bank 0, with the select inferred
@@ -621,6 +638,8 @@ Mutant  Change                                          Outcome
         configuration is taken                          ports since commit c6090bd
 107     warp 6's load/store second entry paired         survivor, equivalent by the
         without the collector limit                     argument below
+103     a lost cycle of read slot 8 counts towards T    caught by the backpressure
+        whatever took the bank                          run's lost-read cases
 ======  ==============================================  ============================
 
 Mutant 29 survived an earlier run of the check with this testbench. It
@@ -660,6 +679,36 @@ Mutant 107 removes the collector limit from a load/store second entry. A pair
 needs two available collectors, and every available collector counts as free
 or holding arithmetic, so the limit always holds for a pair and its term
 changes no output. No test at the ports can catch it. No proof was run.
+
+Mutant 103 counts every cycle in which read slot 8 (collector 2, source slot
+2) loses its bank towards T, not only those in which a writeback takes it. The
+R16 cases caught it while collectors waiting for a refused port repeated their
+half-1 reads. Those reads are masked while the skid register is full, so the
+mutant survived the check (``--only lock,design,bench,mutants,coverage -j 4``)
+on the RTL of commit eeff5f7. The lost-read cases of ``backpressure`` were
+added for it. With the lost read in collector 2, source slot 0 only, the
+mutant still survived, because source slot 2 is read only by arithmetic
+instructions. The cases now place the read in every collector and source slot.
+
+A copy of the RTL with the change applied by hand to slot 8 alone fails at the
+case for that slot (T = 2), and with a copy of the testbench that runs only the
+T = 16 case it fails there. On the RTL, a monitor in a copy of the testbench saw
+each of the 13 reads in its own collector and slot, losing bank 0 in every
+cycle until warp 7 was selected, with no write to bank 0 and neither hold
+raised. The copies were built as the bench check builds them and are not kept.
+The RTL passes every case. The sweep takes ``backpressure`` from 22,746 to
+26,986 cycles, and the bench check of the mutant run below simulated all
+twelve runs in 1.85 s.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 24283 (backpressure): Bank priority and starvation: warp 7 0c575f55c79278a4 waits only on the load written in cycle 24272, while warp 3 0c5c38c10f557594 loses bank 0 in collector 2, source slot 2, only to the repeated half-1 reads of warp 2 0c5b30b86741a495, which waits for the refused store 0c5a0fff9254e55f that reads its destination, at T = 2: inst_ready[7] still low in cycle 24283, expected to rise in cycle 24274
+
+The mutant check with these cases (same options, 5 minutes) catches mutant 103
+in ``backpressure``, 29 of the 30 drawn mutants and 19 of the 20 control
+mutants. Mutants 22 (numbered 23 in this draw) and 107 survive. Mutant 8 was
+set aside by the command's own rule in this run and replaced by a mutant that
+``dual`` catches.
 
 Core reset take-up
 ~~~~~~~~~~~~~~~~~~

@@ -2482,6 +2482,18 @@ module warp_issue_tb;
       for (int slot = 0; slot < 3; slot++)
         refused_port_round(collector, slot);
 
+    // a read that loses its bank only to an older collector's reads raises no hold, with the
+    // read in every collector and source slot
+    if (collectors > 3) begin
+      /* verilator unroll_disable */ for (int collector = 0; collector < collectors; collector++)
+        for (int slot = 0; slot < 3; slot++)
+          lost_read_round(collector, slot, 2);
+      lost_read_round(2, 2, 16);
+    end else begin
+      $display("lost read: not run with %0d collectors, because the head needs a fourth",
+               collectors);
+    end
+
     // store then load to the same addresses, with the port refused after the store's half 0
     order_round(5, 1, 0);
     order_round(6, 2, 0);
@@ -2878,6 +2890,127 @@ module warp_issue_tb;
       $display("refused port: bank 0 read in collector %0d, source slot %0d, warp %0d left in cycle %0d and warp 7 selected in cycle %0d and left in cycle %0d with the port refused from cycle %0d to %0d",
                collector, slot, waiting_warp, table_h0[id_of(stalled[3])], rise - 1, probe_h0,
                refused, refused + refused_for);
+  endtask
+
+  // Store R of warp 2 reads r and waits behind a filler store that holds the output and skid
+  // registers, so it never reads its half 1. The younger arithmetic instruction W of warp 2
+  // writes r and reads both sources from bank 0. It waits in its collector for R and reads
+  // half 1 of bank 0 again in every cycle, one source after the other. Y of warp 3 is selected
+  // after W and reads bank 0 in the given collector and source slot, in a store for slots 0
+  // and 1 and in an arithmetic instruction with three sources for slot 2. Its other sources
+  // are read from banks 1 and 2, and its read of bank 0 loses to W in every cycle, while
+  // nothing writes bank 0. Those losses do not count towards T, so nothing is held, and the
+  // arithmetic head of warp 7, which waits only on a held load written in cycle n, is selected
+  // in n+1 and inst_ready[7] rises in n+2. The head leaves behind W on the arithmetic port, so
+  // only its select is checked. It takes the collector that is left free.
+  task automatic lost_read_round(input int collector, input int slot, input int limit);
+    int warp = 2;
+    int number = bank_register(warp, 3, 5);
+    int gated = bank_register(7, 1, 8);
+    logic [63:0] gate = load1(gated, bank_register(7, 3, 8));
+    logic [63:0] probe = arithmetic(bank_register(7, 3, 9), gated, bank_register(7, 2, 9));
+    logic [63:0] follower = arithmetic(bank_register(7, 3, 7), bank_register(7, 1, 7),
+                                       bank_register(7, 2, 7));
+    logic [63:0] filler = encode(ALU, 3'b000, 0, spare_number(), spare_number(), spare_number(),
+                                 spare_number());
+    logic [63:0] reader = store1(number);
+    logic [63:0] writer = arithmetic(number, bank_register(warp, 0, 4),
+                                     bank_register(warp, 0, 6));
+    logic [63:0] loser;
+    logic [63:0] occupant;
+    logic [63:0] unused;
+    int refused;
+    int start;
+    int written;
+    int rise;
+    wait_quiet();
+    ring_write(BANK_PRIORITY, 32'(limit));
+
+    if (slot == 0)
+      loser = store1(bank_register(3, 0, 5));
+    else if (slot == 1)
+      loser = store(bank_register(3, 1, 5), bank_register(3, 0, 5));
+    else
+      loser = arithmetic3(bank_register(3, 3, 5), bank_register(3, 1, 5), bank_register(3, 2, 5),
+                          bank_register(3, 0, 5));
+
+    // the gate leaves while the port is open, its return held
+    hold_by_serial[serial_of(gate)] = 1;
+    warp_program[4'(7)].push_back(gate);
+    warp_program[4'(7)].push_back(probe);
+    warp_program[4'(7)].push_back(follower);
+    wait_left(gate);
+    wait_taken(follower);
+
+    lsu_ready_mode = 3;
+    refused = cycle;
+    place_store(1, unused);
+    wait_cycles(8);
+
+    // Every select takes the lowest free collector. The arithmetic filler reads nothing and
+    // frees its collector five cycles after its select, before Y is offered. For collector 3 a
+    // store that reads nothing holds collector 0 until Y is placed, and the port then takes
+    // the first filler store and stops with this one in the output and skid registers.
+    case (collector)
+      0: begin
+        warp_program[4'(warp)].push_back(filler);
+        warp_program[4'(warp)].push_back(reader);
+        push_and_wait(warp, writer, 10);
+      end
+      1: begin
+        push_and_wait(warp, reader, 6);
+        warp_program[4'(warp)].push_back(filler);
+        push_and_wait(warp, writer, 10);
+      end
+      2: begin
+        push_and_wait(warp, reader, 6);
+        push_and_wait(warp, writer, 6);
+      end
+      3: begin
+        place_store(4, occupant);
+        push_and_wait(warp, reader, 6);
+        push_and_wait(warp, writer, 6);
+      end
+      default: fail($sformatf("bench error: no way to steer a read into collector %0d", collector));
+    endcase
+    push_and_wait(3, loser, 6);
+    if (collector == 3) begin
+      start = cycle;
+      lsu_stop_word = occupant;
+      lsu_ready_mode = 4;
+      while (lsu_ready_mode != 3) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail("lost read: the port did not reach the stop word");
+      end
+      wait_cycles(6);
+    end
+
+    // the read of Y has lost bank 0 for more than T cycles when the gate returns
+    wait_cycles(limit + 20);
+    hold_watch_rise = -1;
+    hold_watch_all = 0;
+    hold_watch_warp = 7;
+    release_load(gate, -1);
+    wait_written(gate);
+    written = table_sent_cycle[id_of(gate)];
+    wait_cycles(10);
+    hold_watch_warp = -1;
+    rise = hold_watch_rise;
+    if (table_h0[id_of(reader)] >= 0 || table_h0[id_of(writer)] >= 0 ||
+        table_h0[id_of(loser)] >= 0)
+      fail("bench error: the reader, the writer or the instruction that reads bank 0 left while the port was refused");
+    if (rise != written + 2)
+      fail($sformatf("Bank priority and starvation: warp 7 %h waits only on the load written in cycle %0d, while warp 3 %h loses bank 0 in collector %0d, source slot %0d, only to the repeated half-1 reads of warp %0d %h, which waits for the refused store %h that reads its destination, at T = %0d: inst_ready[7] %s, expected to rise in cycle %0d",
+                     probe, written, loser, collector, slot, warp, writer, reader, limit,
+                     rise < 0 ? $sformatf("still low in cycle %0d", cycle) :
+                                $sformatf("rose in cycle %0d", rise),
+                     written + 2));
+
+    lsu_ready_mode = 0;
+    wait_quiet();
+    ring_write(BANK_PRIORITY, 32'h10);
+    $display("lost read: collector %0d, source slot %0d, T = %0d, port refused from cycle %0d, warp 7 selected in cycle %0d after the load written in cycle %0d",
+             collector, slot, limit, refused, rise - 1, written);
   endtask
 
   task automatic starvation_round(input int warp);
