@@ -137,47 +137,9 @@ module warp_scheduler #(
   assign one_available = |first_free;
   assign two_available = |second_free;
 
-  // Load/store instructions never hold the last collector that is free or holds arithmetic, so that
-  // arithmetic issue goes on while the load/store port is refused. With two collectors that would
-  // allow one load/store instruction at a time. There at most two may be present instead, from
-  // select until the port takes half 1, because a refused port lets the older one drain into the
-  // output and skid registers and free its collector.
+  // load/store room
   logic lsu_room;
   logic lsu_selected;
-
-  if (NUM_COLLECTORS > 2) begin : room_by_collectors
-    logic [NUM_COLLECTORS-1:0] holds_lsu;
-    logic [NUM_COLLECTORS-1:0] open_to_arith;
-
-    assign open_to_arith = available | ~holds_lsu;
-    assign lsu_room = |(open_to_arith & (open_to_arith - 1'b1));
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        holds_lsu <= '0;
-      end else begin
-        for (int c = 0; c < NUM_COLLECTORS; c++) begin
-          if (first_free[c] && selected_any) begin
-            holds_lsu[c] <= |(select & head_pipe);
-          end else if (second_free[c] && pair_any) begin
-            holds_lsu[c] <= ~|(select & head_pipe);
-          end
-        end
-      end
-    end
-  end else begin : room_by_count
-    logic [1:0] lsu_count;
-
-    assign lsu_room = lsu_count < 2'd2;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        lsu_count <= '0;
-      end else begin
-        lsu_count <= lsu_count + 2'(lsu_selected) - 2'(lsu_done);
-      end
-    end
-  end
 
   // pipe slots and holds
   logic [1:0] pipe_busy;
@@ -243,6 +205,45 @@ module warp_scheduler #(
   assign selected_any = |head_ready;
   assign pair_any = |pair_select;
   assign lsu_selected = |(select & head_pipe) || pair_any;
+
+  // Load/store instructions never hold the last collector that is free or holds arithmetic, so that
+  // arithmetic issue goes on while the load/store port is refused. With two collectors that would
+  // allow one load/store instruction at a time. There at most two may be present instead, from
+  // select until the port takes half 1, because a refused port lets the older one drain into the
+  // output and skid registers and free its collector.
+  if (NUM_COLLECTORS > 2) begin : room_by_collectors
+    logic [NUM_COLLECTORS-1:0] holds_lsu;
+    logic [NUM_COLLECTORS-1:0] open_to_arith;
+
+    assign open_to_arith = available | ~holds_lsu;
+    assign lsu_room = |(open_to_arith & (open_to_arith - 1'b1));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        holds_lsu <= '0;
+      end else begin
+        for (int c = 0; c < NUM_COLLECTORS; c++) begin
+          if (first_free[c] && selected_any) begin
+            holds_lsu[c] <= |(select & head_pipe);
+          end else if (second_free[c] && pair_any) begin
+            holds_lsu[c] <= ~|(select & head_pipe);
+          end
+        end
+      end
+    end
+  end else begin : room_by_count
+    logic [1:0] lsu_count;
+
+    assign lsu_room = lsu_count < 2'd2;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lsu_count <= '0;
+      end else begin
+        lsu_count <= lsu_count + 2'(lsu_selected) - 2'(lsu_done);
+      end
+    end
+  end
 
   // age order
   // a new head is younger than every present head, and of two new heads the lower warp is older
