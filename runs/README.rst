@@ -76,6 +76,12 @@ port mends, global     n/a          global route     -17.1     -1.788      +2.0 
 port mends, fill       n/a          fill             -41.3     -12.562     -3.7     0         0      38,279 (51%)      `port_mends`_
 port mends, eco        n/a          eco              -29.3     -1.340      +5.0     0         0      38,279 (51%)      `port_mends`_
 port mends, final      100,724      final            -29.1     -1.310      +4.9     0         0      38,279 (51%)      `port_mends`_
+refused port, place    n/a          placement        -209.1    -177.488    n/a      n/a       n/a    36,553 (49%)      `refused_port`_
+refused port, tree     n/a          cts repair       -54.1     -19.907     +9.8     n/a       n/a    37,951 (51%)      `refused_port`_
+refused port, global   n/a          global route     -13.8     -1.076      -3.0     0         n/a    38,102 (51%)      `refused_port`_
+refused port, fill     n/a          fill             -48.3     -16.014     -7.8     0         0      38,102 (51%)      `refused_port`_
+refused port, eco      n/a          eco              -18.0     -2.067      +5.3     0         0      38,102 (51%)      `refused_port`_
+refused port, final    98,472       final            -17.9     -2.052      +4.9     0         0      38,102 (51%)      `refused_port`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
@@ -92,6 +98,7 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 
 .. _scan_enable_fanout: scan_enable_fanout.rst
 .. _port_mends: port_mends.rst
+.. _refused_port: refused_port.rst
 .. _placement_mode: placement_mode.rst
 .. _first_flow: first_flow.rst
 .. _load_return_fence: load_return_fence.rst

@@ -123,7 +123,9 @@ before routing, which needs the route again, and it is listed in ``signoff/pendi
 Own checks
 ----------
 
-On the final database, ``make targets`` reported:
+On the final database, ``make targets`` reported the figures below. Its clock figures were timed
+without the extracted wires, which the script did not read back until run ``refused_port``, and the
+database is no longer at hand to measure them again.
 
 ==================================  ====================  ====================
 Figure                              ``guard_grid``        this run

@@ -102,7 +102,8 @@ scan shift             pass on all nine chains of the final netlist
 xprop, xprop-gate      pass
 targets                fail on clk skew only: 132.7 ps over 17,595 registers and
                        102.9 ps over 4,531 port registers (103.0 and 90.5 ps in
-                       ``closure``); ``ring_clk`` 8.3 ps
+                       ``closure``); ``ring_clk`` 8.3 ps. These were timed without
+                       the wires (see ``refused_port``); with them, 131.0 and 87.2 ps
 base views             built; abstract check passed, with the keep-out free on M1 to M5;
                        each model's clock-to-output within 0.4 ps of the block's
 bad views              fail on the moved pin, the M3 obstruction in the keep-out and the

@@ -13,48 +13,57 @@ not signed off.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run `port_mends`, routed and filled: the register-file band of
+The picture is the final database of run `refused_port`, routed and filled: the register-file band of
 16 macros in two rows across the west and centre, the north-west keep-out, instruction and ring
 pins on the north edge, arithmetic buses on the east edge, load/store and load-return buses on the
 south edge.
 
 ## Targets and results
 
-Figures are from the runs named. Run `port_mends` rebuilt every stage from synthesis on the RTL
-of commit 8513a08 (the RTL of run `closure` with the mends for queued initialisation writes, the
-load/store collector limit and the crossings under reset) and the slew repair of commit 60fb9b6
-at global route, and its whole sign-off run judged the final database. Flow timing
+Figures are from the runs named. Run `refused_port` rebuilt every stage from synthesis on the RTL
+of commit 586f6ba (the refused-port mends: half-1 reads masked behind a full skid register, and
+the room rule for two collectors) with the clock tree's leaf buffers for registers on branch nets.
+Commit 60bf03f only moves the room logic below the declarations it reads; sign-off's design,
+equivalence, bench and RTL checks passed on it against that run's netlist. The whole sign-off run
+of `refused_port` had not finished when these figures were written: the rows say which of its
+checks had passed. The rows marked `port_mends` are from the previous rebuild and its whole
+sign-off run. Flow timing
 is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
 own 500 and 562 ps, each corner in a session of its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +0.3 ps at SS in sign-off, every corner and both modes passing; in the flow, at 625 and 688 ps, -17.1 ps at global route, -41.3 ps extracted after detailed route, -29.1 ps on the final database | `port_mends` |
-| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +5.9, +6.9 and +4.7 ps at SS, TT and FF in sign-off, in both modes | `port_mends` |
-| slew | 320 ps (Liberty) | 297.7 ps at SS, 269.5 ps at TT and 272.9 ps at FF at most in sign-off | `port_mends` |
-| sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed) | testbench `workload` run |
+| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | sign-off's slack and corners checks passed (every corner, both modes); in the flow, at 625 and 688 ps, -13.8 ps at global route, -48.3 ps extracted after detailed route, -17.9 ps on the final database | `refused_port` |
+| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | sign-off's slack check passed at SS, TT and FF in both modes; +4.9 ps at FF in the flow | `refused_port` |
+| slew | 320 ps (Liberty) | sign-off's electrical check passed | `refused_port` |
+| sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed); 300 with two collectors and 386 with three (`make bench-collectors`) | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
-| cells | about 50,000 placed | 87,514 synthesized (sign-off's count); 100,724 placed: 78,824 from synthesis, 1,139 clock tree, 808 scan enable, 3,348 port buffers, 5,066 hold buffers, 11,539 repair | `port_mends`, own targets check |
-| outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.3% | `port_mends`, own targets check |
-| SLVT share | <= 28% of cells | 1.1% (1,157 of 100,724), with 30 RVT cells | `port_mends`, own targets check |
-| clock skew | 40 ps at SS | 132.7 ps over the 17,595 registers of `clk` and 102.9 ps over its 4,531 port registers (listed); sign-off's port skew 39.3 ps at SS and 53.0 ps at FF against its 62.5 ps; `ring_clk` 8.3 ps | `port_mends`, own targets check |
-| clock pin slew | 60 ps at TT (sign-off) | 46.6 ps | `port_mends` |
-| global-route overflow | none | none, 32.73% of resources | `port_mends` |
-| routing, DRC | clean | detailed route clean after 5 optimization passes; sign-off's routing check passed; drc passed on 159 of 792 windows, with 63,666 markers in 15 stock rules not judged | `port_mends` |
-| static IR drop | <= 3% per rail | 1.63% (11.4 mV) on `VDD` and 2.06% (14.5 mV) on `VSS` at 121 mW | `port_mends` |
-| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `port_mends` |
-| scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `port_mends`, own scan check |
-| hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `port_mends` |
+| cells | about 50,000 placed | 86,606 synthesized; 98,472 placed: 77,545 from synthesis, 1,196 clock tree, 802 scan enable, 3,441 port buffers, 4,338 hold buffers, 11,150 repair | `refused_port`, own targets check |
+| outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.3% | `refused_port`, own targets check |
+| SLVT share | <= 28% of cells | 1.0% (957 of 98,472), with 28 RVT cells | `refused_port`, own targets check |
+| clock skew | 40 ps at SS | 62.4 ps over the 17,595 registers of `clk` and 50.7 ps over its 4,531 port registers, with the extracted wires (listed; 131.0 ps in `port_mends` measured the same way); `ring_clk` 16.6 ps | `refused_port`, own targets check |
+| clock pin slew | 60 ps at TT (sign-off) | sign-off's clock checks had not finished | `refused_port` |
+| global-route overflow | none | none, 32.41% of resources | `refused_port` |
+| routing, DRC | clean | detailed route clean after 5 optimization passes; drc passed on 159 of 792 windows, with 63,157 markers in 16 stock rules not judged; sign-off's routing check had not finished | `refused_port` |
+| static IR drop | <= 3% per rail | sign-off's ir check passed | `refused_port` |
+| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `refused_port` |
+| scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `refused_port`, own scan check |
+| hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `refused_port` |
 | ECO revision | load return west at 625 ps, dispatch at 688 ps, <= 5% disturbed | not finished: the edit stage disturbed 134 cells (0.14%), and the detailed route stopped three times on DRT-1231 | `eco_revision` |
-| coverage | 90% of lines and branches | 100% (449 of 449) and 100% (134 of 134) | sign-off of `port_mends` |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 with the dual run's pairing sweep (27 of 30 in the sign-off run, before it) | mutant check on commit 86fbf69 |
+| coverage | 90% of lines and branches | coverage check passed | sign-off of `refused_port` |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 (survivors 8, 23 and 107, argued) | sign-off of `refused_port` |
 
 ## What is closed and what is open
 
 The whole sign-off run on the final database of `port_mends` (`runs/port_mends.rst`) ended
-SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. It is not
-SIGNOFF PASS, so the block is not signed off. Its figures are in `runs/signoff.csv`.
+SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. Its figures are in
+`runs/signoff.csv`. The whole sign-off run on the final database of `refused_port`
+(`runs/refused_port.rst`) had passed every check it had finished when this was written (lock,
+size, structure, coverage, design, bench, equiv, placement, crossings, rtl, gatesim, mutants,
+grid, drc, lvs, macros, power, parasitics, electrical, slack, corners, ir); its routing, clock,
+constraint and goals checks had not finished. Neither run is SIGNOFF PASS, so the block is not
+signed off.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
@@ -62,9 +71,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   (`runs/rate_study.rst`). Every rule set above 500 lets reads pass waiting load returns, and the
   requirements' bank arbiter grants writes ahead of reads. No RTL change is made for it before
   release 1.0.
-- Clock skew on `clk` is 132.7 ps over its registers and 102.9 ps over its port registers
-  against the specification's 40 ps (`targets_clk_skew`), after three attempts: the balancing
-  step, the leaf stage and clock gates cloned by strip.
+- Clock skew on `clk` is 62.4 ps over its registers and 50.7 ps over its port registers
+  against the specification's 40 ps (`targets_clk_skew`), after four attempts: the balancing
+  step, the leaf stage, clock gates cloned by strip and leaf buffers for registers on branch
+  nets. Figures before run `refused_port` were timed without the wires.
 - The ECO revision has no final database yet (`runs/eco_revision.rst`), so it has no sign-off run,
   own checks or views, and `make handoff` fails on its second revision.
 - The cell count is about 2.0 times the planned 50,000.
@@ -74,9 +84,7 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - Two drawn mutants and one control mutant survive the default draw. One was proved equivalent
   outside the command, one (`config_valid` in a warp's head readiness) can no longer change any
   output since the reset fix, and the control mutant removes the collector limit from a pair,
-  which a pair always meets; none was proved by the command. The whole sign-off run of
-  `port_mends` used the testbench before the pairing sweep of the dual run, so its mutant figures
-  are 27 of 30 and 19 of 20 (`doc/verification.rst`).
+  which a pair always meets; none was proved by the command (`doc/verification.rst`).
 - The abstract leaves the keep-out open on M1 to M5, but its outline is a rectangle, because the
   kit's technology LEF has no overlap layer. A placement check at the shader core reports its
   cells in the keep-out as overlaps with the block.
@@ -127,7 +135,8 @@ pytest. `build/` holds every result and is not committed.
 | `make model-check` | the model's tests and the check that the committed cases are current |
 
 Each stage runs again only when the content of its inputs changes. In run
-`port_mends` the stages from synthesis took about 3 hours 30 minutes to the
-final database (timing-driven placement 20.7 minutes, global route with its
-repairs 51.6, detailed routing 75.7 at 14 threads), and the whole sign-off run
-about 2 hours 15 minutes at 10 jobs, with the views and own checks beside it.
+`refused_port` the stages from synthesis took about 3 hours 5 minutes to the
+final database (timing-driven placement 24.7 minutes, global route with its
+repairs 37.4, detailed routing 65.8 at 14 threads). The whole sign-off run of
+`port_mends` took about 2 hours 15 minutes at 10 jobs, with the views and own
+checks beside it.
