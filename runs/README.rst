@@ -85,8 +85,8 @@ refused port, final    98,472       final            -17.9     -2.052      +4.9 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``port_mends``, on its final database (see
-`port_mends`_).
+--record`` writes them. It is from run ``refused_port``, on its final database (see
+`refused_port`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of

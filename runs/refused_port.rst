@@ -135,13 +135,26 @@ bench collectors       fail on the two-collector rate only (300 against 307, lis
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/warp_issue.toml --record -j 10``) started on the
-final database at the RTL of commit 586f6ba. When this record was written it had passed lock,
-size, structure, coverage, design, bench, equiv, placement, crossings, rtl, gatesim, mutants
-(28 of 30 and 19 of 20, survivors 8, 23 and 107), grid, drc (159 of 792 windows), lvs, macros,
-power, parasitics, electrical, slack (every mode and corner), corners and ir, in 70 minutes.
-Routing, clocks, sdc, constrained, exceptions, levels and goals had not finished, so no verdict
-of the whole run is recorded here and ``runs/signoff.csv`` is still that of ``port_mends``.
+The whole sign-off run (``signoff run signoff/warp_issue.toml --record -j 10``, 1 hour 48
+minutes) on the final database at the RTL of commit 586f6ba ended::
+
+    SIGNOFF OPEN warp_issue (not signed off): 27 passed; open: goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+==========================  ========================  ========================
+Figure                      ``port_mends``            ``refused_port``
+==========================  ========================  ========================
+setup, worst                +0.3 ps                   +0.27 ps
+hold, worst                 +4.7 ps                   +5.3 ps
+slew, worst pin, SS         297.7 ps                  312.1 ps
+port skew ``clk``, SS       39.3 ps                   26.4 ps (16.8 ps at FF)
+clock pin slew, TT          46.6 ps                   39.0 ps
+drop ``VDD`` / ``VSS``      1.63% / 2.06%             1.62% / 2.06%
+power                       120.9 mW                  120.6 mW
+mutants                     27 of 30, 19 of 20        28 of 30, 19 of 20
+==========================  ========================  ========================
+
+Goals fails only on the listed rate (419 of 500). ``runs/signoff.csv`` holds this run's figures.
 
 Not checked: the ECO revision was not built on this base, so it has no database, sign-off run or
 views. drc ran with the default window draw only.

@@ -25,28 +25,26 @@ of commit 586f6ba (the refused-port mends: half-1 reads masked behind a full ski
 the room rule for two collectors) with the clock tree's leaf buffers for registers on branch nets.
 Commit 60bf03f only moves the room logic below the declarations it reads; sign-off's design,
 equivalence, bench and RTL checks passed on it against that run's netlist. The whole sign-off run
-of `refused_port` had not finished when these figures were written: the rows say which of its
-checks had passed. The rows marked `port_mends` are from the previous rebuild and its whole
-sign-off run. Flow timing
+of `refused_port` judged the final database. Flow timing
 is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
 own 500 and 562 ps, each corner in a session of its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | sign-off's slack and corners checks passed (every corner, both modes); in the flow, at 625 and 688 ps, -13.8 ps at global route, -48.3 ps extracted after detailed route, -17.9 ps on the final database | `refused_port` |
-| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | sign-off's slack check passed at SS, TT and FF in both modes; +4.9 ps at FF in the flow | `refused_port` |
-| slew | 320 ps (Liberty) | sign-off's electrical check passed | `refused_port` |
+| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +0.27 ps at SS in sign-off, every corner and both modes passing; in the flow, at 625 and 688 ps, -13.8 ps at global route, -48.3 ps extracted after detailed route, -17.9 ps on the final database | `refused_port` |
+| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +5.3 ps at the worst corner in sign-off, both modes; +4.9 ps at FF in the flow | `refused_port` |
+| slew | 320 ps (Liberty) | 312.1 ps at SS and 292.9 ps at TT at most in sign-off | `refused_port` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed); 300 with two collectors and 386 with three (`make bench-collectors`) | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed | 86,606 synthesized; 98,472 placed: 77,545 from synthesis, 1,196 clock tree, 802 scan enable, 3,441 port buffers, 4,338 hold buffers, 11,150 repair | `refused_port`, own targets check |
 | outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.3% | `refused_port`, own targets check |
 | SLVT share | <= 28% of cells | 1.0% (957 of 98,472), with 28 RVT cells | `refused_port`, own targets check |
-| clock skew | 40 ps at SS | 62.4 ps over the 17,595 registers of `clk` and 50.7 ps over its 4,531 port registers, with the extracted wires (listed; 131.0 ps in `port_mends` measured the same way); `ring_clk` 16.6 ps | `refused_port`, own targets check |
-| clock pin slew | 60 ps at TT (sign-off) | sign-off's clock checks had not finished | `refused_port` |
+| clock skew | 40 ps at SS | 62.4 ps over the 17,595 registers of `clk` and 50.7 ps over its 4,531 port registers, with the extracted wires (listed; 131.0 ps in `port_mends` measured the same way); sign-off's port skew 26.4 ps at SS and 16.8 ps at FF against its 62.5 ps; `ring_clk` 16.6 ps | `refused_port`, own targets check |
+| clock pin slew | 60 ps at TT (sign-off) | 39.0 ps | `refused_port` |
 | global-route overflow | none | none, 32.41% of resources | `refused_port` |
-| routing, DRC | clean | detailed route clean after 5 optimization passes; drc passed on 159 of 792 windows, with 63,157 markers in 16 stock rules not judged; sign-off's routing check had not finished | `refused_port` |
-| static IR drop | <= 3% per rail | sign-off's ir check passed | `refused_port` |
+| routing, DRC | clean | detailed route clean after 5 optimization passes; drc passed on 159 of 792 windows, with 63,157 markers in 16 stock rules not judged; sign-off's routing check passed | `refused_port` |
+| static IR drop | <= 3% per rail | 1.62% (11.4 mV) on `VDD` and 2.06% (14.4 mV) on `VSS` at 121 mW | `refused_port` |
 | LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `refused_port` |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `refused_port`, own scan check |
 | hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `refused_port` |
@@ -56,14 +54,9 @@ own 500 and 562 ps, each corner in a session of its own.
 
 ## What is closed and what is open
 
-The whole sign-off run on the final database of `port_mends` (`runs/port_mends.rst`) ended
-SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. Its figures are in
-`runs/signoff.csv`. The whole sign-off run on the final database of `refused_port`
-(`runs/refused_port.rst`) had passed every check it had finished when this was written (lock,
-size, structure, coverage, design, bench, equiv, placement, crossings, rtl, gatesim, mutants,
-grid, drc, lvs, macros, power, parasitics, electrical, slack, corners, ir); its routing, clock,
-constraint and goals checks had not finished. Neither run is SIGNOFF PASS, so the block is not
-signed off.
+The whole sign-off run on the final database of `refused_port` (`runs/refused_port.rst`) ended
+SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. It is not SIGNOFF PASS,
+so the block is not signed off. Its figures are in `runs/signoff.csv`.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
@@ -137,6 +130,5 @@ pytest. `build/` holds every result and is not committed.
 Each stage runs again only when the content of its inputs changes. In run
 `refused_port` the stages from synthesis took about 3 hours 5 minutes to the
 final database (timing-driven placement 24.7 minutes, global route with its
-repairs 37.4, detailed routing 65.8 at 14 threads). The whole sign-off run of
-`port_mends` took about 2 hours 15 minutes at 10 jobs, with the views and own
-checks beside it.
+repairs 37.4, detailed routing 65.8 at 14 threads), and the whole sign-off run
+about 1 hour 48 minutes at 10 jobs, with the views and own checks beside it.
