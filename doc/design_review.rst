@@ -174,7 +174,7 @@ instructions leave each port in select order.
      - high
      - Already handled: instructions leave each port in select order, and
        no half of another instruction leaves between an instruction's two
-       halves. Half 1 waits in the skid register ahead of any new half.
+       halves. Half 1 waits in the skid buffer ahead of any new half.
      - ``backpressure`` with ready dropped for 1 to 30 cycles between A's
        halves, and an always-on order check at the load/store port in every
        run.
@@ -249,7 +249,7 @@ figure.
      - ``alu_push`` and ``lsu_push`` fill the queues of ``alu_dispatch`` and
        ``lsu_dispatch`` from ``issue_valid`` in s+1, a pair to both queues.
        Only the entry at the head moves, ``pop`` needs ``second_half``, and
-       ``release_collector`` equals the half-1 move. The skid register keeps
+       ``release_collector`` equals the half-1 move. The skid buffer keeps
        the order behind a refused port.
      - Sound, and the RTL implements it as stated. The latency bound that
        Interface attaches to the ports is stated too narrowly (R17).
@@ -401,7 +401,7 @@ warp_issue and Specification of warp_issue.
        the read's bank, which is all that its hold can relieve, so a read
        behind an older collector's half-1 reads raises no hold. A
        load/store collector whose half 0 is still in its slots makes no
-       half-1 read while the skid register is full, so the read of warp 4
+       half-1 read while the skid buffer is full, so the read of warp 4
        is served during the refusal. Interface, sections Bank priority and
        starvation and Dispatch, states the outcome.
      - ``backpressure``, R16 case (warp 7 must leave as half 0 in n+6 while

@@ -175,11 +175,12 @@ selected warp issues in the same cycle if all of these hold:
 The load/store room rule depends on the number of collectors C. With three or
 four, at least two collectors must be free or hold arithmetic instructions,
 so a load/store instruction never takes the last collector that is open to
-arithmetic. With two, fewer than two load/store instructions may be in the
-partition. An instruction counts from the cycle after its select up to and
-including the cycle in which the port takes its half 1. When the port is
-refused, the older of two then moves into the output and skid registers, and
-its collector is free for arithmetic.
+arithmetic. With two, at most four load/store halves may wait for the port
+before the selection. A half counts from the cycle after the select of its
+instruction up to and including the cycle in which the port takes it. When the
+port is refused, every load/store instruction but the youngest then moves into
+the output register and the skid buffer, and its collector is free for
+arithmetic.
 
 A selected instruction sets the pending bit of its counted destination at the
 end of the select cycle. While the bit is set, the scoreboard records whether
@@ -197,7 +198,7 @@ port of its pipe. Select to the first half at a pipe takes at most six cycles
 when no bank conflict delays the instruction, an older instruction on its
 port or an older instruction of its warp, and ``lsu_disp_ready`` stays high. Its
 collector is free for selection again from the cycle in which its half 1
-moves into the dispatch output register or the load/store skid register, s+5
+moves into the dispatch output register or the load/store skid buffer, s+5
 in this case.
 
 Rules at both dispatch ports:
@@ -216,19 +217,20 @@ Rules at both dispatch ports:
 
 The arithmetic pipe takes every half that is presented, so ``alu_disp_valid``
 has no ready. At the load/store port a half leaves at the end of a cycle in
-which ``lsu_disp_valid`` and ``lsu_disp_ready`` are both high. A skid register
-of one half stands behind the output register. A half moves from its
-collector only in a cycle that starts with the skid register empty, into the
-output register when that is empty or being taken, and into the skid register
-otherwise. Once
+which ``lsu_disp_valid`` and ``lsu_disp_ready`` are both high. A skid buffer
+stands behind the output register. It holds one half, and three halves with
+two collectors. A half moves from its collector only in a cycle that starts
+with room in the skid buffer, into the output register when that is empty or
+being taken and the skid buffer is empty, and into the skid buffer otherwise.
+Halves leave the skid buffer in the order in which they entered it. Once
 ``lsu_disp_valid`` is high it stays high, with every bit of the bus unchanged,
 until the half is taken. ``lsu_disp_ready`` may be low for any number of
 cycles.
 
 A half-1 read that lands while half 0 is still in its collector is discarded
-and requested again in the next cycle. While the skid register holds a half,
-a collector that holds a load/store instruction whose half 0 has not moved
-makes no half-1 read, because that half cannot move. Once the skid register is
+and requested again in the next cycle. While the skid buffer is full, a
+collector that holds a load/store instruction whose half 0 has not moved
+makes no half-1 read, because that half cannot move. Once the skid buffer is
 full, the collectors that wait for a refused port therefore take no bank from
 other reads. Arithmetic instructions are still selected and leave, since these
 waits raise no hold (see Bank priority and starvation) and the load/store room

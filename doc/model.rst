@@ -75,8 +75,9 @@ What is left out
 Reset of either domain, scan, the clock-domain crossings and the ring timing
 are not modelled. Configuration is fixed for a run. Register data are tokens,
 not 512-bit values. The ``lsu_disp_ready`` skid buffer is modelled as an
-output register and one skid entry, and a half moves into them only when the
-skid entry is empty at the start of the cycle. Where the interface leaves a
+output register and a list of skid entries (one, or three with two
+collectors), and a half moves into them only when the list has room at the
+start of the cycle. Where the interface leaves a
 detail free, the model takes the following reading:
 
 - A discarded half-1 read requests its bank again two cycles after its grant.
@@ -106,16 +107,15 @@ Collectors  Instructions    Conflict cycles  Lost reads  Discarded   Select to f
             cycles          cycles                       reads per
                                                          instr.
 ==========  ==============  ===============  ==========  ==========  ==============
-2           302             373              1.55        0.11        7.50
+2           308             379              1.52        0.12        7.49
 3           384             682              2.76        0.34        8.67
 4           422             896              4.46        0.80        10.42
 ==========  ==============  ===============  ==========  ==========  ==============
 
 Every collector is busy in 97% of the window with four collectors and 95%
 with three, so the rate follows the collector count divided by the time from
-select to free. With two, at most two load/store instructions are in the
-partition at once, and both collectors are busy in 96% of the window. Seeds 2
-and 3 give 418 and 428 with four collectors, and 301 and 303 with two. No count reaches the
+select to free. With two, both collectors are busy in the whole window. Seeds 2
+and 3 give 418 and 428 with four collectors, and 304 and 305 with two. No count reaches the
 required one warp instruction per two cycles (500).
 
 The specification estimates about 430 to 470 for three collectors and about
@@ -226,11 +226,12 @@ returns to its bank (within T + L + 2C + 10 cycles, and far beyond it when
 ``ld_ret_ready`` follows the queue alone), a refused load/store port behind
 which waiting collectors hold their operands (no hold, and another
 warp's arithmetic instruction is selected while the port is refused), stores
-whose half-1 reads wait while the skid entry is full, so that an arithmetic
+whose half-1 reads wait while the skid entries are full, so that an arithmetic
 read of the same bank is served, stores
 that may take only three of four collectors while the port is refused, two
-collectors that hold two stores with the port open and leave one to
-arithmetic with it refused, a
+collectors that hold two stores with the port open, take a third store before
+the port takes half 1 of the first, and leave one to arithmetic from every
+start of a refusal (and not with one skid entry), a
 reader that waits for a queued initialisation write, the answered ring frame,
 the program-order check with the read-before-write rule removed, and the
 committed case files against the model.

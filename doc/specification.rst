@@ -192,7 +192,7 @@ instruction ports (``inst_valid``, ``inst_warp``, ``inst_word``,
      - collectors, scheduler
      - decoded from registers only. Bit c is high when collector c holds no
        instruction or moves its half 1 into the dispatch output register (or
-       the load/store skid register) in this cycle. It is low from s+2 and rises in the cycle of that move
+       the load/store skid buffer) in this cycle. It is low from s+2 and rises in the cycle of that move
        (s+5 at best). The scheduler masks in s+1 the collectors it chose in
        s.
    * - ``written_alu_warp``, ``written_alu_reg``
@@ -316,7 +316,7 @@ that lands while half 0 is still in the slots is discarded and the read is
 requested again two cycles after its grant. This happens only when half 0
 cannot leave its slots, either because its port is refused or holds an older
 instruction, or because the instruction waits for an older reader of its
-destination. While the load/store skid register is full, a collector that
+destination. While the load/store skid buffer is full, a collector that
 holds a load/store instruction with half 0 still in its slots masks its
 half-1 requests, because that half cannot move. Two such collectors would
 otherwise take one bank from a younger read in alternate cycles, and the
@@ -341,7 +341,9 @@ so a conflict-free pair leaves both ports in s+5 and s+6.
 
 The arithmetic port never stalls. The load/store output register holds its
 half until ``lsu_disp_ready`` is high, and the skid buffer behind it keeps
-``lsu_disp_ready`` (500 ps into the cycle) on register enables only. The
+``lsu_disp_ready`` (500 ps into the cycle) on register enables only. It holds
+one half, and three with two collectors. Its oldest entry feeds the output
+register and the others shift towards it. The
 collector's free flag is decoded from registers only for the same reason. A
 collector whose half 1 moves in cycle t counts free for the select in t,
 because the issue bus loads it at the end of t+1, after the move.
@@ -403,10 +405,12 @@ three or four collectors, at least two must be free or hold arithmetic
 instructions, and the scheduler keeps a flag per collector that records the
 pipe of the instruction it took. With two collectors that rule would leave
 room for one load/store instruction at a time and cost about a tenth of the
-rate. There a counter of load/store instructions, raised at their select and
-lowered when the port takes their half 1, must be below two instead. Under a
-refused port the older of two then drains into the output and skid
-registers, which hold exactly one instruction, and frees its collector. Each pipe takes one half-warp a cycle,
+rate. There a counter of load/store halves, raised by two at a select and
+lowered by one whenever the port takes a half, must be at most four instead.
+Under a refused port every instruction but the youngest then drains into the
+output register and the skid buffer, which hold four halves, and frees its
+collector. The counter reads only registers, so ``lsu_disp_ready`` stays off
+the select path. Each pipe takes one half-warp a cycle,
 so a warp instruction holds it for two cycles. Without the pipe slot rule a
 third back-to-back arithmetic instruction would reach the pipe seven cycles
 after its select.
@@ -435,7 +439,7 @@ two-source mix. The testbench measures it as
 ``bench_warp_instructions_per_kilocycle``, which must be at least 500.
 
 A collector is held from select until its half 1 has moved into the output
-register or the skid register, and it counts free in the cycle of that move. It can therefore be
+register or the skid buffer, and it counts free in the cycle of that move. It can therefore be
 selected again five cycles after the last time, and C collectors give at most
 C/5 warp instructions a cycle. Three give 0.6 with no bank conflict.
 
@@ -466,10 +470,10 @@ padded or cut.
 ===================================  ===============  ===================================
 Figure                               Value            Source
 ===================================  ===============  ===================================
-rate, 2 collectors, model            302              reference model, two-source mix
+rate, 2 collectors, model            308              reference model, two-source mix
 rate, 3 collectors, model            384              reference model, two-source mix
 rate, 4 collectors, model            422              reference model, two-source mix
-rate, 2 collectors, testbench        300              ``+test=workload``, C = 2
+rate, 2 collectors, testbench        307              ``+test=workload``, C = 2
 rate, 3 collectors, testbench        386              ``+test=workload``, C = 3
 rate, 4 collectors, testbench        419              ``+test=workload``, C = 4
 synthesized cells, 4 collectors      77,699           first synthesis (runs table)

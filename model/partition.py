@@ -126,7 +126,7 @@ class Partition:
         self.starved_read_lost_to_load = False
         self.starved_reads = []
         self.order = 0
-        self.lsu_present = 0
+        self.lsu_halves = 0
         self.lsu_taken = 0
 
         # operand side
@@ -143,6 +143,8 @@ class Partition:
         self.ld_ret_ready = True
         self.alu_out = None
         self.lsu_out = []
+        # output register and skid buffer, in halves
+        self.lsu_capacity = 4 if self.options.collectors == 2 else 2
 
         # program-order operand values
         self.last_writer = [dict() for _ in range(NUM_WARPS)]
@@ -294,7 +296,7 @@ class Partition:
     def _half1_waits(self, collector):
         # a load/store collector whose half 0 cannot move past a full skid register reads nothing
         return (collector.instruction.pipe == LSU and collector.moved[0] is None
-                and len(self.lsu_out) == 2)
+                and len(self.lsu_out) == self.lsu_capacity)
 
     def _queued_initialisation(self):
         # taken at the start of the cycle, so the queue holds returns of earlier cycles only and the
@@ -311,9 +313,9 @@ class Partition:
         return sum(1 for c in self.collectors if not c.busy(cycle) or c.instruction.pipe == ALU)
 
     def _lsu_room(self, cycle):
-        # with two collectors, at most two load/store instructions from select until half 1 is taken
+        # with two collectors, at most four load/store halves from select until the port takes them
         if self.options.collectors == 2:
-            return self.lsu_present < 2
+            return self.lsu_halves <= 4
         return self._open_to_arithmetic(cycle) >= 2
 
     def _head_ready(self, warp, cycle, free, lsu_room):
@@ -402,7 +404,7 @@ class Partition:
             self.records.append(record)
             selected_pipes[instruction.pipe] = True
             if instruction.pipe == LSU:
-                self.lsu_present += 1
+                self.lsu_halves += 2
             self._log(cycle, f"select {instruction.describe()} c{collector.number}"
                              + (" paired" if paired else ""))
         for instruction in chosen:
@@ -444,7 +446,7 @@ class Partition:
         # halves at the pins in this cycle
         if self.alu_out is not None:
             self._depart(self.alu_out, ALU, cycle)
-        lsu_room = len(self.lsu_out) < 2
+        lsu_room = len(self.lsu_out) < self.lsu_capacity
         if self.lsu_out and lsu_ready:
             self._depart(self.lsu_out.pop(0), LSU, cycle)
 
@@ -481,7 +483,7 @@ class Partition:
         self._log(cycle, f"out {'alu' if pipe == ALU else 'lsu'} "
                          f"{half.instruction.describe()} half {half.half}")
         half.record.half_out[half.half] = cycle
-        if pipe == LSU and half.half == 1:
+        if pipe == LSU:
             self.lsu_taken += 1
         if half.half == 1:
             self.counters["arithmetic_out" if pipe == ALU else "load_store_out"] += 1
@@ -544,7 +546,7 @@ class Partition:
         self.ld_ret_ready = not waiting
 
     def _update_registers(self, cycle):
-        self.lsu_present -= self.lsu_taken
+        self.lsu_halves -= self.lsu_taken
         self.lsu_taken = 0
 
         for warp in range(NUM_WARPS):

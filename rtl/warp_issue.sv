@@ -160,7 +160,7 @@ module warp_issue #(
     .queued_load_warp    (queued_load_warp),
     .queued_load_reg     (queued_load_reg),
     .collector_free      (collector_free),
-    .lsu_done            (event_lsu_done),
+    .lsu_taken           (lsu_disp_valid && lsu_disp_ready),
     .issue_valid         (issue_valid),
     .issue_warp          (issue_warp),
     .issue_collector_0   (issue_collector_0),

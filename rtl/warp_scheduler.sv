@@ -27,7 +27,7 @@ module warp_scheduler #(
   input  logic [1:0][39:0] queued_load_reg,
 
   input  logic [NUM_COLLECTORS-1:0] collector_free,
-  input  logic lsu_done,
+  input  logic lsu_taken,
 
   output logic [1:0] issue_valid,
   output logic [3:0] issue_warp,
@@ -208,9 +208,10 @@ module warp_scheduler #(
 
   // Load/store instructions never hold the last collector that is free or holds arithmetic, so that
   // arithmetic issue goes on while the load/store port is refused. With two collectors that would
-  // allow one load/store instruction at a time. There at most two may be present instead, from
-  // select until the port takes half 1, because a refused port lets the older one drain into the
-  // output and skid registers and free its collector.
+  // allow one load/store instruction at a time. There a load/store instruction is selected instead
+  // while at most four load/store halves are waiting for the port, counted from select until the
+  // port takes each half. A refused port then lets every older instruction drain into the output
+  // register and the three-entry skid buffer and free its collector.
   if (NUM_COLLECTORS > 2) begin : room_by_collectors
     logic [NUM_COLLECTORS-1:0] holds_lsu;
     logic [NUM_COLLECTORS-1:0] open_to_arith;
@@ -231,16 +232,16 @@ module warp_scheduler #(
         end
       end
     end
-  end else begin : room_by_count
-    logic [1:0] lsu_count;
+  end else begin : room_by_halves
+    logic [2:0] lsu_halves;
 
-    assign lsu_room = lsu_count < 2'd2;
+    assign lsu_room = lsu_halves <= 3'd4;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        lsu_count <= '0;
+        lsu_halves <= '0;
       end else begin
-        lsu_count <= lsu_count + 2'(lsu_selected) - 2'(lsu_done);
+        lsu_halves <= lsu_halves + {lsu_selected, 1'b0} - 3'(lsu_taken);
       end
     end
   end

@@ -208,6 +208,50 @@ def test_two_collectors_hold_two_load_store_instructions():
     assert records[1].select < records[0].half_out[1] - 1
 
 
+def test_two_collectors_admit_a_store_behind_half_1(monkeypatch):
+    # the third store takes the first one's collector before the port takes that store's half 1
+    lines = [store(0, 1, 2), store(1, 3, 5), store(2, 6, 7)]
+
+    def case():
+        return by_line(simulate(lines, collectors=2, alu_latency=ALU_LATENCY))
+
+    records = case()
+    assert records[2].collector == records[0].collector
+    assert records[2].select <= records[0].half_out[1]
+
+    # counted as whole instructions until half 1 is taken, the third store waits longer
+    monkeypatch.setattr(Partition, "_lsu_room",
+                        lambda self, cycle: self.lsu_halves <= 2 or self.options.collectors > 2)
+    records = case()
+    assert records[2].select > records[0].half_out[1]
+
+
+def test_two_collectors_leave_one_to_arithmetic_from_any_refusal(monkeypatch):
+    # the port is refused from every cycle in turn while stores queue, and arithmetic must still leave
+    lines = [store(warp, 1, 2) for warp in range(8)] + [arithmetic(8, 3, 1, 2)]
+    opens = 300
+
+    def latest():
+        worst = 0
+        for start in range(4, 20):
+            records = by_line(simulate(lines, collectors=2, alu_latency=ALU_LATENCY,
+                                       lsu_ready=lambda cycle: not start <= cycle < opens))
+            worst = max(worst, records[8].half_out[1])
+        return worst
+
+    assert latest() < 100
+
+    # with a skid register of one half the same rule lets a refusal stop arithmetic issue
+    build = Partition.__init__
+
+    def one_skid_entry(self, options=None):
+        build(self, options)
+        self.lsu_capacity = 2
+
+    monkeypatch.setattr(Partition, "__init__", one_skid_entry)
+    assert latest() > opens
+
+
 def test_two_collectors_leave_one_to_arithmetic(monkeypatch):
     opens = 200
     lines = [store(warp, 1, 2) for warp in range(8)] + [arithmetic(8, 3, 1, 2)]
@@ -216,12 +260,12 @@ def test_two_collectors_leave_one_to_arithmetic(monkeypatch):
         return by_line(simulate(lines, collectors=2, alu_latency=ALU_LATENCY,
                                 lsu_ready=lambda cycle: cycle >= opens))
 
-    # store 0 drains into the output and skid registers and store 1 holds a collector
+    # stores 0 and 1 drain into the output register and skid buffer and store 2 holds a collector
     records = case()
-    assert sum(1 for line in range(8) if records[line].select < opens) == 2
+    assert sum(1 for line in range(8) if records[line].select < opens) == 3
     assert records[8].half_out[1] < 30
 
-    # with a third store allowed, both collectors wait for the port
+    # with a fourth store allowed, both collectors wait for the port
     monkeypatch.setattr(Partition, "_lsu_room", lambda self, cycle: True)
     records = case()
     assert records[8].select > opens
