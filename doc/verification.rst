@@ -40,7 +40,8 @@ arithmetic pipe               takes every half and returns it as an arithmetic
 load/store pipe               drives ``lsu_disp_ready`` high, at random, in low
                               stretches of 150 to 500 cycles, low throughout a
                               hold case, or low for a set number of cycles
-                              after a chosen half 0 is taken. In a
+                              from a set offset after a chosen half 0, or the
+                              next one, is taken. In a
                               write-after-read case it is low, except for one
                               burst that ends when a chosen half 0 reaches the
                               output register. Stores return nothing.
@@ -95,11 +96,13 @@ every cycle.
   cycles after the select.
 - While ``lsu_disp_valid`` is high and ``lsu_disp_ready`` low, the whole
   load/store bus is unchanged in the next cycle.
-- A warp never has more than 2 + C instructions taken whose half 0 has not
-  appeared at a port. When ``inst_ready[w]`` is low in a live cycle c+1 after
-  the take-up of the configuration, at least two of the instructions taken by
-  cycle c must still be without half 0 at a port in cycle c+5, because the
-  warp holds two.
+- A warp never has more than 2 + C + S instructions taken whose half 0 has
+  not appeared at a port. S is the number of whole instructions that the
+  load/store skid buffer can hold, which is one with two collectors (three
+  halves) and none with three or four (one half). When ``inst_ready[w]`` is
+  low in a live cycle c+1 after the take-up of the configuration, at least two
+  of the instructions taken by cycle c must still be without half 0 at a port
+  in cycle c+5, because the warp holds two.
 - ``inst_ready`` and ``ld_ret_ready`` are low in cycles A+1 to B of a core
   reset (Interface of warp_issue, Core reset). ``inst_ready`` must also be
   low in B+1, because the core takes the configuration in B+1 at the
@@ -201,15 +204,20 @@ Run                           Finding      Checks
                                            be at most 6 cycles, and exactly 5 and 6 for the
                                            two halves. ``bank conflicts`` must stay 0.
 ``+test=backpressure``        R16, R18     First, warps 0 to 5 offer arithmetic and warps
-                                           6 to 11 loads and stores (then stores as second
-                                           entries behind arithmetic heads), oldest-first
-                                           with dual issue, and ``lsu_disp_ready`` is low
-                                           for 300 cycles. Arithmetic halves must keep
-                                           leaving, with no gap over T + L + 2C + 22
-                                           cycles. The refusal is then repeated for eight
-                                           draws of one-source arithmetic instructions
-                                           (warps 0 to 5) and one-source stores (warps 6
-                                           to 11) on registers drawn uniformly, T = 16,
+                                           6 to 11 one-source stores of bank 3,
+                                           oldest-first with dual issue, and
+                                           ``lsu_disp_ready`` goes low for 120 cycles, k
+                                           cycles after a half 0 is taken, for each k from
+                                           0 to 15. Then warps 6 to 11 offer loads and
+                                           stores (then stores as second entries behind
+                                           arithmetic heads), and ``lsu_disp_ready`` is
+                                           low for 300 cycles. Arithmetic halves must keep
+                                           leaving in each refusal, with no gap over
+                                           T + L + 2C + 22 cycles. The refusal is then
+                                           repeated for eight draws of one-source
+                                           arithmetic instructions (warps 0 to 5) and
+                                           one-source stores (warps 6 to 11) on
+                                           registers drawn uniformly, T = 16,
                                            L = 4 and load returns after 10 cycles, where
                                            the gap allowed is 2 (T + L + 2C + 8) + 12
                                            cycles. Then the mix with long low stretches of
@@ -427,6 +435,27 @@ Verilator options and were run by hand. The bench check
 419 warp instructions a kilocycle, and ``backpressure`` now simulates
 27 us in 0.24 s.
 
+The refusal offsets matter most with two collectors, where a refusal must
+never find both collectors holding load/store instructions. A copy of the
+present RTL with two collectors, whose scheduler admits a load/store
+instruction while five halves wait instead of four, fails ``backpressure`` at
+offset 0 when run through ``scripts/bench_collectors.py --collectors 2``:
+
+.. code-block:: text
+
+   FAIL C=2 backpressure: BENCH FAIL cycle 1426 (backpressure): Dispatch: other instructions are still selected and leave while the load/store port is refused, but with lsu_disp_ready low since cycle 1378 no arithmetic half has left since cycle 1378 (47 cycles, bound 46)
+
+A build of that copy in which the gap was printed rather than failed showed
+arithmetic stopped for the whole refusal at offsets 0 and 5 and for more than
+100 cycles at offsets 10 and 12. The other twelve offsets passed. Without
+the offsets ahead of them, the draws caught the copy only at the sixth, by one
+cycle (77 cycles, bound 76). ``make bench-collectors`` passes on the
+present RTL, with the longest gap over the offsets 8 cycles with two
+collectors and 3 cycles with three and four. In the bench check's build with
+four collectors, the offsets take ``backpressure`` from 26,986 to 29,162
+cycles, and three runs each took 0.19 to 0.36 s before and 0.21 to 0.25 s
+after. These copies are not kept.
+
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.
 
@@ -447,20 +476,23 @@ rate of the RTL of commit 8d1f1e0 in the same run. Run on that RTL, the script
 measures exactly the floors, and ``backpressure`` fails there at the first
 refusal with every count.
 
-The rates below are from one run of the script on the RTL of commit 586f6ba.
+The rates below are from one run of the script on the RTL of commit 586f6ba
+and one on the RTL that gives two collectors a skid buffer of three halves and
+a room counter of halves (Interface of warp_issue, sections Issue and
+Dispatch).
 
-===  =====  ==============================================
-C    Floor  Rate
-===  =====  ==============================================
-2    307    300, fail
-3    381    386
-4    419    419
-===  =====  ==============================================
+===  =====  ===============  ========================
+C    Floor  Commit 586f6ba   Three-half skid buffer
+===  =====  ===============  ========================
+2    307    300, fail        307
+3    381    386              386
+4    419    419              419
+===  =====  ===============  ========================
 
-Every run passes, and only the rate with two collectors misses its floor,
-which stays a listed miss. The script exits with 1 and
-prints one ``FAIL`` line for each miss, and with 2 when it cannot run. It took
-4 minutes on 4 threads.
+On the three-half skid buffer every run passes and every rate reaches its
+floor, with two collectors exactly. The script exits with 1 and prints one
+``FAIL`` line for each miss, and with 2 when it cannot run. It took 3 minutes
+51 seconds on 4 threads. On commit 586f6ba it failed with:
 
 .. code-block:: text
 

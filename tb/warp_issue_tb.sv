@@ -35,6 +35,7 @@ module warp_issue_tb;
   localparam int STREAM_REFUSAL_PAIRS = 11;
   localparam int STREAM_DRAWN_ARITHMETIC = 12;
   localparam int STREAM_DRAWN_STORES = 13;
+  localparam int STREAM_REFUSAL_STORES = 14;
 
   // what the front end offered in a cycle
   localparam int OFFER_NONE = 0;
@@ -276,6 +277,7 @@ module warp_issue_tb;
   string test_name = "workload";
   int seed = 1;
   int collectors = 4;
+  int skid_halves = 1;
   int alu_latency = 6;
   int load_latency = 20;
   int load_latency_spread = 0;
@@ -285,6 +287,7 @@ module warp_issue_tb;
   int lsu_stretch = 0;
   bit lsu_stretch_high = 1;
   int lsu_drop = 0;
+  int lsu_delay = 0;
   logic [63:0] lsu_stop_word = 0;
   int bad_tag_percent = 0;
   int unready_offer_percent = 0;
@@ -1209,11 +1212,13 @@ module warp_issue_tb;
                          warp, at - 4));
     flush_history[at & 7] = flush_count;
 
-    // a warp holds at most two instructions, and at most C more are in collectors
+    // a warp holds at most two instructions, C more are in collectors, and the skid buffer
+    // holds whole instructions whose half 0 has not reached the output register
     for (int warp = 0; warp < WARPS; warp++)
-      if (warp_history[4'(warp)].size() - warp_h0[warp] > 2 + collectors)
-        fail($sformatf("warp %0d has %0d instructions taken and not dispatched", warp,
-                       warp_history[4'(warp)].size() - warp_h0[warp]));
+      if (warp_history[4'(warp)].size() - warp_h0[warp] > 2 + collectors + skid_halves / 2)
+        fail($sformatf("warp %0d has %0d instructions taken and not dispatched, bound %0d", warp,
+                       warp_history[4'(warp)].size() - warp_h0[warp],
+                       2 + collectors + skid_halves / 2));
 
     if (quiet())
       last_progress = at;
@@ -1381,6 +1386,16 @@ module warp_issue_tb;
         lsu_disp_ready = 0;
         lsu_drop--;
         if (lsu_drop <= 0) lsu_ready_mode = 0;
+      end
+      7: begin
+        // high until a half 0 is taken, then high for lsu_delay more cycles and low after them
+        if (lsu_disp_valid && !lsu_disp_half) lsu_ready_mode = 8;
+        lsu_disp_ready = 1;
+      end
+      8: begin
+        if (lsu_delay <= 0) lsu_ready_mode = 3;
+        lsu_delay--;
+        lsu_disp_ready = lsu_ready_mode == 8;
       end
       default: begin
         if (lsu_stretch <= 0) begin
@@ -1769,6 +1784,7 @@ module warp_issue_tb;
       STREAM_REFUSAL_ARITHMETIC: return refusal_arithmetic(warp);
       STREAM_DRAWN_ARITHMETIC: return arithmetic1(random_below(REGISTERS), random_below(REGISTERS));
       STREAM_DRAWN_STORES: return store1(random_below(REGISTERS));
+      STREAM_REFUSAL_STORES: return store1(bank_register(warp, 3, random_below(10)));
       STREAM_REFUSAL_MEMORY:
         if (roll < 50)
           return load1(bank_register(warp, 3, 5 + random_below(5)),
@@ -2449,7 +2465,9 @@ module warp_issue_tb;
     int round = 0;
 
     // arithmetic goes on while load/store instructions wait for a refused port, with the
-    // drawn registers repeated because whether reads collide depends on the draw
+    // refusal started at every offset in a store stream, and with the drawn registers repeated
+    // because whether reads collide depends on the draw
+    refusal_offsets(16);
     refusal_case(0);
     refusal_case(1);
     /* verilator unroll_disable */ for (int draw = 0; draw < 8; draw++) refusal_case(2);
@@ -2559,6 +2577,53 @@ module warp_issue_tb;
     $display("refused port, %s: %0d arithmetic halves left in the %0d cycles from cycle %0d with lsu_disp_ready low, longest gap %0d cycles (bound %0d)",
              name, refusal_alu_halves, refusal_cycles, refusal_start, refusal_longest,
              refusal_gap);
+  endtask
+
+  // Warps 0 to 5 offer arithmetic instructions as in shape 0 above and warps 6 to 11 one-source
+  // stores that read bank 3, so stores wait behind each other at the port. For each offset k,
+  // lsu_disp_ready goes low k cycles after the cycle in which a half 0 is taken, and stays low for
+  // 120 cycles. Which collectors the refusal finds holding stores depends on k.
+  task automatic refusal_offsets(input int offsets);
+    int longest = 0;
+    int start;
+    wait_quiet();
+    alu_latency = 4;
+    ring_write(CONTROL, 32'h3);
+    for (int warp = 0; warp < WARPS; warp++)
+      stream_kind[warp] = warp < 6 ? STREAM_REFUSAL_ARITHMETIC : STREAM_REFUSAL_STORES;
+    wait_cycles(200);
+
+    refusal_gap = bank_limit_bound + alu_latency + 2 * collectors + 10 + 12;
+    /* verilator unroll_disable */ for (int offset = 0; offset < offsets; offset++) begin
+      refusal_start = -1;
+      refusal_cycles = 0;
+      refusal_last_alu = -1;
+      refusal_alu_halves = 0;
+      refusal_longest = 0;
+      start = cycle;
+      refusal_watch = 1;
+      lsu_delay = offset;
+      lsu_ready_mode = 7;
+      while (lsu_ready_mode != 3) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail("refusal offsets: no half 0 reached the load/store port");
+      end
+      wait_cycles(119);
+      lsu_ready_mode = 0;
+      wait_cycles(2);
+      refusal_watch = 0;
+      if (refusal_cycles < 119)
+        fail($sformatf("bench error: lsu_disp_ready was low for %0d cycles only", refusal_cycles));
+      if (refusal_longest > longest) longest = refusal_longest;
+      wait_cycles(60);
+    end
+
+    stop_streams();
+    wait_quiet();
+    ring_write(CONTROL, 32'h2);
+    alu_latency = 6;
+    $display("refused port, offsets 0 to %0d after a half 0 is taken: longest gap %0d cycles (bound %0d)",
+             offsets - 1, longest, refusal_gap);
   endtask
 
   // Store A then load B of one warp read the same address registers. lsu_disp_ready drops for
@@ -3897,6 +3962,7 @@ module warp_issue_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("collectors=%d", collectors));
+    skid_halves = collectors == 2 ? 3 : 1;
 
     // the ring run stretches ring_clk by 0.5%, so the phase between the clocks drifts through
     // a whole core period every 25 ring cycles and the crossings meet every phase. 5.025 ns
