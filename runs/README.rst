@@ -96,6 +96,9 @@ the RTL has 17,923 flops (82,600 synthesized cells at commit d9cb942, 84,237 at 
 commit 29ee076, which the ``full pass`` rows use). The clock trees compared
 on the ``enables, timing`` placement are in `tree_choice`_.
 
+The skid buffer and room counter for two collectors were chosen on testbench and model runs,
+with no layout (`two_collector_skid`_).
+
 .. _scan_enable_fanout: scan_enable_fanout.rst
 .. _port_mends: port_mends.rst
 .. _refused_port: refused_port.rst
@@ -115,3 +118,4 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 .. _guard_grid: guard_grid.rst
 .. _closure: closure.rst
 .. _eco_revision: eco_revision.rst
+.. _two_collector_skid: two_collector_skid.rst

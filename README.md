@@ -23,8 +23,11 @@ south edge.
 Figures are from the runs named. Run `refused_port` rebuilt every stage from synthesis on the RTL
 of commit 586f6ba (the refused-port mends: half-1 reads masked behind a full skid register, and
 the room rule for two collectors) with the clock tree's leaf buffers for registers on branch nets.
-Commit 60bf03f only moves the room logic below the declarations it reads; sign-off's design,
-equivalence, bench and RTL checks passed on it against that run's netlist. The whole sign-off run
+Commit 60bf03f only moves the room logic below the declarations it reads, and the two-collector
+skid buffer and room counter that followed it are built only with two collectors. With four
+collectors, sign-off's equivalence and RTL checks passed on that RTL against the run's netlist.
+A clean `make` synthesizes the present RTL to a different netlist (86,475 cells from the RTL of
+60bf03f), and no layout has been run from it. The whole sign-off run
 of `refused_port` judged the final database. Flow timing
 is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
@@ -35,7 +38,7 @@ own 500 and 562 ps, each corner in a session of its own.
 | core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +0.27 ps at SS in sign-off, every corner and both modes passing; in the flow, at 625 and 688 ps, -13.8 ps at global route, -48.3 ps extracted after detailed route, -17.9 ps on the final database | `refused_port` |
 | hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +5.3 ps at the worst corner in sign-off, both modes; +4.9 ps at FF in the flow | `refused_port` |
 | slew | 320 ps (Liberty) | 312.1 ps at SS and 292.9 ps at TT at most in sign-off | `refused_port` |
-| sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed); 300 with two collectors and 386 with three (`make bench-collectors`) | testbench `workload` run |
+| sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed); 307 with two collectors and 386 with three (`make bench-collectors`) | testbench `workload` run |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed | 86,606 synthesized; 98,472 placed: 77,545 from synthesis, 1,196 clock tree, 802 scan enable, 3,441 port buffers, 4,338 hold buffers, 11,150 repair | `refused_port`, own targets check |
 | outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.3% | `refused_port`, own targets check |
@@ -81,10 +84,6 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The abstract leaves the keep-out open on M1 to M5, but its outline is a rectangle, because the
   kit's technology LEF has no overlap layer. A placement check at the shader core reports its
   cells in the keep-out as overlaps with the block.
-- With two collectors the testbench's rate is 300 against 307 before the refused-port mends
-  (`bench_collectors_c2_rate`, from `make bench-collectors`). At most two load/store instructions
-  may then be in the partition, the largest count that still leaves a collector to arithmetic
-  under a refused port. Three collectors give 386 (381 before) and four 419 (unchanged).
 - An arithmetic instruction that writes a source of an older, stalled load/store instruction of
   its warp still waits for the port, and later arithmetic instructions wait behind it, because
   the arithmetic port keeps select order (Interface, Dispatch).
