@@ -56,3 +56,18 @@ counts them (one instruction, and two with two collectors).
 Not run: a layout from the present RTL. Synthesis of the RTL of 60bf03f already gives a
 different netlist from the one of run ``refused_port`` (86,475 cells), so a clean rebuild makes a
 new layout, which has not been timed.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/warp_issue.toml --record -j 10``, 1 hour 50
+minutes) on the RTL of commit ea4de5a and the final database of run ``refused_port`` ended::
+
+    SIGNOFF OPEN warp_issue (not signed off): 27 passed; open: goals; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the run on the RTL of commit 586f6ba (setup +0.27 ps, hold +5.3 ps,
+mutants 28 of 30 and 19 of 20 with the same survivors), and ``runs/signoff.csv`` is unchanged.
+Goals fails only on the listed rate (419 of 500). ``make bench-collectors`` on that commit
+passed at two, three and four collectors with 307, 386 and 419.
+

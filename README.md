@@ -58,7 +58,9 @@ own 500 and 562 ps, each corner in a session of its own.
 ## What is closed and what is open
 
 The whole sign-off run on the final database of `refused_port` (`runs/refused_port.rst`) ended
-SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. It is not SIGNOFF PASS,
+SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. A second whole run on the
+same database with the RTL of commit ea4de5a, which adds the two-collector skid buffer, ended the
+same way with the same figures (`runs/two_collector_skid.rst`). It is not SIGNOFF PASS,
 so the block is not signed off. Its figures are in `runs/signoff.csv`.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
@@ -87,6 +89,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - An arithmetic instruction that writes a source of an older, stalled load/store instruction of
   its warp still waits for the port, and later arithmetic instructions wait behind it, because
   the arithmetic port keeps select order (Interface, Dispatch).
+- No layout has been run from the present RTL. Its netlist differs from run `refused_port`'s,
+  although with four collectors both are equivalent (sign-off's equivalence check).
 - The ECO revision's detailed route also mends wires of nets near the changed ones, beyond the
   nets whose pins changed.
 
