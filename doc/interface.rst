@@ -144,6 +144,10 @@ A head is ready in a cycle when all of these hold:
   write (a pending bit cleared in the same cycle counts as clear) or, without
   one, a load return of the warp that was taken in an earlier cycle and is
   still in the load-return queue, written in this cycle or later,
+- its counted destination is not a counted source of a load/store instruction
+  of its warp that was selected in an earlier cycle and whose half 0 stays in
+  its collector at the end of this cycle. This applies to arithmetic
+  instructions, and to loads when there are three or four collectors,
 - its pipe was not selected in the previous cycle,
 - a collector is free and, for a load/store instruction, the load/store
   room rule below holds,
@@ -167,7 +171,8 @@ selected warp issues in the same cycle if all of these hold:
 - it reads no register that the head writes, it writes no register that the
   head reads, and the two destinations differ,
 - none of its counted sources and not its counted destination is pending or
-  has such a load return in the queue,
+  has such a load return in the queue, and the rule above on sources of
+  older load/store instructions lets it issue,
 - a second collector is free and, for a load/store instruction, the
   load/store room rule holds before the selection,
 - the hold rules above let its pipe issue.
@@ -235,9 +240,14 @@ full, the collectors that wait for a refused port therefore take no bank from
 other reads. Arithmetic instructions are still selected and leave, since these
 waits raise no hold (see Bank priority and starvation) and the load/store room
 rule leaves a collector to arithmetic. A stalled load/store instruction can
-still delay a younger instruction of its warp that writes one of its sources,
-through the third rule above, and with it every later instruction on the
-arithmetic port, which keeps select order.
+delay a younger instruction of its warp that writes one of its sources. An
+arithmetic writer waits at select while the stalled instruction's half 0 is in
+its collector (see Issue), and so holds no collector. Once half 0 has moved,
+the remaining reads need no port. A load writer waits at the port behind the
+stalled instruction in any case. While the port is refused,
+the instructions that wait are the later ones on that port and younger
+instructions of the stalled warp. Arithmetic instructions of other warps are
+still selected and leave.
 
 Writebacks
 ----------

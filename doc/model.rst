@@ -30,6 +30,9 @@ Each call of ``Partition.step`` is one core cycle. The model contains:
   oldest load return, then collector reads by select order and source slot,
 - the discard and retry of a half-1 read that lands while half 0 is still in
   the slots,
+- the wait at select of an arithmetic instruction (and, with three or four
+  collectors, of a load) that writes a source of an older load/store
+  instruction of its warp whose half 0 has not left its collector,
 - the dispatch queues of both ports, including the rule that no first half
   of a writer leaves before every older instruction of its warp that reads
   its destination has read its operands, and the collector counting free in
@@ -107,20 +110,20 @@ Collectors  Instructions    Conflict cycles  Lost reads  Discarded   Select to f
             cycles          cycles                       reads per
                                                          instr.
 ==========  ==============  ===============  ==========  ==========  ==============
-2           308             379              1.52        0.12        7.49
-3           384             682              2.76        0.34        8.67
-4           422             896              4.46        0.80        10.42
+2           307             380              1.53        0.14        7.51
+3           387             680              2.74        0.30        8.63
+4           425             893              4.47        0.78        10.37
 ==========  ==============  ===============  ==========  ==========  ==============
 
-Every collector is busy in 97% of the window with four collectors and 95%
+Every collector is busy in 98% of the window with four collectors and 95%
 with three, so the rate follows the collector count divided by the time from
 select to free. With two, both collectors are busy in the whole window. Seeds 2
-and 3 give 418 and 428 with four collectors, and 304 and 305 with two. No count reaches the
+and 3 give 420 and 424 with four collectors, and 304 and 306 with two. No count reaches the
 required one warp instruction per two cycles (500).
 
 The specification estimates about 430 to 470 for three collectors and about
 570 for four, from a hold of about seven cycles. The model holds a collector
-for 8.9 and 10.4 cycles, and the hold grows with the collector count because
+for 8.6 and 10.4 cycles, and the hold grows with the collector count because
 more collectors share the same four banks. Three effects that the estimate
 leaves out account for the difference:
 
@@ -128,13 +131,13 @@ leaves out account for the difference:
   of a result write one bank in consecutive cycles, so conflicts come in
   pairs.
 - Reads of older collectors win by age, so a young collector loses to reads
-  as well as to writes (2.9 and 4.4 lost requests per instruction, of
+  as well as to writes (2.7 and 4.5 lost requests per instruction, of
   either kind).
 - A half-1 read that lands while half 0 waits for its port or for an older
   instruction of its warp is discarded and read again, which takes a further
-  bank cycle (0.4 and 0.8 per instruction).
+  bank cycle (0.3 and 0.8 per instruction).
 
-Pairs are rare in this mix (8.0 per 1,000 cycles with four collectors, 24.4 with two) because a pair needs
+Pairs are rare in this mix (8.4 per 1,000 cycles with four collectors, 1.8 with two) because a pair needs
 two free collectors.
 
 Dispatch timing
@@ -162,10 +165,10 @@ The files ``tests/cases/select_order.*`` and
    python3 model/warp_issue_model.py case
 
 and ``case --check`` compares them with the model without writing. Both
-cases share one stimulus of 63 instructions over all 12 warps and use L = 6,
+cases share one stimulus of 67 instructions over all 12 warps and use L = 6,
 a load latency of 80 and ``NUM_COLLECTORS`` = 4. The first runs with control
 0x2 (greedy-then-oldest) and the second with 0x3 (oldest-first). The two
-expected orders differ in 30 of 63 places. The operation field of each word
+expected orders differ in 37 of 67 places. The operation field of each word
 holds its line number, so that every dispatched word names its line.
 ``python3 model/warp_issue_model.py trace select_order`` prints the select
 and dispatch cycles of every line.
@@ -233,5 +236,8 @@ collectors that hold two stores with the port open, take a third store before
 the port takes half 1 of the first, and leave one to arithmetic from every
 start of a refusal (and not with one skid entry), a
 reader that waits for a queued initialisation write, the answered ring frame,
-the program-order check with the read-before-write rule removed, and the
-committed case files against the model.
+the program-order check with the wait at select and the read-before-write
+rule both removed, an arithmetic writer of a stalled store's source that waits
+at select while other warps' arithmetic leaves (and holds it up when selected
+at once), with two to four collectors, a load writer that waits at select only
+with three or four, and the committed case files against the model.

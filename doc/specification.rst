@@ -331,8 +331,11 @@ its data is complete and every older instruction of its warp, on either pipe,
 that reads its destination has read all its operands (both halves landed),
 at the earliest two cycles after that reader's last half-1 read was granted.
 Its half 1 follows, and no other instruction uses that port between the two
-halves. The read-before-write rule closes the write-after-read hazard that a
-stalled load/store instruction would otherwise open. Each collector compares
+halves. The read-before-write rule closes the write-after-read hazard of an
+older reader that has not read all its operands. A load/store reader holds
+the writer at select until its half 0 has moved (Issue loop), so at dispatch
+the rule holds a writer only for reads that need no port.
+Each collector compares
 the destination of the instruction it loads in s+1 with the counted sources
 of the busy collectors of the same warp and keeps only those as blockers.
 The second entry of a pair is never blocked by its head, because the pairing
@@ -399,7 +402,18 @@ its pipe and ``config_valid`` is high. A counted register without a pending
 bit also blocks the head while a load return to it waits in either
 load-return entry, since that return is an initialisation write that the
 reader must not pass. The entries' one-hot copies, qualified by the queue
-count, give this mask from registers. A load/store instruction also needs
+count, give this mask from registers. An arithmetic head whose counted
+destination is a counted source of a load/store instruction of its warp also
+waits until that instruction's half 0 moves out of its collector, since until
+then a refused port can stop its reads. After the move the reads need no port.
+The reader is on the issue bus in the cycle after its select and then in its
+collector, and each of these compares its two source numbers with the
+destination of every head of its warp. The inputs are registers and the
+collectors' half-0 takes, which come from registers through the port queues.
+The writer therefore holds no collector and no place in the arithmetic port's
+order while its reader waits for a refused port. A load head waits in the
+same way with three or four collectors but not with two, the choice that gave
+the higher two-source rate in each case (run record ``writer_select``). A load/store instruction also needs
 room, so that a refused load/store port can never hold every collector. With
 three or four collectors, at least two must be free or hold arithmetic
 instructions, and the scheduler keeps a flag per collector that records the
@@ -427,7 +441,8 @@ same cycle when all of these hold:
 - it reads nothing the head writes, writes nothing the head reads, and the
   two destinations differ,
 - its counted registers are not pending and have no waiting initialisation
-  write,
+  write, and it would not wait as a head for an older load/store
+  instruction's sources,
 - a second collector is free, the hold signals allow its pipe and, for a
   load/store second entry, the same room rule holds.
 

@@ -318,6 +318,20 @@ class Partition:
             return self.lsu_halves <= 4
         return self._open_to_arithmetic(cycle) >= 2
 
+    def _waits_for_reader(self, instruction):
+        # loads wait at select only with three or four collectors
+        return instruction.pipe == ALU or self.options.collectors > 2
+
+    def _unread(self, warp, cycle):
+        # sources of load/store instructions of the warp, selected in earlier cycles, whose half 0
+        # has not left its collector by this cycle, so that a refused port can still stop their
+        # reads; a writer of one waits at select rather than in a collector
+        mask = 0
+        for collector in self.in_flight[warp]:
+            if collector.instruction.pipe == LSU and collector.moved[0] is None:
+                mask |= collector.instruction.source_mask
+        return mask
+
     def _head_ready(self, warp, cycle, free, lsu_room):
         buffer = self.buffers[warp]
         if not buffer:
@@ -327,6 +341,8 @@ class Partition:
         if self.pending[warp] & operands:
             return False
         if self.queued_initialisation[warp] & operands:
+            return False
+        if self._waits_for_reader(head) and head.dest_mask & self._unread(warp, cycle):
             return False
         if self.pipes_selected[head.pipe]:
             return False
@@ -338,7 +354,7 @@ class Partition:
             return False
         return True
 
-    def _pair_refusals(self, head, second, free, lsu_room):
+    def _pair_refusals(self, head, second, free, lsu_room, cycle):
         reasons = []
         operands = second.source_mask | second.dest_mask
         if second.pipe == head.pipe:
@@ -355,6 +371,8 @@ class Partition:
             reasons.append("pending")
         if self.queued_initialisation[second.warp] & operands:
             reasons.append("queued initialisation write")
+        if self._waits_for_reader(second) and second.dest_mask & self._unread(second.warp, cycle):
+            reasons.append("writes an unread load/store source")
         if free < 2:
             reasons.append("no collector")
 
@@ -387,7 +405,7 @@ class Partition:
         buffer = self.buffers[warp]
         chosen = [buffer[0]]
         if self.options.dual_issue and len(buffer) > 1:
-            reasons = self._pair_refusals(buffer[0], buffer[1], len(free), lsu_room)
+            reasons = self._pair_refusals(buffer[0], buffer[1], len(free), lsu_room, cycle)
             if not reasons:
                 chosen.append(buffer[1])
             else:

@@ -27,7 +27,7 @@ GROUPS = [
 
 # spacer counts put the gate returns far enough apart that each pair check
 # meets its own condition alone, and case_problems accepts the order
-SPACERS = (0, 7, 4, 2, 2, 6, 0)
+SPACERS = (0, 7, 4, 2, 6, 6, 0)
 TAIL = [(3, 4), (0, 5), (1, 5), (0, 6), (1, 6), (3, 5), (0, 7), (1, 7), (0, 8), (1, 8), (3, 6)]
 
 

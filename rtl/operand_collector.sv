@@ -23,6 +23,7 @@ module operand_collector #(
   output logic [2:0] need,
   output logic [NUM_COLLECTORS-1:0] older,
   output logic all_read,
+  output logic half0_moved,
 
   output logic [2:0] read_request,
   output logic [11:0] read_bank,
@@ -130,6 +131,7 @@ module operand_collector #(
   assign all_read = busy & read_half & second_half_in;
   assign move_ready = busy & (moved ? second_half_in : first_half_in & war_clear);
   assign half1_ready = busy & moved & second_half_in;
+  assign half0_moved = moved;
   assign war_clear = ~|(blockers & ~collector_all_read);
 
   always_ff @(posedge clk) begin

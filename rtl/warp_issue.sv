@@ -130,6 +130,12 @@ module warp_issue #(
   logic [1:0][11:0] queued_load_warp;
   logic [1:0][39:0] queued_load_reg;
   logic [NUM_COLLECTORS-1:0] collector_free;
+  logic [NUM_COLLECTORS-1:0] collector_busy;
+  logic [NUM_COLLECTORS-1:0] collector_half0_moved;
+  logic [NUM_COLLECTORS-1:0] collector_take;
+  logic [4*NUM_COLLECTORS-1:0] collector_warp;
+  logic [3*NUM_COLLECTORS-1:0] collector_need;
+  logic [64*NUM_COLLECTORS-1:0] collector_word;
   logic [1:0] issue_valid;
   logic [3:0] issue_warp;
   logic [COLLECTOR_BITS-1:0] issue_collector_0;
@@ -160,6 +166,12 @@ module warp_issue #(
     .queued_load_warp    (queued_load_warp),
     .queued_load_reg     (queued_load_reg),
     .collector_free      (collector_free),
+    .collector_busy      (collector_busy),
+    .collector_half0_moved (collector_half0_moved),
+    .collector_take      (collector_take),
+    .collector_warp      (collector_warp),
+    .collector_need      (collector_need),
+    .collector_word      (collector_word),
     .lsu_taken           (lsu_disp_valid && lsu_disp_ready),
     .issue_valid         (issue_valid),
     .issue_warp          (issue_warp),
@@ -286,15 +298,10 @@ module warp_issue #(
   logic [NUM_COLLECTORS-1:0] first_load;
   logic [NUM_COLLECTORS-1:0] second_load;
   logic [NUM_COLLECTORS-1:0] collector_load;
-  logic [NUM_COLLECTORS-1:0] collector_busy;
   logic [NUM_COLLECTORS-1:0] collector_all_read;
   logic [NUM_COLLECTORS-1:0] collector_move_ready;
   logic [NUM_COLLECTORS-1:0] collector_half1_ready;
-  logic [NUM_COLLECTORS-1:0] collector_take;
   logic [NUM_COLLECTORS-1:0] collector_release;
-  logic [4*NUM_COLLECTORS-1:0] collector_warp;
-  logic [3*NUM_COLLECTORS-1:0] collector_need;
-  logic [64*NUM_COLLECTORS-1:0] collector_word;
   logic [1536*NUM_COLLECTORS-1:0] slot_data_in;
   logic [1536*NUM_COLLECTORS-1:0] slot_data;
   logic [NUM_COLLECTORS-1:0] alu_head;
@@ -347,6 +354,7 @@ module warp_issue #(
       .need                      (collector_need[3*c +: 3]),
       .older                     (collector_older[NUM_COLLECTORS*c +: NUM_COLLECTORS]),
       .all_read                  (collector_all_read[c]),
+      .half0_moved               (collector_half0_moved[c]),
       .read_request              (read_request[3*c +: 3]),
       .read_bank                 (read_bank[12*c +: 12]),
       .read_row                  (read_row[24*c +: 24]),

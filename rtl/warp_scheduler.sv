@@ -27,6 +27,12 @@ module warp_scheduler #(
   input  logic [1:0][39:0] queued_load_reg,
 
   input  logic [NUM_COLLECTORS-1:0] collector_free,
+  input  logic [NUM_COLLECTORS-1:0] collector_busy,
+  input  logic [NUM_COLLECTORS-1:0] collector_half0_moved,
+  input  logic [NUM_COLLECTORS-1:0] collector_take,
+  input  logic [4*NUM_COLLECTORS-1:0] collector_warp,
+  input  logic [3*NUM_COLLECTORS-1:0] collector_need,
+  input  logic [64*NUM_COLLECTORS-1:0] collector_word,
   input  logic lsu_taken,
 
   output logic [1:0] issue_valid,
@@ -141,6 +147,40 @@ module warp_scheduler #(
   logic lsu_room;
   logic lsu_selected;
 
+  // unread load/store sources
+  // A refused port can stop a load/store instruction's reads until its half 0 leaves the collector.
+  // A writer of one of those sources therefore waits here, because in a collector it would keep its
+  // place in the arithmetic port's order. Loads wait here only with three or four collectors, where
+  // that measured the higher two-source rate. Readers are the issue bus and the collectors, both
+  // registered
+  localparam int READERS = NUM_COLLECTORS + 1;
+  localparam bit LOADS_WAIT = NUM_COLLECTORS > 2;
+
+  logic [READERS-1:0] reader_valid;
+  logic [READERS-1:0][3:0] reader_warp;
+  logic [2*READERS-1:0][5:0] reader_source;
+  logic [2*READERS-1:0] reader_need;
+  logic [63:0] issue_lsu_word;
+
+  // a pair holds at most one load/store instruction
+  assign issue_lsu_word = issue_word_0[28] ? issue_word_0 : issue_word_1;
+  assign reader_valid[0] = issue_valid[0] && (issue_word_0[28] || issue_valid[1] && issue_word_1[28]);
+  assign reader_warp[0] = issue_warp;
+
+  for (genvar k = 0; k < 2; k++) begin : issue_sources
+    assign reader_source[k] = issue_lsu_word[6*k+6 +: 6];
+    assign reader_need[k] = issue_lsu_word[25+k] && issue_lsu_word[6*k+6 +: 6] < 6'd40;
+  end
+
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : collector_readers
+    assign reader_valid[c + 1] = collector_busy[c] && collector_word[64*c + 28] && !collector_half0_moved[c]
+                                 && !collector_take[c];
+    assign reader_warp[c + 1] = collector_warp[4*c +: 4];
+    assign reader_source[2*c + 2] = collector_word[64*c + 6 +: 6];
+    assign reader_source[2*c + 3] = collector_word[64*c + 12 +: 6];
+    assign reader_need[2*c + 2 +: 2] = collector_need[3*c +: 2];
+  end
+
   // pipe slots and holds
   logic [1:0] pipe_busy;
   logic [1:0] pipe_open;
@@ -173,6 +213,10 @@ module warp_scheduler #(
     logic [39:0] initialising;
     logic head_initialising;
     logic pair_initialising;
+    logic [2*READERS-1:0] head_hits;
+    logic [2*READERS-1:0] pair_hits;
+    logic head_writes_unread;
+    logic pair_writes_unread;
 
     assign head_pipe[w] = head_word[w][28];
     assign second_pipe = second_word[w][28];
@@ -184,13 +228,26 @@ module warp_scheduler #(
     assign head_initialising = |(head_operands[w] & initialising);
     assign pair_initialising = |(second_operands[w] & initialising);
 
+    // destination against unread sources
+    for (genvar r = 0; r < 2 * READERS; r++) begin : readers
+      logic source_of_warp;
+
+      assign source_of_warp = reader_valid[r/2] && reader_warp[r/2] == 4'(w) && reader_need[r];
+      assign head_hits[r] = source_of_warp && reader_source[r] == head_word[w][5:0];
+      assign pair_hits[r] = source_of_warp && reader_source[r] == second_word[w][5:0];
+    end
+
+    assign head_writes_unread = (LOADS_WAIT || !head_pipe[w]) && head_word[w][24] && |head_hits;
+    assign pair_writes_unread = (LOADS_WAIT || !second_pipe) && second_word[w][24] && |pair_hits;
+
+
     assign head_allowed = config_valid && one_available && head_valid[w] && pipe_open[head_pipe[w]]
-                          && (!head_pipe[w] || lsu_room) && !head_initialising;
+                          && (!head_pipe[w] || lsu_room) && !head_initialising && !head_writes_unread;
     assign head_blocked = |(head_operands[w] & pending_after_clear[w]);
     assign head_ready[w] = head_allowed && !head_blocked;
 
     assign pair_allowed = config_dual_issue && two_available && second_valid[w] && (!second_pipe || lsu_room)
-                          && !pair_initialising;
+                          && !pair_initialising && !pair_writes_unread;
     assign pair_pipe_open = second_pipe != head_pipe[w] && pipe_open[second_pipe];
     assign pair_overlap = |(second_operands[w] & head_destination[w] | second_destination[w] & head_operands[w]);
     assign pair_blocked = |(second_operands[w] & pending_after_clear[w]);

@@ -119,9 +119,34 @@ def test_in_order_read_rule_is_what_keeps_operands_right(monkeypatch):
     records = by_line(partition)
     assert records[2].half_out[0] > records[1].half_out[0]
 
+    # the writer waits at select for the store's reads, and the dispatch rule stands behind it
     monkeypatch.setattr(Partition, "_older_read", lambda self, collector, cycle: True)
+    simulate(lines, lsu_ready=ready)
+    monkeypatch.setattr(Partition, "_unread", lambda self, warp, cycle: 0)
     with pytest.raises(ModelError):
         simulate(lines, lsu_ready=ready)
+
+
+@pytest.mark.parametrize("collectors", [2, 3, 4])
+def test_writer_of_a_stalled_store_source_holds_no_other_warp(collectors, monkeypatch):
+    # the port is refused until cycle 200. Stores of warp 1 fill the output register and the skid
+    # buffer, the store of warp 0 waits in its collector with r1 unread, and the younger writer of
+    # r1 waits at select, so the arithmetic of warps 2 to 5 still leaves
+    lines = [store(1, 1, 2)] * (2 if collectors == 2 else 1) + [store(0, 1, 2), arithmetic(0, 1, 3, 5)]
+    writer = len(lines) - 1
+    lines += [arithmetic(2 + n % 4, 10 + n % 8, 20 + n % 8) for n in range(24)]
+
+    def ready(cycle):
+        return cycle >= 200
+
+    records = by_line(simulate(lines, collectors=collectors, lsu_ready=ready))
+    assert all(records[line].half_out[1] < 200 for line in range(writer + 1, len(lines)))
+    assert records[writer].select > 200
+
+    # selected at once, the writer would keep its place on the arithmetic port behind the store
+    monkeypatch.setattr(Partition, "_unread", lambda self, warp, cycle: 0)
+    records = by_line(simulate(lines, collectors=collectors, lsu_ready=ready))
+    assert any(records[line].half_out[1] > 200 for line in range(writer + 1, len(lines)))
 
 
 def test_younger_writer_waits_only_for_older_readers_of_its_destination():
@@ -212,3 +237,11 @@ def test_head_waits_for_a_queued_initialisation_write(monkeypatch):
     monkeypatch.setattr(Partition, "_queued_initialisation", lambda self: [0] * len(self.buffers))
     with pytest.raises(ModelError):
         queued_initialisation(store_r1)
+
+
+@pytest.mark.parametrize("collectors", [2, 3, 4])
+def test_load_writer_of_a_store_source_waits_at_select_with_three_or_four(collectors):
+    # the store's half 0 leaves its collector in s+5, and the load would follow in s+2
+    records = by_line(simulate([store(0, 1, 2), load(0, 1, 3)], collectors=collectors))
+    gap = records[1].select - records[0].select
+    assert gap == 2 if collectors == 2 else gap > 2
