@@ -485,12 +485,12 @@ padded or cut.
 ===================================  ===============  ===================================
 Figure                               Value            Source
 ===================================  ===============  ===================================
-rate, 2 collectors, model            308              reference model, two-source mix
-rate, 3 collectors, model            384              reference model, two-source mix
-rate, 4 collectors, model            422              reference model, two-source mix
+rate, 2 collectors, model            307              reference model, two-source mix
+rate, 3 collectors, model            387              reference model, two-source mix
+rate, 4 collectors, model            425              reference model, two-source mix
 rate, 2 collectors, testbench        307              ``+test=workload``, C = 2
 rate, 3 collectors, testbench        386              ``+test=workload``, C = 3
-rate, 4 collectors, testbench        419              ``+test=workload``, C = 4
+rate, 4 collectors, testbench        422              ``+test=workload``, C = 4
 synthesized cells, 4 collectors      77,699           first synthesis (runs table)
 ===================================  ===============  ===================================
 

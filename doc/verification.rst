@@ -220,18 +220,31 @@ Run                           Finding      Checks
                                            registers drawn uniformly, T = 16,
                                            L = 4 and load returns after 10 cycles, where
                                            the gap allowed is 2 (T + L + 2C + 8) + 12
-                                           cycles. Then the mix with long low stretches of
+                                           cycles. Then six such draws in which warps 6
+                                           to 11 offer in turn a store that reads a drawn
+                                           register r and an arithmetic instruction that
+                                           writes r. Only halves of warps 0 to 5 count
+                                           there, and instructions of warps 0 to 5 must
+                                           also keep being taken, within the same gap.
+                                           Then the mix with long low stretches of
                                            ``lsu_disp_ready``, load halves returned apart,
                                            and stores followed by an arithmetic write of
-                                           the register they read. Then 12
-                                           write-after-read cases, one for each ordered
-                                           pair of collectors. A load or store reads r and
-                                           is refused at the port before its half-1 reads
-                                           land, and a younger arithmetic instruction of
-                                           its warp writes r. Stores of other warps that
-                                           read nothing place the two in the chosen
-                                           collectors. A writer that left early would give
-                                           the reader's half 1 the new value of r. Then
+                                           the register they read. Then a
+                                           write-after-read case for each ordered pair of
+                                           collectors. A load or store reads r and is refused
+                                           at the port before its half-1 reads land, and a
+                                           younger arithmetic instruction of its warp writes
+                                           r, with a filler behind it so that its select
+                                           shows on ``inst_ready``. Stores of other warps
+                                           that read nothing steer the reader into the chosen
+                                           collector. Where the halves ahead of the reader
+                                           fill the output and skid registers (every pair
+                                           with three or four collectors), the writer must
+                                           not be selected while the port is refused.
+                                           Otherwise (both pairs with two collectors) it must
+                                           be selected then, and it waits in a collector. A
+                                           writer that left early would give the reader's
+                                           half 1 the new value of r. Then
                                            two cases, one with a store and one with a
                                            load, in which the older instruction reads
                                            neither r nor the writer's banks and waits in
@@ -252,24 +265,27 @@ Run                           Finding      Checks
                                            banks 1 and 2 and waits on a held load written
                                            in cycle n, and a second entry.
                                            ``inst_ready[7]`` must rise in n+2, and the head
-                                           must leave as half 0 in n+6. Then 13 lost-read
+                                           must leave as half 0 in n+6. Then the lost-read
                                            cases with the port refused. A store of warp 2
-                                           reads r behind a full skid register, and a
-                                           younger arithmetic instruction of warp 2 writes
-                                           r and reads both sources from bank 0, so it
-                                           repeats its half-1 reads of bank 0 in every
-                                           cycle. A read of bank 0 by warp 3, selected
-                                           after it, loses the bank only to those reads,
-                                           with no write to bank 0, for more than T
-                                           cycles. At T = 2 the read sits in each source
-                                           slot of each collector in turn, in a store for
-                                           slots 0 and 1 and in an arithmetic instruction
-                                           with three sources for slot 2, and collector 2,
-                                           source slot 2 is run again at T = 16. Warp 7
-                                           again holds an arithmetic head behind a held
-                                           load written in cycle n, and ``inst_ready[7]``
-                                           must rise in n+2. These cases need four
-                                           collectors and are skipped with fewer. Last,
+                                           reads r behind a full skid register, and a younger
+                                           arithmetic instruction W of warp 2 writes r and
+                                           reads both sources from bank 0. W must not be
+                                           selected while the port is refused (a filler
+                                           behind it shows its select on ``inst_ready[2]``).
+                                           A read of bank 0 by warp 3, offered after W, sits
+                                           at T = 2 in each source slot of each collector in
+                                           turn, in a store for slots 0 and 1 and in an
+                                           arithmetic instruction with three sources for slot
+                                           2, and collector 2, source slot 2 is run again at
+                                           T = 16 (collector 1 with two collectors). An
+                                           arithmetic reader must leave while the port is
+                                           refused, and a store after the store of warp 2.
+                                           Warp 7 again holds an arithmetic head behind a
+                                           held load written in cycle n, and
+                                           ``inst_ready[7]`` must rise in n+2. With two
+                                           collectors only source slot 2 is run, because the
+                                           load/store room rule keeps a store at select
+                                           there. Last,
                                            the store and load order cases described below.
 ``+test=starve``              R6           Eleven warps of arithmetic code writing bank 0,
                                            while warp 11 loads into bank 0. Then single
@@ -455,6 +471,63 @@ collectors and 3 cycles with three and four. In the bench check's build with
 four collectors, the offsets take ``backpressure`` from 26,986 to 29,162
 cycles, and three runs each took 0.19 to 0.36 s before and 0.21 to 0.25 s
 after. These copies are not kept.
+
+The draws with stores and writers of their sources cover a younger
+instruction that writes a source of a load/store instruction stalled at the
+refused port. On the RTL of commit b3c189c the writer was selected into a
+collector and waited there for the store, and the arithmetic instructions of
+other warps selected after it waited behind it on the arithmetic port until
+every collector was full. ``scripts/bench_collectors.py`` on that RTL fails
+``backpressure`` at the first of these draws with every count:
+
+.. code-block:: text
+
+   FAIL C=2 backpressure: BENCH FAIL cycle 13696 (backpressure): Dispatch: other instructions are still selected while the load/store port is refused, but with lsu_disp_ready low since cycle 13579 no instruction of warps 0 to 5 has been taken since cycle 13618, so none was selected (77 cycles, bound 76)
+   FAIL C=3 backpressure: BENCH FAIL cycle 13482 (backpressure): Dispatch: other instructions are still selected while the load/store port is refused, but with lsu_disp_ready low since cycle 13355 no instruction of warps 0 to 5 has been taken since cycle 13400, so none was selected (81 cycles, bound 80)
+   FAIL C=4 backpressure: BENCH FAIL cycle 13484 (backpressure): Dispatch: other instructions are still selected while the load/store port is refused, but with lsu_disp_ready low since cycle 13347 no instruction of warps 0 to 5 has been taken since cycle 13398, so none was selected (85 cycles, bound 84)
+
+On the present RTL, where the writer waits at select, all six draws pass with
+two, three and four collectors. The longest gap between arithmetic halves of
+warps 0 to 5 is 4 to 13 cycles and between their takes 5 to 14 cycles, with
+55 to 61 of their instructions taken in each refusal. A copy of the present
+RTL with both the wait at select and the collectors' read-before-write check
+removed fails the first draw on the operand check, once the port opens:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1780 (backpressure): load/store port: warp 7 r2 (source 0) of 00997a6992a080bd half 1 carries the wrong data (lane 0 41f8ab67, expected ec941758)
+
+That copy was built by hand with a bench whose ``backpressure`` run starts at
+these draws, and it is not kept. The six draws add about 4,900 cycles to
+``backpressure`` and less than 0.2 s of run time with four collectors.
+
+With the wait at select the lost-read cases no longer arise as they were
+built. The writer of warp 2 takes no collector while the store's half 0 waits,
+so it repeats no half-1 reads of bank 0 and the read of warp 3 is served at
+once. The cases now check that the writer is not selected during the refusal.
+For the same reason the write-after-read cases check the wait at select in
+every pair with three or four collectors. A copy of the RTL of commit 4155c92
+with the wait at select removed (both of the scheduler's terms tied low) was
+run with copies of the testbench whose ``backpressure`` run starts at the
+write-after-read cases, or at the lost-read cases. Both fail at their first
+case, except that with two collectors the write-after-read cases pass, because
+the reader's half 0 leaves its collector in both pairs:
+
+.. code-block:: text
+
+   C=4 write-after-read: BENCH FAIL cycle 1152 (backpressure): Issue: warp 0 0004ec8087506154 writes r20, a source of the older 0003c0b51660b51e whose half 0 waits in its collector behind the port refused since cycle 1085, and was selected by cycle 1112
+   C=3 write-after-read: BENCH FAIL cycle 1152 (backpressure): Issue: warp 0 0004ec8087506154 writes r20, a source of the older 0003c0b51660b51e whose half 0 waits in its collector behind the port refused since cycle 1085, and was selected by cycle 1112
+   C=4 lost read: BENCH FAIL cycle 1307 (backpressure): Issue: warp 2 0007e634e78da495 writes r21, a source of the older store 0006d42ad209f543 whose half 0 waits in its collector behind the port refused since cycle 1232, and was selected by cycle 1254
+   C=3 lost read: BENCH FAIL cycle 1307 (backpressure): Issue: warp 2 0007e634e78da495 writes r21, a source of the older store 0006d42ad209f543 whose half 0 waits in its collector behind the port refused since cycle 1232, and was selected by cycle 1254
+   C=2 lost read: BENCH FAIL cycle 1315 (backpressure): Issue: warp 2 0007e634e78da495 writes r21, a source of the older store 0006d42ad209f543 whose half 0 waits in its collector behind the port refused since cycle 1232, and was selected by cycle 1264
+
+On the RTL of commit 4155c92 ``scripts/bench_collectors.py`` passes with
+two, three and four collectors (307, 386 and 422 warp instructions a
+kilocycle), and the default bench passes all twelve runs. The lost-read cases
+now also run with two and three collectors, and ``backpressure`` simulates
+36, 40 and 43 us in at most 0.26 s. They no longer reach the losing read that
+caught mutant 103, and the mutant check has not been run again. The copies
+are not kept.
 
 R5 concerns port budgets of the ECO configuration and is checked by an early
 sign-off run, not by the testbench.
@@ -793,9 +866,10 @@ Not checked
   collector behind a refused port.
 - That each write-after-read case of the backpressure run reaches its pair
   of collectors, because collectors are not seen at the ports. The cases
-  rely on the lowest-numbered free collector being taken. Each case was seen
-  to fail once on a copy of the RTL in which only that pair's blocker bit was
-  cleared.
+  rely on the lowest-numbered free collector being taken. With three or four
+  collectors the writer now waits at select, so only the reader's collector
+  is steered. The copies of the RTL in which only one pair's blocker bit was
+  cleared predate that wait and were not run again.
 - ``issue stalls`` beyond the number of live cycles, and ``dual issued``
   outside the dual and core reset runs.
 - The bound on a load return's wait for its bank, which does not show at the

@@ -36,6 +36,7 @@ module warp_issue_tb;
   localparam int STREAM_DRAWN_ARITHMETIC = 12;
   localparam int STREAM_DRAWN_STORES = 13;
   localparam int STREAM_REFUSAL_STORES = 14;
+  localparam int STREAM_DRAWN_WAR = 15;
 
   // what the front end offered in a cycle
   localparam int OFFER_NONE = 0;
@@ -307,14 +308,18 @@ module warp_issue_tb;
   int hold_watch_rise = -1;
   string source_rule = "";
 
-  // arithmetic halves while lsu_disp_ready is low
+  // arithmetic halves and takes of warps below refusal_warps while lsu_disp_ready is low
   bit refusal_watch = 0;
+  int refusal_warps = WARPS;
   int refusal_gap = 0;
   int refusal_start = -1;
   int refusal_cycles = 0;
   int refusal_last_alu = -1;
   int refusal_alu_halves = 0;
   int refusal_longest = 0;
+  int refusal_last_take = -1;
+  int refusal_takes = 0;
+  int refusal_take_longest = 0;
 
   // reset edges as driven, and the ring edge of the last answer
   realtime core_edge_a_time = 0;
@@ -1172,19 +1177,31 @@ module warp_issue_tb;
       load_low_run = 0;
     end
 
-    // arithmetic halves keep leaving while the load/store port is refused
+    // arithmetic halves keep leaving while the load/store port is refused, and with every
+    // watched warp offering whenever inst_ready allows, a take beyond a warp's two entries
+    // shows a select of that warp
     if (refusal_watch && live) begin
-      if (seen_alu_disp_valid) refusal_last_alu = at;
+      bit watched_half = seen_alu_disp_valid && int'(seen_alu_disp_warp) < refusal_warps;
+      bit watched_take = seen_inst_valid && int'(seen_inst_warp) < refusal_warps &&
+                         seen_inst_ready[seen_inst_warp];
+      if (watched_half) refusal_last_alu = at;
+      if (watched_take) refusal_last_take = at;
       if (!seen_lsu_disp_ready) begin
         int since;
         if (refusal_start < 0) refusal_start = at;
         refusal_cycles++;
-        if (seen_alu_disp_valid) refusal_alu_halves++;
+        if (watched_half) refusal_alu_halves++;
+        if (watched_take) refusal_takes++;
         since = refusal_last_alu > refusal_start ? refusal_last_alu : refusal_start;
         if (at - since > refusal_longest) refusal_longest = at - since;
         if (at - since > refusal_gap)
-          fail($sformatf("Dispatch: other instructions are still selected and leave while the load/store port is refused, but with lsu_disp_ready low since cycle %0d no arithmetic half has left since cycle %0d (%0d cycles, bound %0d)",
-                         refusal_start, since, at - since, refusal_gap));
+          fail($sformatf("Dispatch: other instructions are still selected and leave while the load/store port is refused, but with lsu_disp_ready low since cycle %0d no arithmetic half of warps 0 to %0d has left since cycle %0d (%0d cycles, bound %0d)",
+                         refusal_start, refusal_warps - 1, since, at - since, refusal_gap));
+        since = refusal_last_take > refusal_start ? refusal_last_take : refusal_start;
+        if (at - since > refusal_take_longest) refusal_take_longest = at - since;
+        if (refusal_warps < WARPS && at - since > refusal_gap)
+          fail($sformatf("Dispatch: other instructions are still selected while the load/store port is refused, but with lsu_disp_ready low since cycle %0d no instruction of warps 0 to %0d has been taken since cycle %0d, so none was selected (%0d cycles, bound %0d)",
+                         refusal_start, refusal_warps - 1, since, at - since, refusal_gap));
       end
     end
 
@@ -1725,6 +1742,13 @@ module warp_issue_tb;
       int number = random_below(REGISTERS);
       warp_program[4'(warp)].push_back(store(number, random_below(REGISTERS)));
       warp_program[4'(warp)].push_back(arithmetic(number, random_below(REGISTERS), random_below(REGISTERS)));
+      return;
+    end
+    // a store reads r and the next instruction of its warp writes r
+    if (stream_kind[warp] == STREAM_DRAWN_WAR) begin
+      int number = random_below(REGISTERS);
+      warp_program[4'(warp)].push_back(store1(number));
+      warp_program[4'(warp)].push_back(arithmetic1(number, (number + 1 + random_below(REGISTERS - 1)) % REGISTERS));
       return;
     end
     // each store is the second entry behind an arithmetic head of its warp
@@ -2463,6 +2487,8 @@ module warp_issue_tb;
 
   task automatic test_backpressure();
     int round = 0;
+    int waited = 0;
+    bit at_select;
 
     // arithmetic goes on while load/store instructions wait for a refused port, with the
     // refusal started at every offset in a store stream, and with the drawn registers repeated
@@ -2471,6 +2497,7 @@ module warp_issue_tb;
     refusal_case(0);
     refusal_case(1);
     /* verilator unroll_disable */ for (int draw = 0; draw < 8; draw++) refusal_case(2);
+    /* verilator unroll_disable */ for (int draw = 0; draw < 6; draw++) refusal_case(3);
 
     lsu_ready_mode = 2;
     scatter_load_halves(1);
@@ -2485,10 +2512,12 @@ module warp_issue_tb;
     /* verilator unroll_disable */ for (int older = 0; older < collectors; older++)
       for (int younger = 0; younger < collectors; younger++)
         if (older != younger) begin
-          war_round(older, younger, round);
+          war_round(older, younger, round, at_select);
+          waited += at_select;
           round++;
         end
-    $display("write-after-read: %0d collector pairs passed", round);
+    $display("write-after-read: %0d collector pairs passed, the writer waited at select in %0d of them and in a collector in the others",
+             round, waited);
 
     // a writer passes an older load or store that does not read its destination
     war_pass_round(2, 0);
@@ -2500,17 +2529,13 @@ module warp_issue_tb;
       for (int slot = 0; slot < 3; slot++)
         refused_port_round(collector, slot);
 
-    // a read that loses its bank only to an older collector's reads raises no hold, with the
-    // read in every collector and source slot
-    if (collectors > 3) begin
-      /* verilator unroll_disable */ for (int collector = 0; collector < collectors; collector++)
-        for (int slot = 0; slot < 3; slot++)
-          lost_read_round(collector, slot, 2);
-      lost_read_round(2, 2, 16);
-    end else begin
-      $display("lost read: not run with %0d collectors, because the head needs a fourth",
-               collectors);
-    end
+    // a writer of a source of a refused store waits at select, and a younger read of the same
+    // bank raises no hold, with the read in every collector and source slot
+    /* verilator unroll_disable */ for (int collector = 0; collector < collectors; collector++)
+      for (int slot = 0; slot < 3; slot++)
+        // with two collectors the room rule keeps a store Y at select behind R and the fillers
+        if (collectors > 2 || slot == 2) lost_read_round(collector, slot, 2);
+    lost_read_round(collectors > 2 ? 2 : 1, 2, 16);
 
     // store then load to the same addresses, with the port refused after the store's half 0
     order_round(5, 1, 0);
@@ -2537,30 +2562,45 @@ module warp_issue_tb;
   // cycles. Arithmetic reads then meet arithmetic writebacks and the reads of stores. The gap
   // allowed is two reads that each wait T + L + 2C + 8 cycles, the bound for a read that only
   // arithmetic writebacks delay, plus the same twelve cycles of select and hold.
+  //
+  // With stores and writers of their sources (shape 3), warps 6 to 11 instead offer in turn a
+  // store that reads a drawn register r and a one-source arithmetic instruction that writes r.
+  // A writer whose store waits for the refused port waits at select with the younger
+  // instructions of its warp, so only halves and takes of warps 0 to 5 count, and both keep
+  // within the gap of shape 2. A warp holds at most two instructions, so once it is full each
+  // take follows a select of it, and since the stalled warps are full and offer nothing, that
+  // take comes within a few cycles. A writer that left too early shows as a wrong source of its
+  // store once the port opens.
   task automatic refusal_case(input int shape);
     string name = shape == 0 ? "single issue" :
-                  (shape == 1 ? "stores behind arithmetic heads" : "drawn registers");
+                  (shape == 1 ? "stores behind arithmetic heads" :
+                  (shape == 2 ? "drawn registers" : "stores and writers of their sources"));
     wait_quiet();
     alu_latency = 4;
-    if (shape == 2) load_latency = 10;
+    if (shape >= 2) load_latency = 10;
     ring_write(CONTROL, 32'h3);
     for (int warp = 0; warp < WARPS; warp++)
-      if (shape == 2)
-        stream_kind[warp] = warp < 6 ? STREAM_DRAWN_ARITHMETIC : STREAM_DRAWN_STORES;
+      if (shape >= 2)
+        stream_kind[warp] = warp < 6 ? STREAM_DRAWN_ARITHMETIC :
+                            (shape == 2 ? STREAM_DRAWN_STORES : STREAM_DRAWN_WAR);
       else
         stream_kind[warp] = warp < 6 ? STREAM_REFUSAL_ARITHMETIC :
                             (shape == 1 ? STREAM_REFUSAL_PAIRS : STREAM_REFUSAL_MEMORY);
     wait_cycles(300);
 
-    if (shape == 2)
+    if (shape >= 2)
       refusal_gap = 2 * (bank_limit_bound + alu_latency + 2 * collectors + 8) + 12;
     else
       refusal_gap = bank_limit_bound + alu_latency + 2 * collectors + 10 + 12;
+    refusal_warps = shape == 3 ? 6 : WARPS;
     refusal_start = -1;
     refusal_cycles = 0;
     refusal_last_alu = -1;
     refusal_alu_halves = 0;
     refusal_longest = 0;
+    refusal_last_take = -1;
+    refusal_takes = 0;
+    refusal_take_longest = 0;
     refusal_watch = 1;
     lsu_ready_mode = 3;
     wait_cycles(300);
@@ -2574,9 +2614,15 @@ module warp_issue_tb;
     ring_write(CONTROL, 32'h2);
     alu_latency = 6;
     load_latency = 20;
-    $display("refused port, %s: %0d arithmetic halves left in the %0d cycles from cycle %0d with lsu_disp_ready low, longest gap %0d cycles (bound %0d)",
-             name, refusal_alu_halves, refusal_cycles, refusal_start, refusal_longest,
-             refusal_gap);
+    if (shape == 3)
+      $display("refused port, %s: %0d arithmetic halves of warps 0 to 5 left and %0d of their instructions were taken in the %0d cycles from cycle %0d with lsu_disp_ready low, longest gaps %0d and %0d cycles (bound %0d)",
+               name, refusal_alu_halves, refusal_takes, refusal_cycles, refusal_start,
+               refusal_longest, refusal_take_longest, refusal_gap);
+    else
+      $display("refused port, %s: %0d arithmetic halves left in the %0d cycles from cycle %0d with lsu_disp_ready low, longest gap %0d cycles (bound %0d)",
+               name, refusal_alu_halves, refusal_cycles, refusal_start, refusal_longest,
+               refusal_gap);
+    refusal_warps = WARPS;
   endtask
 
   // Warps 0 to 5 offer arithmetic instructions as in shape 0 above and warps 6 to 11 one-source
@@ -2683,12 +2729,20 @@ module warp_issue_tb;
   endtask
 
   // An older load or store of the warp reads r from collector older and is refused at the port
-  // before its half-1 reads land. A younger arithmetic instruction in collector younger writes
-  // r, and if it left early its writeback would reach r before the reader's half 1 is read.
-  // The steering stores read nothing and the pair reads four different banks, because a
-  // refused instruction keeps reading half 1 again. A writer whose reads waited behind those
-  // repeats would be held back by the bank and not by the write-after-read rule.
-  task automatic war_round(input int older, input int younger, input int round);
+  // before its half-1 reads land. A younger arithmetic instruction writes r, and if it left
+  // early its writeback would reach r before the reader's half 1 is read. The steering stores
+  // read nothing and the pair reads four different banks, because a refused instruction keeps
+  // reading half 1 again. A writer whose reads waited behind those repeats would be held back
+  // by the bank and not by the write-after-read rule.
+  //
+  // While the reader's half 0 stays in its collector the writer waits at select and takes no
+  // collector, so younger only steers the stores. That holds whenever the halves ahead of the
+  // reader fill the output and skid registers, and a filler behind the writer keeps its warp
+  // full, so its select shows on inst_ready. Otherwise (two collectors) the writer is selected
+  // into a collector during the refusal, and only the read-before-write rule of dispatch keeps
+  // it behind the reader's half-1 reads.
+  task automatic war_round(input int older, input int younger, input int round,
+                           output bit at_select);
     int warp = round % WARPS;
     int number = 20 + round;
     int reader_bank = (warp + number) % 4;
@@ -2698,9 +2752,14 @@ module warp_issue_tb;
     logic [63:0] occupant [4];
     logic [63:0] reader;
     logic [63:0] writer;
+    logic [63:0] trailer = encode(ALU, 3'b000, 0, spare_number(), spare_number(), spare_number(),
+                                  spare_number());
     logic [63:0] unused;
+    int ahead;
+    int refused;
     wait_quiet();
     lsu_ready_mode = 3;
+    refused = cycle;
 
     // the first store fills the output and skid registers and frees its collector
     place_store((warp + filler) % WARPS, unused);
@@ -2747,8 +2806,19 @@ module warp_issue_tb;
     writer = arithmetic(number, bank_register(warp, (reader_bank + 1) % 4, 1),
                         bank_register(warp, (reader_bank + 2) % 4, 1));
     warp_program[4'(warp)].push_back(writer);
-    wait_taken(writer);
+    warp_program[4'(warp)].push_back(trailer);
+    wait_taken(trailer);
     wait_cycles(40);
+
+    // load/store halves ahead of the reader against the output register and the skid buffer
+    ahead = younger > older ? 2 * (older + 1) : 2 * (older - younger);
+    at_select = ahead >= (collectors == 2 ? 4 : 2);
+    if (at_select && table_select_by[id_of(writer)] >= 0)
+      fail($sformatf("Issue: warp %0d %h writes r%0d, a source of the older %h whose half 0 waits in its collector behind the port refused since cycle %0d, and was selected by cycle %0d",
+                     warp, writer, number, reader, refused, table_select_by[id_of(writer)]));
+    if (!at_select && table_select_by[id_of(writer)] < 0)
+      fail($sformatf("write-after-read: warp %0d %h was not selected in cycle %0d with the half 0 of the older %h out of its collector",
+                     warp, writer, cycle, reader));
     lsu_ready_mode = 0;
     wait_quiet();
   endtask
@@ -2957,17 +3027,16 @@ module warp_issue_tb;
                refused, refused + refused_for);
   endtask
 
-  // Store R of warp 2 reads r and waits behind a filler store that holds the output and skid
-  // registers, so it never reads its half 1. The younger arithmetic instruction W of warp 2
-  // writes r and reads both sources from bank 0. It waits in its collector for R and reads
-  // half 1 of bank 0 again in every cycle, one source after the other. Y of warp 3 is selected
-  // after W and reads bank 0 in the given collector and source slot, in a store for slots 0
-  // and 1 and in an arithmetic instruction with three sources for slot 2. Its other sources
-  // are read from banks 1 and 2, and its read of bank 0 loses to W in every cycle, while
-  // nothing writes bank 0. Those losses do not count towards T, so nothing is held, and the
+  // Store R of warp 2 reads r and waits behind filler stores that hold the output and skid
+  // registers, so its half 0 stays in its collector. The younger arithmetic instruction W of
+  // warp 2 writes r and reads both sources from bank 0, so it waits at select, and a filler
+  // behind it keeps warp 2 full, so a select of W would show on inst_ready[2]. Y of warp 3 is
+  // offered after W and reads bank 0 in the given collector and source slot, in a store for
+  // slots 0 and 1 and in an arithmetic instruction with three sources for slot 2. Its other
+  // sources are read from banks 1 and 2. Y's read is served, so nothing is held, an arithmetic
+  // Y leaves while the port is refused, and a store Y leaves behind R once the port opens. The
   // arithmetic head of warp 7, which waits only on a held load written in cycle n, is selected
-  // in n+1 and inst_ready[7] rises in n+2. The head leaves behind W on the arithmetic port, so
-  // only its select is checked. It takes the collector that is left free.
+  // in n+1 and inst_ready[7] rises in n+2. It takes a collector that is left free.
   task automatic lost_read_round(input int collector, input int slot, input int limit);
     int warp = 2;
     int number = bank_register(warp, 3, 5);
@@ -2978,6 +3047,8 @@ module warp_issue_tb;
                                        bank_register(7, 2, 7));
     logic [63:0] filler = encode(ALU, 3'b000, 0, spare_number(), spare_number(), spare_number(),
                                  spare_number());
+    logic [63:0] trailer = encode(ALU, 3'b000, 0, spare_number(), spare_number(), spare_number(),
+                                  spare_number());
     logic [63:0] reader = store1(number);
     logic [63:0] writer = arithmetic(number, bank_register(warp, 0, 4),
                                      bank_register(warp, 0, 6));
@@ -3007,37 +3078,43 @@ module warp_issue_tb;
     wait_left(gate);
     wait_taken(follower);
 
+    // two collectors give the skid buffer three halves, so it takes a second store to fill it
     lsu_ready_mode = 3;
     refused = cycle;
     place_store(1, unused);
+    if (collectors == 2) place_store(5, unused);
     wait_cycles(8);
 
-    // Every select takes the lowest free collector. The arithmetic filler reads nothing and
-    // frees its collector five cycles after its select, before Y is offered. For collector 3 a
-    // store that reads nothing holds collector 0 until Y is placed, and the port then takes
-    // the first filler store and stops with this one in the output and skid registers.
+    // Every select takes the lowest free collector, and W takes none. An arithmetic filler
+    // reads nothing and frees its collector five cycles after its select. Queued ahead of Y in
+    // warp 3 it keeps the collector below Y open to arithmetic, so the load/store room rule
+    // lets a store Y in. For collector 3 a store that reads nothing holds collector 0 until Y
+    // is placed, and the port then takes the first filler store and stops with this one in the
+    // output and skid registers.
     case (collector)
       0: begin
         warp_program[4'(warp)].push_back(filler);
         warp_program[4'(warp)].push_back(reader);
-        push_and_wait(warp, writer, 10);
+        warp_program[4'(warp)].push_back(writer);
       end
       1: begin
         push_and_wait(warp, reader, 6);
         warp_program[4'(warp)].push_back(filler);
-        push_and_wait(warp, writer, 10);
+        warp_program[4'(warp)].push_back(writer);
       end
       2: begin
         push_and_wait(warp, reader, 6);
-        push_and_wait(warp, writer, 6);
+        warp_program[4'(warp)].push_back(writer);
       end
       3: begin
         place_store(4, occupant);
         push_and_wait(warp, reader, 6);
-        push_and_wait(warp, writer, 6);
+        warp_program[4'(warp)].push_back(writer);
       end
       default: fail($sformatf("bench error: no way to steer a read into collector %0d", collector));
     endcase
+    push_and_wait(warp, trailer, 10);
+    if (collector >= 2) warp_program[4'(3)].push_back(filler);
     push_and_wait(3, loser, 6);
     if (collector == 3) begin
       start = cycle;
@@ -3050,7 +3127,7 @@ module warp_issue_tb;
       wait_cycles(6);
     end
 
-    // the read of Y has lost bank 0 for more than T cycles when the gate returns
+    // W would repeat its half-1 reads of bank 0 here if it held a collector, so Y no longer loses
     wait_cycles(limit + 20);
     hold_watch_rise = -1;
     hold_watch_all = 0;
@@ -3061,11 +3138,16 @@ module warp_issue_tb;
     wait_cycles(10);
     hold_watch_warp = -1;
     rise = hold_watch_rise;
-    if (table_h0[id_of(reader)] >= 0 || table_h0[id_of(writer)] >= 0 ||
-        table_h0[id_of(loser)] >= 0)
-      fail("bench error: the reader, the writer or the instruction that reads bank 0 left while the port was refused");
+    if (table_h0[id_of(reader)] >= 0 || table_h0[id_of(writer)] >= 0)
+      fail("bench error: the reader or the writer left while the port was refused");
+    if (table_select_by[id_of(writer)] >= 0)
+      fail($sformatf("Issue: warp %0d %h writes r%0d, a source of the older store %h whose half 0 waits in its collector behind the port refused since cycle %0d, and was selected by cycle %0d",
+                     warp, writer, number, reader, refused, table_select_by[id_of(writer)]));
+    if (!loser[28] && table_h1[id_of(loser)] < 0)
+      fail($sformatf("Dispatch: warp 3 %h reads bank 0 in collector %0d, source slot %0d, with lsu_disp_ready low since cycle %0d and nothing else reading or writing bank 0: still waiting in cycle %0d, while other instructions are still selected and leave",
+                     loser, collector, slot, refused, cycle));
     if (rise != written + 2)
-      fail($sformatf("Bank priority and starvation: warp 7 %h waits only on the load written in cycle %0d, while warp 3 %h loses bank 0 in collector %0d, source slot %0d, only to the repeated half-1 reads of warp %0d %h, which waits for the refused store %h that reads its destination, at T = %0d: inst_ready[7] %s, expected to rise in cycle %0d",
+      fail($sformatf("Bank priority and starvation: warp 7 %h waits only on the load written in cycle %0d, while warp 3 %h reads bank 0 in collector %0d, source slot %0d, and warp %0d %h waits at select for the refused store %h that reads its destination, at T = %0d: inst_ready[7] %s, expected to rise in cycle %0d",
                      probe, written, loser, collector, slot, warp, writer, reader, limit,
                      rise < 0 ? $sformatf("still low in cycle %0d", cycle) :
                                 $sformatf("rose in cycle %0d", rise),
@@ -3073,9 +3155,11 @@ module warp_issue_tb;
 
     lsu_ready_mode = 0;
     wait_quiet();
+    if (loser[28] && table_h0[id_of(loser)] < table_h1[id_of(reader)])
+      fail($sformatf("Dispatch: warp 3 %h left before the older store %h", loser, reader));
     ring_write(BANK_PRIORITY, 32'h10);
-    $display("lost read: collector %0d, source slot %0d, T = %0d, port refused from cycle %0d, warp 7 selected in cycle %0d after the load written in cycle %0d",
-             collector, slot, limit, refused, rise - 1, written);
+    $display("lost read: collector %0d, source slot %0d, T = %0d, port refused from cycle %0d, warp 7 selected in cycle %0d after the load written in cycle %0d, W selected in cycle %0d",
+             collector, slot, limit, refused, rise - 1, written, table_select_by[id_of(writer)]);
   endtask
 
   task automatic starvation_round(input int warp);

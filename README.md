@@ -86,9 +86,6 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The abstract leaves the keep-out open on M1 to M5, but its outline is a rectangle, because the
   kit's technology LEF has no overlap layer. A placement check at the shader core reports its
   cells in the keep-out as overlaps with the block.
-- An arithmetic instruction that writes a source of an older, stalled load/store instruction of
-  its warp still waits for the port, and later arithmetic instructions wait behind it, because
-  the arithmetic port keeps select order (Interface, Dispatch).
 - No layout has been run from the present RTL. Its netlist differs from run `refused_port`'s,
   although with four collectors both are equivalent (sign-off's equivalence check).
 - The ECO revision's detailed route also mends wires of nets near the changed ones, beyond the
