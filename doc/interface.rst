@@ -145,8 +145,9 @@ A head is ready in a cycle when all of these hold:
   one, a load return of the warp that was taken in an earlier cycle and is
   still in the load-return queue, written in this cycle or later,
 - its counted destination is not a counted source of a load/store instruction
-  of its warp that was selected in an earlier cycle and whose half 0 stays in
-  its collector at the end of this cycle. This applies to arithmetic
+  of its warp that was selected in an earlier cycle and whose half 0 has not
+  moved out of its collector before this cycle (with two collectors, whose
+  half 0 does not move out in this cycle either). This applies to arithmetic
   instructions, and to loads when there are three or four collectors,
 - its pipe was not selected in the previous cycle,
 - a collector is free and, for a load/store instruction, the load/store

@@ -111,19 +111,19 @@ Collectors  Instructions    Conflict cycles  Lost reads  Discarded   Select to f
                                                          instr.
 ==========  ==============  ===============  ==========  ==========  ==============
 2           307             380              1.53        0.14        7.51
-3           387             680              2.74        0.30        8.63
-4           425             893              4.47        0.78        10.37
+3           386             682              2.75        0.34        8.68
+4           422             898              4.53        0.78        10.43
 ==========  ==============  ===============  ==========  ==========  ==============
 
-Every collector is busy in 98% of the window with four collectors and 95%
+Every collector is busy in 98% of the window with four collectors and 96%
 with three, so the rate follows the collector count divided by the time from
 select to free. With two, both collectors are busy in the whole window. Seeds 2
-and 3 give 420 and 424 with four collectors, and 304 and 306 with two. No count reaches the
+and 3 give 418 and 426 with four collectors, and 304 and 306 with two. No count reaches the
 required one warp instruction per two cycles (500).
 
 The specification estimates about 430 to 470 for three collectors and about
 570 for four, from a hold of about seven cycles. The model holds a collector
-for 8.6 and 10.4 cycles, and the hold grows with the collector count because
+for 8.7 and 10.4 cycles, and the hold grows with the collector count because
 more collectors share the same four banks. Three effects that the estimate
 leaves out account for the difference:
 
@@ -131,13 +131,13 @@ leaves out account for the difference:
   of a result write one bank in consecutive cycles, so conflicts come in
   pairs.
 - Reads of older collectors win by age, so a young collector loses to reads
-  as well as to writes (2.7 and 4.5 lost requests per instruction, of
+  as well as to writes (2.8 and 4.5 lost requests per instruction, of
   either kind).
 - A half-1 read that lands while half 0 waits for its port or for an older
   instruction of its warp is discarded and read again, which takes a further
   bank cycle (0.3 and 0.8 per instruction).
 
-Pairs are rare in this mix (8.4 per 1,000 cycles with four collectors, 1.8 with two) because a pair needs
+Pairs are rare in this mix (8.8 per 1,000 cycles with four collectors, 1.8 with two) because a pair needs
 two free collectors.
 
 Dispatch timing

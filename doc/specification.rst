@@ -408,8 +408,12 @@ waits until that instruction's half 0 moves out of its collector, since until
 then a refused port can stop its reads. After the move the reads need no port.
 The reader is on the issue bus in the cycle after its select and then in its
 collector, and each of these compares its two source numbers with the
-destination of every head of its warp. The inputs are registers and the
-collectors' half-0 takes, which come from registers through the port queues.
+destination of every head of its warp. The inputs are registers, so the
+writer is released in the cycle after the move. With two collectors the
+collectors' half-0 takes, which come from registers through the port queue,
+release it in the cycle of the move, which keeps the two-collector rate at
+its floor. With four collectors that term was the worst path of the select
+at detailed placement (-25 ps, run record ``writer_select``).
 The writer therefore holds no collector and no place in the arithmetic port's
 order while its reader waits for a refused port. A load head waits in the
 same way with three or four collectors but not with two, the choice that gave
@@ -486,11 +490,11 @@ padded or cut.
 Figure                               Value            Source
 ===================================  ===============  ===================================
 rate, 2 collectors, model            307              reference model, two-source mix
-rate, 3 collectors, model            387              reference model, two-source mix
-rate, 4 collectors, model            425              reference model, two-source mix
+rate, 3 collectors, model            386              reference model, two-source mix
+rate, 4 collectors, model            422              reference model, two-source mix
 rate, 2 collectors, testbench        307              ``+test=workload``, C = 2
-rate, 3 collectors, testbench        386              ``+test=workload``, C = 3
-rate, 4 collectors, testbench        422              ``+test=workload``, C = 4
+rate, 3 collectors, testbench        387              ``+test=workload``, C = 3
+rate, 4 collectors, testbench        423              ``+test=workload``, C = 4
 synthesized cells, 4 collectors      77,699           first synthesis (runs table)
 ===================================  ===============  ===================================
 

@@ -328,7 +328,10 @@ class Partition:
         # reads; a writer of one waits at select rather than in a collector
         mask = 0
         for collector in self.in_flight[warp]:
-            if collector.instruction.pipe == LSU and collector.moved[0] is None:
+            moved = collector.moved[0]
+            # only with two collectors does the move release the writer in its own cycle
+            waiting = moved is None or (self.options.collectors > 2 and moved >= cycle)
+            if collector.instruction.pipe == LSU and waiting:
                 mask |= collector.instruction.source_mask
         return mask
 

@@ -152,9 +152,11 @@ module warp_scheduler #(
   // A writer of one of those sources therefore waits here, because in a collector it would keep its
   // place in the arithmetic port's order. Loads wait here only with three or four collectors, where
   // that measured the higher two-source rate. Readers are the issue bus and the collectors, both
-  // registered
+  // registered. Only with two collectors does the half-0 take release the writer in the same
+  // cycle, because the take comes late through the port queue and limits the select path
   localparam int READERS = NUM_COLLECTORS + 1;
   localparam bit LOADS_WAIT = NUM_COLLECTORS > 2;
+  localparam bit TAKE_RELEASES = NUM_COLLECTORS == 2;
 
   logic [READERS-1:0] reader_valid;
   logic [READERS-1:0][3:0] reader_warp;
@@ -174,7 +176,7 @@ module warp_scheduler #(
 
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : collector_readers
     assign reader_valid[c + 1] = collector_busy[c] && collector_word[64*c + 28] && !collector_half0_moved[c]
-                                 && !collector_take[c];
+                                 && !(TAKE_RELEASES && collector_take[c]);
     assign reader_warp[c + 1] = collector_warp[4*c +: 4];
     assign reader_source[2*c + 2] = collector_word[64*c + 6 +: 6];
     assign reader_source[2*c + 3] = collector_word[64*c + 12 +: 6];
