@@ -739,12 +739,14 @@ Mutant  Change                                          Outcome
         that writes r15 while the head reads it         sweep
 8       an arithmetic port queue entry loaded without   equivalent, by a property
         a push                                          check outside the command
-22      head of warp 10 allowed before the              survivor, cannot show at the
-        configuration is taken                          ports since commit c6090bd
+30      head of warp 10 allowed before the              survivor, cannot show at the
+        configuration is taken (22 in earlier draws)    ports since commit c6090bd
 107     warp 6's load/store second entry paired         survivor, equivalent by the
         without the collector limit                     argument below
 103     a lost cycle of read slot 8 counts towards T    caught by the backpressure
-        whatever took the bank                          run's lost-read cases
+        whatever took the bank                          run's read-loss cases
+22      collector 1 never records an older reader in    caught by the backpressure
+        collector 0 as a write-after-read blocker       run's delayed-reader case
 ======  ==============================================  ============================
 
 Mutant 29 survived an earlier run of the check with this testbench. It
@@ -814,6 +816,49 @@ in ``backpressure``, 29 of the 30 drawn mutants and 19 of the 20 control
 mutants. Mutants 22 (numbered 23 in this draw) and 107 survive. Mutant 8 was
 set aside by the command's own rule in this run and replaced by a mutant that
 ``dual`` catches.
+
+Since commit 4155c92 a writer of a refused store's source waits at select, so
+the lost-read cases no longer produce the repeated reads that slot 8 lost to,
+and mutant 103 survived again. The read-loss cases of ``backpressure`` replace
+them as its test. Arithmetic instructions of warps 2 and 3 read three sources
+each from bank 0 and hold collectors 0 and 1. An arithmetic instruction of warp
+4 in collector 2 reads bank 0 in the given source slot and banks 2 and 3 in
+the others, so that read loses bank 0 to the older reads for eight cycles.
+Nothing writes bank 0 meanwhile (L = 16 for the case). At T = 2 the head of
+warp 7, released by its held load in the middle of those cycles, must be
+selected in the next cycle. The case is run for each source slot, with four
+collectors only, because the head needs collector 3.
+
+In the same draw the configuration mutant is numbered 30, and mutant 22 stops
+collector 1 from recording an older reader in collector 0 as a write-after-read
+blocker. An arithmetic writer, and a load with three or four collectors, now
+waits at select while an older load/store reader's half 0 is in its collector,
+so the blocker matters only for a reader whose half 0 has moved or for an
+arithmetic reader. In the delayed-reader case of ``backpressure`` an
+arithmetic instruction of warp 2 in collector 0 reads r from bank 0 while
+writebacks take bank 0 in every cycle up to cycle n. A load that writes r is
+selected into collector 1 right behind it and must not leave as half 0 before
+n+2. A load return that came early would also reach r ahead of the read and
+show as a wrong source. The case runs at every collector count.
+
+Copies of the RTL of commit c0dba52 with each change applied by hand (to
+collector 1 alone, and to slot 8 alone) fail ``backpressure`` at four
+collectors and pass the other eleven runs. The copy for mutant 22 also fails
+``backpressure`` at two collectors. The copies are not kept. The RTL passes all
+twelve runs, and ``scripts/bench_collectors.py`` passes at two, three and four
+collectors with 307, 387 and 423 warp instructions a kilocycle. In the mutant
+check run below ``backpressure`` simulates 35,426 cycles in 0.27 s, against
+34,690 in the check on commit 4155c92 with the earlier testbench.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 25578 (backpressure): Dispatch: warp 2 load 16d4066453551516 writes r22 and left as half 0 in cycle 25560, before the older 16d387d823819595 could read r22 from bank 0, which writebacks took up to cycle 25576
+   BENCH FAIL cycle 34314 (backpressure): Bank priority and starvation: warp 7 17df553b27a678a4 waits only on the load written in cycle 34303, while warp 4 17e3c57f0f5175a4 reads bank 0 in collector 2, source slot 2, and loses it only to the reads of the older 17e169a32f79a5a6 and 17e26fb86f759565, with no write to bank 0, at T = 2: inst_ready[7] rose in cycle 34309, expected to rise in cycle 34305
+
+The mutant check on the RTL of commit c0dba52 with these cases
+(``--only lock,design,bench,coverage,mutants -j 4``, 5 minutes) catches both in
+``backpressure``, 28 of the 30 drawn mutants (one more proved equivalent) and 19
+of the 20 control mutants. Mutants 8, 30 and 107 survive.
 
 Core reset take-up
 ~~~~~~~~~~~~~~~~~~

@@ -2523,6 +2523,10 @@ module warp_issue_tb;
     war_pass_round(2, 0);
     war_pass_round(9, 1);
 
+    // a load that writes a source of an older arithmetic instruction whose reads wait behind
+    // writebacks, with the reader in collector 0 and the load in collector 1
+    war_delayed_reader_round();
+
     // stores that wait for the refused port with reads of bank 0 hold neither arithmetic nor
     // all issue, with the younger read of bank 0 in every collector and source slot
     /* verilator unroll_disable */ for (int collector = 0; collector < collectors; collector++)
@@ -2536,6 +2540,12 @@ module warp_issue_tb;
         // with two collectors the room rule keeps a store Y at select behind R and the fillers
         if (collectors > 2 || slot == 2) lost_read_round(collector, slot, 2);
     lost_read_round(collectors > 2 ? 2 : 1, 2, 16);
+
+    // a read in collector 2 that loses its bank only to older collectors' reads raises no hold,
+    // which needs a fourth collector for the probe
+    if (collectors == 4) begin
+      /* verilator unroll_disable */ for (int slot = 0; slot < 3; slot++) read_loss_round(slot);
+    end
 
     // store then load to the same addresses, with the port refused after the store's half 0
     order_round(5, 1, 0);
@@ -2875,6 +2885,46 @@ module warp_issue_tb;
                warp, writer_h0);
   endtask
 
+  // Arithmetic R of warp 2 reads r from bank 0 while writebacks of warp 8 take bank 0 in
+  // every cycle, so its reads wait for the end of the stream in cycle n. The younger load W
+  // writes r, reads bank 2 and is selected into collector 1 right behind R. It must not leave
+  // before R has read r, which is in n+2 at the earliest. A load return of W that came early
+  // would also be written ahead of R's read and show as a wrong source of R.
+  task automatic war_delayed_reader_round();
+    int warp = 2;
+    int number = bank_register(warp, 0, 5);
+    logic [63:0] reader = arithmetic1(bank_register(warp, 3, 5), number);
+    logic [63:0] writer = load1(number, bank_register(warp, 2, 5));
+    logic [63:0] trailer = encode(ALU, 3'b000, 0, spare_number(), spare_number(), spare_number(),
+                                  spare_number());
+    int stream_end;
+    int writer_h0;
+    wait_quiet();
+    load_latency = 1;
+
+    occupy_bank(24, -1);
+    warp_program[4'(warp)].push_back(reader);
+    warp_program[4'(warp)].push_back(writer);
+    warp_program[4'(warp)].push_back(trailer);
+    while (bank_writes_pending > 0) @(posedge clk);
+    stream_end = bank_write_last;
+    wait_cycles(3);
+    writer_h0 = table_h0[id_of(writer)];
+    if (table_select_by[id_of(writer)] < 0 || table_select_by[id_of(writer)] > stream_end)
+      fail($sformatf("bench error: the load %h was not selected while its reader waited for bank 0",
+                     writer));
+    if (writer_h0 >= 0 && writer_h0 <= stream_end + 1)
+      fail($sformatf("Dispatch: warp %0d load %h writes r%0d and left as half 0 in cycle %0d, before the older %h could read r%0d from bank 0, which writebacks took up to cycle %0d",
+                     warp, writer, number, writer_h0, reader, number, stream_end + 1));
+    wait_quiet();
+    if (table_h0[id_of(reader)] <= stream_end + 1)
+      fail($sformatf("bench error: %h left in cycle %0d, before the writebacks to bank 0 ended",
+                     reader, table_h0[id_of(reader)]));
+    load_latency = 20;
+    $display("write-after-read, delayed reader: writebacks took bank 0 up to cycle %0d, the reader left in cycle %0d and the load in cycle %0d",
+             stream_end + 1, table_h0[id_of(reader)], table_h0[id_of(writer)]);
+  endtask
+
   task automatic push_and_wait(input int warp, input logic [63:0] word, input int pause);
     warp_program[4'(warp)].push_back(word);
     wait_taken(word);
@@ -3160,6 +3210,71 @@ module warp_issue_tb;
     ring_write(BANK_PRIORITY, 32'h10);
     $display("lost read: collector %0d, source slot %0d, T = %0d, port refused from cycle %0d, warp 7 selected in cycle %0d after the load written in cycle %0d, W selected in cycle %0d",
              collector, slot, limit, refused, rise - 1, written, table_select_by[id_of(writer)]);
+  endtask
+
+  // Arithmetic instructions A of warp 2 and B of warp 3 read three sources each from bank 0
+  // and take collectors 0 and 1. X of warp 4 follows into collector 2 and reads bank 0 in the
+  // given source slot and banks 2 and 3 in the others, so that read loses bank 0 to the older
+  // reads for about eight cycles. Nothing writes bank 0 meanwhile (L = 16 keeps the results
+  // away), so at T = 2 nothing is held. The arithmetic head of warp 7, which waits only on a
+  // held load written in cycle n while X still waits, is selected in n+1 into collector 3, and
+  // inst_ready[7] rises in n+2.
+  task automatic read_loss_round(input int slot);
+    int gated = bank_register(7, 1, 8);
+    logic [63:0] gate = load1(gated, bank_register(7, 3, 8));
+    logic [63:0] probe = arithmetic(bank_register(7, 3, 9), gated, bank_register(7, 2, 9));
+    logic [63:0] follower = arithmetic(bank_register(7, 3, 7), bank_register(7, 1, 7),
+                                       bank_register(7, 2, 7));
+    logic [63:0] first = arithmetic3(bank_register(2, 0, 9), bank_register(2, 0, 5),
+                                     bank_register(2, 0, 6), bank_register(2, 0, 7));
+    logic [63:0] second = arithmetic3(bank_register(3, 0, 9), bank_register(3, 0, 5),
+                                      bank_register(3, 0, 6), bank_register(3, 0, 7));
+    int sources [3];
+    logic [63:0] loser;
+    int written;
+    int rise;
+    wait_quiet();
+    ring_write(BANK_PRIORITY, 32'h2);
+    alu_latency = 16;
+
+    for (int index = 0; index < 3; index++)
+      sources[index] = bank_register(4, index == slot ? 0 : (index < slot ? 2 + index : 1 + index), 5);
+    loser = arithmetic3(bank_register(4, 0, 9), sources[0], sources[1], sources[2]);
+
+    // the gate leaves, its return held
+    hold_by_serial[serial_of(gate)] = 1;
+    warp_program[4'(7)].push_back(gate);
+    warp_program[4'(7)].push_back(probe);
+    warp_program[4'(7)].push_back(follower);
+    wait_left(gate);
+    wait_taken(follower);
+    wait_cycles(10);
+
+    push_and_wait(2, first, 0);
+    push_and_wait(3, second, 0);
+    push_and_wait(4, loser, 5);
+
+    hold_watch_rise = -1;
+    hold_watch_all = 0;
+    hold_watch_warp = 7;
+    release_load(gate, -1);
+    wait_written(gate);
+    written = table_sent_cycle[id_of(gate)];
+    wait_cycles(10);
+    hold_watch_warp = -1;
+    rise = hold_watch_rise;
+    if (rise != written + 2)
+      fail($sformatf("Bank priority and starvation: warp 7 %h waits only on the load written in cycle %0d, while warp 4 %h reads bank 0 in collector 2, source slot %0d, and loses it only to the reads of the older %h and %h, with no write to bank 0, at T = 2: inst_ready[7] %s, expected to rise in cycle %0d",
+                     probe, written, loser, slot, first, second,
+                     rise < 0 ? $sformatf("still low in cycle %0d", cycle) :
+                                $sformatf("rose in cycle %0d", rise),
+                     written + 2));
+
+    wait_quiet();
+    alu_latency = 6;
+    ring_write(BANK_PRIORITY, 32'h10);
+    $display("read lost to older reads: collector 2, source slot %0d, T = 2, warp 7 selected in cycle %0d after the load written in cycle %0d, X left in cycle %0d",
+             slot, rise - 1, written, table_h0[id_of(loser)]);
   endtask
 
   task automatic starvation_round(input int warp);
