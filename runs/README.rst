@@ -82,6 +82,10 @@ refused port, global   n/a          global route     -13.8     -1.076      -3.0 
 refused port, fill     n/a          fill             -48.3     -16.014     -7.8     0         0      38,102 (51%)      `refused_port`_
 refused port, eco      n/a          eco              -18.0     -2.067      +5.3     0         0      38,102 (51%)      `refused_port`_
 refused port, final    98,472       final            -17.9     -2.052      +4.9     0         0      38,102 (51%)      `refused_port`_
+writer wait, place     89,255       placement        -229.6    -399.157    n/a      n/a       n/a    36,890 (49%)      `writer_select`_
+writer wait, detail    89,255       detail           -37.8     -18.422     +9.2     n/a       n/a    37,239 (50%)      `writer_select`_
+writer wait, tree      n/a          leaves           -84.0     -39.207     -5.7     n/a       n/a    n/a               `writer_select`_
+writer wait, global    n/a          global route     stopped   n/a         n/a      GRT-0116  n/a    n/a               `writer_select`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
@@ -99,9 +103,13 @@ on the ``enables, timing`` placement are in `tree_choice`_.
 The skid buffer and room counter for two collectors were chosen on testbench and model runs,
 with no layout (`two_collector_skid`_).
 
+The writer's wait at select was chosen on testbench runs, and its first layout stopped at global
+route (`writer_select`_).
+
 .. _scan_enable_fanout: scan_enable_fanout.rst
 .. _port_mends: port_mends.rst
 .. _refused_port: refused_port.rst
+.. _writer_select: writer_select.rst
 .. _placement_mode: placement_mode.rst
 .. _first_flow: first_flow.rst
 .. _load_return_fence: load_return_fence.rst

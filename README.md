@@ -13,21 +13,21 @@ not signed off.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run `refused_port`, routed and filled: the register-file band of
+The picture is the final database of run `refused_port` (an earlier RTL), routed and filled: the register-file band of
 16 macros in two rows across the west and centre, the north-west keep-out, instruction and ring
 pins on the north edge, arithmetic buses on the east edge, load/store and load-return buses on the
 south edge.
 
 ## Targets and results
 
-Figures are from the runs named. Run `refused_port` rebuilt every stage from synthesis on the RTL
-of commit 586f6ba (the refused-port mends: half-1 reads masked behind a full skid register, and
-the room rule for two collectors) with the clock tree's leaf buffers for registers on branch nets.
-Commit 60bf03f only moves the room logic below the declarations it reads, and the two-collector
-skid buffer and room counter that followed it are built only with two collectors. With four
-collectors, sign-off's equivalence and RTL checks passed on that RTL against the run's netlist.
-A clean `make` synthesizes the present RTL to a different netlist (86,475 cells from the RTL of
-60bf03f), and no layout has been run from it. The whole sign-off run
+Figures are from the runs named. The layout figures are from run `refused_port`, which rebuilt
+every stage from synthesis on the RTL of commit 586f6ba. The present RTL differs from it: the
+two-collector skid buffer and room counter, and the wait at select of a writer whose source an
+older load/store instruction still has to read (commit c0dba52, Interface, Issue). A clean `make`
+synthesizes the present RTL to 89,255 cells, a different netlist from the run's, so the layout
+below is not the one that a clean rebuild makes. Run `writer_select`, from synthesis of the
+present RTL, stopped at global route (`runs/writer_select.rst`). The testbench, mutant and rate
+figures are on the present RTL. The whole sign-off run
 of `refused_port` judged the final database. Flow timing
 is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
@@ -38,7 +38,7 @@ own 500 and 562 ps, each corner in a session of its own.
 | core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +0.27 ps at SS in sign-off, every corner and both modes passing; in the flow, at 625 and 688 ps, -13.8 ps at global route, -48.3 ps extracted after detailed route, -17.9 ps on the final database | `refused_port` |
 | hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +5.3 ps at the worst corner in sign-off, both modes; +4.9 ps at FF in the flow | `refused_port` |
 | slew | 320 ps (Liberty) | 312.1 ps at SS and 292.9 ps at TT at most in sign-off | `refused_port` |
-| sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 419, after three attempts (listed); 307 with two collectors and 386 with three (`make bench-collectors`) | testbench `workload` run |
+| sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 423, after three attempts (listed); 307 with two collectors and 387 with three (`make bench-collectors`) | testbench `workload` run, RTL of c0dba52 |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
 | cells | about 50,000 placed | 86,606 synthesized; 98,472 placed: 77,545 from synthesis, 1,196 clock tree, 802 scan enable, 3,441 port buffers, 4,338 hold buffers, 11,150 repair | `refused_port`, own targets check |
 | outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.3% | `refused_port`, own targets check |
@@ -52,8 +52,8 @@ own 500 and 562 ps, each corner in a session of its own.
 | scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `refused_port`, own scan check |
 | hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `refused_port` |
 | ECO revision | load return west at 625 ps, dispatch at 688 ps, <= 5% disturbed | not finished: the edit stage disturbed 134 cells (0.14%), and the detailed route stopped three times on DRT-1231 | `eco_revision` |
-| coverage | 90% of lines and branches | coverage check passed | sign-off of `refused_port` |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 (survivors 8, 23 and 107, argued) | sign-off of `refused_port` |
+| coverage | 90% of lines and branches | coverage check passed | `signoff run --only lock,design,bench,coverage,mutants`, RTL of c0dba52 with the testbench of b4d364a |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 (survivors 8, 30 and 107, argued) | the same run |
 
 ## What is closed and what is open
 
@@ -61,11 +61,12 @@ The whole sign-off run on the final database of `refused_port` (`runs/refused_po
 SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. A second whole run on the
 same database with the RTL of commit ea4de5a, which adds the two-collector skid buffer, ended the
 same way with the same figures (`runs/two_collector_skid.rst`). It is not SIGNOFF PASS,
-so the block is not signed off. Its figures are in `runs/signoff.csv`.
+so the block is not signed off. Its figures are in `runs/signoff.csv`. No whole sign-off run has
+been made on the present RTL, whose netlist has no layout yet.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
-- The sustained rate is 419 warp instructions per 1,000 cycles against 500, after three attempts
+- The sustained rate is 423 warp instructions per 1,000 cycles against 500, after three attempts
   (`runs/rate_study.rst`). Every rule set above 500 lets reads pass waiting load returns, and the
   requirements' bank arbiter grants writes ahead of reads. No RTL change is made for it before
   release 1.0.
@@ -86,8 +87,11 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The abstract leaves the keep-out open on M1 to M5, but its outline is a rectangle, because the
   kit's technology LEF has no overlap layer. A placement check at the shader core reports its
   cells in the keep-out as overlaps with the block.
-- No layout has been run from the present RTL. Its netlist differs from run `refused_port`'s,
-  although with four collectors both are equivalent (sign-off's equivalence check).
+- No layout has been finished from the present RTL. Run `writer_select` stopped at global route:
+  the second hold repair on global routes inserted 1,245 buffers at the writeback entries, and
+  the incremental route then ended with congestion (GRT-0116). The layout figures above are
+  therefore of an earlier netlist, and the base's views, own checks and sign-off have not been
+  made from the present one.
 - The ECO revision's detailed route also mends wires of nets near the changed ones, beyond the
   nets whose pins changed.
 
