@@ -313,6 +313,11 @@ figure.
        ``war_clear`` on the half-0 move at both ports. A pair relies on the
        pairing check. Reads of other registers may then pass each other,
        because the scoreboard holds read-after-write and write-after-write.
+       An arithmetic writer of a source of a load/store instruction whose
+       half 0 is still in its collector waits at select instead
+       (``head_writes_unread`` and ``pair_writes_unread`` in
+       ``warp_scheduler``, loads too with three or four collectors), so the
+       blockers hold a writer only for reads that need no port.
      - Sound, and the RTL implements it as stated. The rule replaces the
        in-order read rule, so the finding above on write-after-read through
        that rule no longer applies and this row stands for it. The narrowing
