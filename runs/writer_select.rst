@@ -113,6 +113,14 @@ inserted 858 from -11.9 ps. The incremental route that followed ended with conge
 The stage wrote no database. The congestion map of that route was not written, so where the
 overflow lies has not been read.
 
+On the database of the leaves stage, timed with propagated clocks on placement parasitics, the
+worst path inside the block runs from ``arbiter.hold_arith`` through the pipe holds and the select
+into ``scheduler.buffer.warps[2].head_entry[131]`` at -23.0 ps. The head entry's gated clock
+arrives at 397.9 ps and the launching register's at 473.6 ps, so 75.7 ps of the cycle go to the
+tree. The unread-source compare is not on that path. Paths from ``lsu_port.count`` (-16.8 ps) and
+``scheduler.issue_word_1`` (-13.2 ps) follow, and the load-return inputs miss by 79.9 ps at the
+flow's 625 ps (sign-off times them at 500 ps).
+
 Not done
 --------
 
