@@ -110,8 +110,11 @@ inserted 858 from -11.9 ps. The incremental route that followed ended with conge
     [INFO RSZ-0032] Inserted 1245 hold buffers.
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The stage wrote no database. The congestion map of that route was not written, so where the
-overflow lies has not been read.
+The stage wrote no database. A trial of the same stage on a copy of the leaves database, with
+``-allow_congestion`` on that last incremental route only (a copy of the script outside the
+repository), ended with the warning GRT-0115 and wrote a database at -36.1 ps setup and -3.9 ps
+hold on the global routes. Neither route wrote its congestion report, so where the overflow lies
+has not been read, and that database was not carried further.
 
 On the database of the leaves stage, timed with propagated clocks on placement parasitics, the
 worst path inside the block runs from ``arbiter.hold_arith`` through the pipe holds and the select
