@@ -100,7 +100,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_groute.hold.congestion.rpt
+
+# after this round the incremental route reported an overflow of 65,529 on single M2 and M3 edges,
+# a count that wrapped, where a full route of the same placement found none. Its routes are
+# replaced by a full route, which must end without overflow.
+global_route -end_incremental -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_groute.hold.congestion.rpt -verbose
 check_placement -verbose
 global_connect
 
