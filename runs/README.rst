@@ -86,6 +86,10 @@ writer wait, place     89,255       placement        -229.6    -399.157    n/a  
 writer wait, detail    89,255       detail           -37.8     -18.422     +9.2     n/a       n/a    37,239 (50%)      `writer_select`_
 writer wait, tree      n/a          leaves           -84.0     -39.207     -5.7     n/a       n/a    n/a               `writer_select`_
 writer wait, global    n/a          global route     stopped   n/a         n/a      GRT-0116  n/a    n/a               `writer_select`_
+full reroute, global   n/a          global route     -59.6     -16.503     -9.6     0         n/a    38,532 (51%)      `full_reroute`_
+full reroute, fill     n/a          fill             -69.0     -26.469     +0.4     0         0      38,532 (51%)      `full_reroute`_
+full reroute, eco      n/a          eco              -66.4     -10.293     +5.2     0         0      38,532 (51%)      `full_reroute`_
+full reroute, final    103,196      final            -66.4     -10.293     +5.2     0         0      38,532 (51%)      `full_reroute`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
@@ -106,10 +110,14 @@ with no layout (`two_collector_skid`_).
 The writer's wait at select was chosen on testbench runs, and its first layout stopped at global
 route (`writer_select`_).
 
+Its layout was finished from a clean checkout once the global-route stage's last incremental route
+was replaced by a full route (`full_reroute`_).
+
 .. _scan_enable_fanout: scan_enable_fanout.rst
 .. _port_mends: port_mends.rst
 .. _refused_port: refused_port.rst
 .. _writer_select: writer_select.rst
+.. _full_reroute: full_reroute.rst
 .. _placement_mode: placement_mode.rst
 .. _first_flow: first_flow.rst
 .. _load_return_fence: load_return_fence.rst

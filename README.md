@@ -13,56 +13,50 @@ not signed off.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the final database of run `refused_port` (an earlier RTL), routed and filled: the register-file band of
+The picture is the final database of run `full_reroute`, routed and filled: the register-file band of
 16 macros in two rows across the west and centre, the north-west keep-out, instruction and ring
 pins on the north edge, arithmetic buses on the east edge, load/store and load-return buses on the
 south edge.
 
 ## Targets and results
 
-Figures are from the runs named. The layout figures are from run `refused_port`, which rebuilt
-every stage from synthesis on the RTL of commit 586f6ba. The present RTL differs from it: the
-two-collector skid buffer and room counter, and the wait at select of a writer whose source an
-older load/store instruction still has to read (commit c0dba52, Interface, Issue). A clean `make`
-synthesizes the present RTL to 89,255 cells, a different netlist from the run's, so the layout
-below is not the one that a clean rebuild makes. Run `writer_select`, from synthesis of the
-present RTL, stopped at global route (`runs/writer_select.rst`). The testbench, mutant and rate
-figures are on the present RTL. The whole sign-off run
-of `refused_port` judged the final database. Flow timing
+Figures are from the runs named. The layout figures are from run `full_reroute`, which rebuilt
+every stage from synthesis of the present RTL (89,255 cells) with the flow of commit 6d10849
+(`runs/full_reroute.rst`). The testbench, mutant and rate figures are on the present RTL. The
+whole sign-off run of `full_reroute` judged the final database. Flow timing
 is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
 own 500 and 562 ps, each corner in a session of its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +0.27 ps at SS in sign-off, every corner and both modes passing; in the flow, at 625 and 688 ps, -13.8 ps at global route, -48.3 ps extracted after detailed route, -17.9 ps on the final database | `refused_port` |
-| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +5.3 ps at the worst corner in sign-off, both modes; +4.9 ps at FF in the flow | `refused_port` |
-| slew | 320 ps (Liberty) | 312.1 ps at SS and 292.9 ps at TT at most in sign-off | `refused_port` |
+| core clock, setup (an estimate on paths into and out of the register-file macros, which are timed on their one typical view with a 10% derate) | 1.25 ns, WNS >= 0 | +0.4 ps at SS in sign-off, every corner and both modes passing; in the flow, at 625 and 688 ps, -59.6 ps at global route, -69.0 ps extracted after detailed route, -66.4 ps on the final database | `full_reroute` |
+| hold (an estimate on paths into and out of the macros, for the same reason) | >= 0 at every corner | +4.2 ps at FF in sign-off, both modes; +5.2 ps at FF in the flow | `full_reroute` |
+| slew | 320 ps (Liberty) | 354.9 ps at FF, 345.4 ps at SS and 343.2 ps at TT in sign-off, on up to 25 pins of two nets (listed) | `full_reroute` |
 | sustained rate, two-source mix | >= 500 warp instructions per 1,000 cycles | 423, after three attempts (listed); 307 with two collectors and 387 with three (`make bench-collectors`) | testbench `workload` run, RTL of c0dba52 |
 | select to first half at a pipe | <= 6 cycles | 5 cycles, asserted in every run | testbench `latency` run |
-| cells | about 50,000 placed | 86,606 synthesized; 98,472 placed: 77,545 from synthesis, 1,196 clock tree, 802 scan enable, 3,441 port buffers, 4,338 hold buffers, 11,150 repair | `refused_port`, own targets check |
-| outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.3% | `refused_port`, own targets check |
-| SLVT share | <= 28% of cells | 1.0% (957 of 98,472), with 28 RVT cells | `refused_port`, own targets check |
-| clock skew | 40 ps at SS | 62.4 ps over the 17,595 registers of `clk` and 50.7 ps over its 4,531 port registers, with the extracted wires (listed; 131.0 ps in `port_mends` measured the same way); sign-off's port skew 26.4 ps at SS and 16.8 ps at FF against its 62.5 ps; `ring_clk` 16.6 ps | `refused_port`, own targets check |
-| clock pin slew | 60 ps at TT (sign-off) | 39.0 ps | `refused_port` |
-| global-route overflow | none | none, 32.41% of resources | `refused_port` |
-| routing, DRC | clean | detailed route clean after 5 optimization passes; drc passed on 159 of 792 windows, with 63,157 markers in 16 stock rules not judged; sign-off's routing check passed | `refused_port` |
-| static IR drop | <= 3% per rail | 1.62% (11.4 mV) on `VDD` and 2.06% (14.4 mV) on `VSS` at 121 mW | `refused_port` |
-| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `refused_port` |
-| scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `refused_port`, own scan check |
-| hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `refused_port` |
+| cells | about 50,000 placed | 89,255 synthesized; 103,196 placed: 79,851 from synthesis, 1,077 clock tree, 808 scan enable, 3,622 port buffers, 6,005 hold buffers, 11,833 repair | `full_reroute`, own targets check |
+| outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.7% | `full_reroute`, own targets check |
+| SLVT share | <= 28% of cells | 1.4% (1,448 of 103,196), with 17 RVT cells | `full_reroute`, own targets check |
+| clock skew | 40 ps at SS | 59.3 ps over the 17,595 registers of `clk` and 38.8 ps over its 4,531 port registers, with the extracted wires (listed; 62.4 ps in `refused_port` and 131.0 ps in `port_mends` measured the same way); sign-off's port skew check passed; `ring_clk` 14.8 ps | `full_reroute`, own targets check |
+| clock pin slew | 60 ps at TT (sign-off) | judged in sign-off's electrical check, whose item figures had not been read when this table was written | `full_reroute` |
+| global-route overflow | none | none, 33.51% of resources | `full_reroute` |
+| routing, DRC | clean | detailed route clean after 8 optimization passes; drc passed on 159 of 792 windows, with 62,972 markers in 16 stock rules not judged; sign-off's routing check had not finished when this table was written | `full_reroute` |
+| static IR drop | <= 3% per rail | sign-off's ir check passed (2 of 2 items); its figures had not been read when this table was written | `full_reroute` |
+| LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_reroute` |
+| scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `full_reroute`, own scan check |
+| hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `full_reroute` |
 | ECO revision | load return west at 625 ps, dispatch at 688 ps, <= 5% disturbed | not finished: the edit stage disturbed 134 cells (0.14%), and the detailed route stopped three times on DRT-1231 | `eco_revision` |
 | coverage | 90% of lines and branches | coverage check passed | `signoff run --only lock,design,bench,coverage,mutants`, RTL of c0dba52 with the testbench of b4d364a |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 (survivors 8, 30 and 107, argued) | the same run |
 
 ## What is closed and what is open
 
-The whole sign-off run on the final database of `refused_port` (`runs/refused_port.rst`) ended
-SIGNOFF OPEN: 27 checks passed, and goals is open, on the pending list. A second whole run on the
-same database with the RTL of commit ea4de5a, which adds the two-collector skid buffer, ended the
-same way with the same figures (`runs/two_collector_skid.rst`). It is not SIGNOFF PASS,
-so the block is not signed off. Its figures are in `runs/signoff.csv`. No whole sign-off run has
-been made on the present RTL, whose netlist has no layout yet.
+The whole sign-off run on the final database of `full_reroute` (`runs/full_reroute.rst`, run
+with `--record`) failed the electrical check on slew, which was not on the pending list when it
+ran and is listed now. Every other check that had ended when this was written passed, among them
+slack, corners, drc, lvs, ir, power, gatesim, equiv, mutants and coverage. Its routing check and
+goals had not ended. It is not SIGNOFF PASS, so the block is not signed off.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
@@ -70,13 +64,20 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   (`runs/rate_study.rst`). Every rule set above 500 lets reads pass waiting load returns, and the
   requirements' bank arbiter grants writes ahead of reads. No RTL change is made for it before
   release 1.0.
-- Clock skew on `clk` is 62.4 ps over its registers and 50.7 ps over its port registers
+- Slew reaches 354.9 ps at FF against the 320 ps limit, on up to 25 pins of two nets, each a
+  BUFx6f with loads in two groups 100 um apart. The global-route stage repairs slew on its
+  incremental routes, and the full route that now ends the stage replaces them. A repair round
+  after the full route, tried on a copy of the stage's database, ended without overflow, but it
+  is not in the flow and was not routed (`runs/full_reroute.rst`).
+- Clock skew on `clk` is 59.3 ps over its registers and 38.8 ps over its port registers
   against the specification's 40 ps (`targets_clk_skew`), after four attempts: the balancing
   step, the leaf stage, clock gates cloned by strip and leaf buffers for registers on branch
   nets. Figures before run `refused_port` were timed without the wires.
+- Hold in sign-off is +4.2 ps at FF, below the +5.3 ps of the earlier layout of run
+  `refused_port`, whose RTL still had the refused-port fault.
 - The ECO revision has no final database yet (`runs/eco_revision.rst`), so it has no sign-off run,
   own checks or views, and `make handoff` fails on its second revision.
-- The cell count is about 2.0 times the planned 50,000.
+- The cell count is about 2.1 times the planned 50,000.
 - The four-state check on the RTL is optimistic, because Icarus takes the else branch of an
   unknown condition, and the run on the final netlist lets a flop behind a clock gate with an
   unknown enable take its input (`doc/verification.rst`).
@@ -87,11 +88,6 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The abstract leaves the keep-out open on M1 to M5, but its outline is a rectangle, because the
   kit's technology LEF has no overlap layer. A placement check at the shader core reports its
   cells in the keep-out as overlaps with the block.
-- No layout has been finished from the present RTL. Run `writer_select` stopped at global route:
-  the second hold repair on global routes inserted 1,245 buffers at the writeback entries, and
-  the incremental route then ended with congestion (GRT-0116). The layout figures above are
-  therefore of an earlier netlist, and the base's views, own checks and sign-off have not been
-  made from the present one.
 - The ECO revision's detailed route also mends wires of nets near the changed ones, beyond the
   nets whose pins changed.
 
@@ -132,7 +128,8 @@ pytest. `build/` holds every result and is not committed.
 | `make model-check` | the model's tests and the check that the committed cases are current |
 
 Each stage runs again only when the content of its inputs changes. In run
-`refused_port` the stages from synthesis took about 3 hours 5 minutes to the
-final database (timing-driven placement 24.7 minutes, global route with its
-repairs 37.4, detailed routing 65.8 at 14 threads), and the whole sign-off run
-about 1 hour 48 minutes at 10 jobs, with the views and own checks beside it.
+`full_reroute` the stages from synthesis took about 3 hours 44 minutes to the
+final database (timing-driven placement 22.7 minutes, global route with its
+repairs 63.8, detailed routing 83.9 at 14 threads). The whole sign-off run at 10
+jobs, with the views and own checks beside it, had not ended after 2 hours 10 minutes, in its
+routing check.
