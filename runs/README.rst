@@ -93,8 +93,8 @@ full reroute, final    103,196      final            -66.4     -10.293     +5.2 
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``refused_port``, on its final database (see
-`refused_port`_).
+--record`` writes them. It is from run ``full_reroute``, on its final database (see
+`full_reroute`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of

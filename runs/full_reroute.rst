@@ -95,9 +95,16 @@ failed electrical on slew at every corner and in both modes, the same two nets a
 Slack passed (36 of 36 items). From its reports, the worst setup slack is +0.4 ps at SS and the
 worst hold slack +4.2 ps at FF, in func; ``refused_port`` had +0.27 and +5.3 ps. Lock, size,
 structure, design, bench, coverage, equiv, mutants (survivors 8, 30 and 107), rtl, gatesim, lvs,
-crossings, drc, grid, power, macros, parasitics, corners, placement and ir passed. The routing
-check had not ended after 2 hours 10 minutes, so the verdict and the recorded figures were not
-read when this record was written.
+crossings, drc, grid, power, macros, parasitics, corners, placement, ir, exceptions, clocks,
+constrained, sdc and routing passed, and goals is open on its listed row. The verdict, after
+134 minutes::
+
+    SIGNOFF FAIL warp_issue (not signed off): 26 passed; failed: electrical; open: goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slew row was added to the pending list after this run, which was not repeated with it. IR
+drop is 1.63% on ``VDD`` and 2.07% on ``VSS`` at 121 mW, the clock pin slew 33.5 ps at TT and the
+port skew of ``clk`` 32.3 ps at FF (62.5 ps allowed).
 
 Own checks on the final database: scan shift passed on all nine chains, the four-state checks on
 the RTL and on the final netlist passed, and the targets check failed only the listed ``clk``

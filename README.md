@@ -38,11 +38,11 @@ own 500 and 562 ps, each corner in a session of its own.
 | cells | about 50,000 placed | 89,255 synthesized; 103,196 placed: 79,851 from synthesis, 1,077 clock tree, 808 scan enable, 3,622 port buffers, 6,005 hold buffers, 11,833 repair | `full_reroute`, own targets check |
 | outline | about 1.4:1, 46% starting utilization | 231.552 x 324.000 um core, die 233.712 x 326.160 um (76,228 um2, the locked goal), fixed at the RTL freeze; 46.7% | `full_reroute`, own targets check |
 | SLVT share | <= 28% of cells | 1.4% (1,448 of 103,196), with 17 RVT cells | `full_reroute`, own targets check |
-| clock skew | 40 ps at SS | 59.3 ps over the 17,595 registers of `clk` and 38.8 ps over its 4,531 port registers, with the extracted wires (listed; 62.4 ps in `refused_port` and 131.0 ps in `port_mends` measured the same way); sign-off's port skew check passed; `ring_clk` 14.8 ps | `full_reroute`, own targets check |
-| clock pin slew | 60 ps at TT (sign-off) | judged in sign-off's electrical check, whose item figures had not been read when this table was written | `full_reroute` |
+| clock skew | 40 ps at SS | 59.3 ps over the 17,595 registers of `clk` and 38.8 ps over its 4,531 port registers, with the extracted wires (listed; 62.4 ps in `refused_port` and 131.0 ps in `port_mends` measured the same way); sign-off's port skew 25.5 ps at SS and 32.3 ps at FF against its 62.5 ps; `ring_clk` 14.8 ps | `full_reroute`, own targets check |
+| clock pin slew | 60 ps at TT (sign-off) | 33.5 ps | `full_reroute` |
 | global-route overflow | none | none, 33.51% of resources | `full_reroute` |
-| routing, DRC | clean | detailed route clean after 8 optimization passes; drc passed on 159 of 792 windows, with 62,972 markers in 16 stock rules not judged; sign-off's routing check had not finished when this table was written | `full_reroute` |
-| static IR drop | <= 3% per rail | sign-off's ir check passed (2 of 2 items); its figures had not been read when this table was written | `full_reroute` |
+| routing, DRC | clean | detailed route clean after 8 optimization passes; drc passed on 159 of 792 windows, with 62,972 markers in 16 stock rules not judged; sign-off's routing check passed | `full_reroute` |
+| static IR drop | <= 3% per rail | 1.63% (11.4 mV) on `VDD` and 2.07% (14.5 mV) on `VSS` at 121 mW | `full_reroute` |
 | LVS, antennas | clean | lvs passed (metal and vias traced to the cells' pins, no device extraction, which the kit lacks); antennas N/A, the kit has no antenna rules | `full_reroute` |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | the own scan shift check passed on all nine chains of the final netlist | `full_reroute`, own scan check |
 | hand-off views, base | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order | built; the abstract matches the pin order and leaves the keep-out free on M1 to M5, and each corner's model gives the block's clock-to-output within 0.4 ps | `full_reroute` |
@@ -52,11 +52,10 @@ own 500 and 562 ps, each corner in a session of its own.
 
 ## What is closed and what is open
 
-The whole sign-off run on the final database of `full_reroute` (`runs/full_reroute.rst`, run
-with `--record`) failed the electrical check on slew, which was not on the pending list when it
-ran and is listed now. Every other check that had ended when this was written passed, among them
-slack, corners, drc, lvs, ir, power, gatesim, equiv, mutants and coverage. Its routing check and
-goals had not ended. It is not SIGNOFF PASS, so the block is not signed off.
+The whole sign-off run on the final database of `full_reroute` (`runs/full_reroute.rst`) ended
+SIGNOFF FAIL: 26 checks passed, electrical failed on slew, which was not on the pending list when
+it ran and is listed now, and goals is open, on the pending list. It is not SIGNOFF PASS, so the
+block is not signed off. Its figures are in `runs/signoff.csv`.
 
 Open, each listed in `signoff/pending` where the sign-off command judges it:
 
@@ -130,6 +129,5 @@ pytest. `build/` holds every result and is not committed.
 Each stage runs again only when the content of its inputs changes. In run
 `full_reroute` the stages from synthesis took about 3 hours 44 minutes to the
 final database (timing-driven placement 22.7 minutes, global route with its
-repairs 63.8, detailed routing 83.9 at 14 threads). The whole sign-off run at 10
-jobs, with the views and own checks beside it, had not ended after 2 hours 10 minutes, in its
-routing check.
+repairs 63.8, detailed routing 83.9 at 14 threads), and the whole sign-off run
+about 2 hours 14 minutes at 10 jobs, with the views and own checks beside it.
