@@ -106,6 +106,20 @@ detailed_placement
 # replaced by a full route, which must end without overflow.
 global_route -end_incremental -allow_congestion -verbose
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_groute.hold.congestion.rpt -verbose
+
+# the repairs above were made on the incremental routes that the full route replaced, and without
+# a further round two nets read 355 ps of slew once extracted (run full_reroute), so slew, setup
+# and hold are repaired once more on the full route's parasitics
+estimate_parasitics -global_routing
+read_sdc flow/constraints/flow.sdc
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_groute.final.congestion.rpt
 check_placement -verbose
 global_connect
 
