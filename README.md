@@ -22,7 +22,8 @@ south edge.
 
 Figures are from the runs named. The layout figures are from run `full_reroute`, which rebuilt
 every stage from synthesis of the present RTL (89,255 cells) with the flow of commit 6d10849
-(`runs/full_reroute.rst`). The testbench, mutant and rate figures are on the present RTL. The
+(`runs/full_reroute.rst`). The global-route stage has since gained a repair round after its full
+route, for the slew miss below, and no final database has been made with it yet. The testbench, mutant and rate figures are on the present RTL. The
 whole sign-off run of `full_reroute` judged the final database. Flow timing
 is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
@@ -65,9 +66,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   release 1.0.
 - Slew reaches 354.9 ps at FF against the 320 ps limit, on up to 25 pins of two nets, each a
   BUFx6f with loads in two groups 100 um apart. The global-route stage repairs slew on its
-  incremental routes, and the full route that now ends the stage replaces them. A repair round
-  after the full route, tried on a copy of the stage's database, ended without overflow, but it
-  is not in the flow and was not routed (`runs/full_reroute.rst`).
+  incremental routes, and in run `full_reroute` the full route that ends the stage replaced
+  them. The stage now repairs once more on the full route's parasitics. That round, tried on a
+  copy of the run's global-route database, ended without overflow, but no final database or
+  sign-off run has been made with it (`runs/full_reroute.rst`).
 - Clock skew on `clk` is 59.3 ps over its registers and 38.8 ps over its port registers
   against the specification's 40 ps (`targets_clk_skew`), after four attempts: the balancing
   step, the leaf stage, clock gates cloned by strip and leaf buffers for registers on branch
