@@ -23,9 +23,9 @@ south edge.
 Figures are from the runs named. The layout figures are from run `full_reroute`, which rebuilt
 every stage from synthesis of the present RTL (89,255 cells) with the flow of commit 6d10849
 (`runs/full_reroute.rst`). The global-route stage has since gained a repair round after its full
-route, for the slew miss below, and no final database has been made with it yet. The testbench, mutant and rate figures are on the present RTL. The
-whole sign-off run of `full_reroute` judged the final database. Flow timing
-is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
+route, for the slew miss below, and no final database has been made with it yet. The testbench,
+mutant and rate figures are on the present RTL. The whole sign-off run of `full_reroute` judged
+the final database. Flow timing is at the slow corner (setup) and the fast corner (hold), and the flow reads 625 ps on the
 load-return inputs and 688 ps on the arithmetic dispatch outputs. Sign-off times the base at its
 own 500 and 562 ps, each corner in a session of its own.
 
