@@ -90,11 +90,15 @@ full reroute, global   n/a          global route     -59.6     -16.503     -9.6 
 full reroute, fill     n/a          fill             -69.0     -26.469     +0.4     0         0      38,532 (51%)      `full_reroute`_
 full reroute, eco      n/a          eco              -66.4     -10.293     +5.2     0         0      38,532 (51%)      `full_reroute`_
 full reroute, final    103,196      final            -66.4     -10.293     +5.2     0         0      38,532 (51%)      `full_reroute`_
+slew round, global     n/a          global route     -44.7     -15.085     +2.0     0         n/a    38,555 (51%)      `slew_round`_
+slew round, fill       n/a          fill             -63.8     -34.018     +3.9     0         0      38,555 (51%)      `slew_round`_
+slew round, eco        n/a          eco              -36.9     -8.547      +5.0     0         0      38,555 (51%)      `slew_round`_
+slew round, final      103,394      final            -36.9     -8.547      +5.0     0         0      38,555 (51%)      `slew_round`_
 =====================  ===========  ===============  ========  ==========  =======  ========  =====  ================  ========================
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, as ``signoff run
---record`` writes them. It is from run ``full_reroute``, on its final database (see
-`full_reroute`_).
+--record`` writes them. It is from run ``slew_round``, on its final database (see
+`slew_round`_).
 
 Cells are those of the synthesized netlist. The first synthesis (four collectors) had 17,729
 flops, 128 clock gates and 9,912 buffers, with 11,315 um2 of cells beside the 22,472 um2 of
@@ -113,11 +117,15 @@ route (`writer_select`_).
 Its layout was finished from a clean checkout once the global-route stage's last incremental route
 was replaced by a full route (`full_reroute`_).
 
+The global-route stage's repair round on the full route's parasitics was run from the leaves
+database of ``full_reroute`` to a final database (`slew_round`_).
+
 .. _scan_enable_fanout: scan_enable_fanout.rst
 .. _port_mends: port_mends.rst
 .. _refused_port: refused_port.rst
 .. _writer_select: writer_select.rst
 .. _full_reroute: full_reroute.rst
+.. _slew_round: slew_round.rst
 .. _placement_mode: placement_mode.rst
 .. _first_flow: first_flow.rst
 .. _load_return_fence: load_return_fence.rst

@@ -81,8 +81,8 @@ route was made again and followed by one more round on its parasitics: slew repa
 30% margin (40 buffers on 26 nets), setup repair (-50.3 to -44.6 ps, 139 cells resized, 17
 cloned), hold repair (129 endpoints, 135 buffers) and an incremental route. That route ended
 without overflow (33.54%), at -44.7 ps of setup and +2.0 ps of hold on the global routes,
-in 21 minutes. The global-route stage has since taken this round after its full route. No
-database of the stage with it has been routed in detail.
+in 21 minutes. The global-route stage has since taken this round after its full route, and run
+``slew_round`` took it to a final database and a sign-off run.
 
 Sign-off
 --------
@@ -117,5 +117,4 @@ Not done
 --------
 
 The ECO revision on this base, its sign-off run, own checks and views (``make signoff`` still
-builds it, and it stopped on DRT-1231 in run ``eco_revision``). A flow run with the repair round
-after the full route, to a final database and a sign-off run.
+builds it, and it stopped on DRT-1231 in run ``eco_revision``).
