@@ -201,8 +201,9 @@ Sign-off run
 ~~~~~~~~~~~~
 
 ``make signoff`` runs every flow stage that is not current, up to the last
-one, the ECO revision's stages on the base's final database, the sign-off
-command on both configurations, the project's own checks on both revisions
+one, the sign-off command on the base, the ECO revision's stages on the
+base's final database, the sign-off command on the revision, the project's
+own checks on both revisions
 (the scan shift and the four-state simulations among them), ``make handoff``
 and ``make check-views-bad``. The sign-off reports are
 ``build/signoff/warp_issue/report.json`` and

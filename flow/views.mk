@@ -94,8 +94,9 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff signoff-run-warp_issue signoff-run-warp_issue_eco
 
-# with make -k, every part runs and reports even when an earlier one fails
-signoff: $(FLOW_FINAL) eco-revision signoff-run-warp_issue signoff-run-warp_issue_eco $(SIGNOFF_SCRIPTS) handoff check-views-bad
+# the base's sign-off run comes before the ECO revision, so that a stop in the revision's stages
+# leaves the base judged; with make -k, every part runs and reports even when an earlier one fails
+signoff: $(FLOW_FINAL) signoff-run-warp_issue eco-revision signoff-run-warp_issue_eco $(SIGNOFF_SCRIPTS) handoff check-views-bad
 
 signoff-run-warp_issue: $(FLOW_FINAL)
 	signoff run signoff/warp_issue.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/warp_issue -j $(SIGNOFF_JOBS)

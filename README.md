@@ -118,7 +118,7 @@ pytest. `build/` holds every result and is not committed.
 | `make ci` | the test command: lock, design and bench checks, coverage, mutants, the model's tests, the flow through global placement with its checks, and the early sign-off run |
 | `make flow` | synthesis through detailed placement, each stage saving a database in `build/flow/results/asap7/warp_issue/base` |
 | `make final` | the rest of the flow: scan chains, clock tree, repair, leaf buffers, global and detailed route, fill, the ECO stage, and `final.odb`, `final.v`, `final.def` and `final.gds` |
-| `make signoff` | every stage from a clean checkout, the ECO revision on the base, both whole `signoff run`s into `build/signoff/warp_issue` and `build/signoff/warp_issue_eco`, the own checks of both revisions and both sets of views |
+| `make -k signoff` | every stage from a clean checkout, the base's whole `signoff run` into `build/signoff/warp_issue`, the ECO revision on the base and its whole run into `build/signoff/warp_issue_eco`, the own checks of both revisions and both sets of views; without `-k`, make stops at the first part that fails, and a sign-off run that is not SIGNOFF PASS fails |
 | `make eco-revision` | the ECO revision's stages on the base's final database, into `build/eco`, and the disturbed-instance count |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/base` and `build/handoff/eco`, from the final databases |
 | `make scan-shift`, `make xprop`, `make xprop-gate`, `make targets` | the own checks: a pattern shifted through every chain of the final netlist, the four-state reset simulation on the RTL and on the netlist of `final.odb` (or `XPROP_DATABASE`), and the measured targets |
